@@ -1,0 +1,418 @@
+Kailash-TDE specification
+=========================
+
+Kailash-TDE is the time-domain decision-feedback equalizer of the DTMB
+single-carrier demodulator. It takes timing-recovered symbols from the
+synchronizer, finds the PN header of each frame, estimates the channel from
+it, cancels the header's tail from the first body symbols and equalizes the
+body with an adaptive feedforward filter (FFF) and feedback filter (FBF).
+Equalized symbols and hard decisions leave to the demapper.
+
+One RTL tree serves two kits. The IHP SG13G2 build tapes out and is closed at
+130 MHz. The sky130 build is a reference netlist at 100 MHz that is only
+synthesized. Kit cells appear only in the wrappers under ``rtl/ihp`` and
+``rtl/sky130``.
+
+Ports, ring registers and the outcome of colliding requests are given in the
+interface specification (doc/interface.rst). This document gives the
+function, the schedule, the sizes and the floorplan.
+
+Numbers and conventions
+-----------------------
+
+We use these constants throughout. Every shift written ``>>>`` is arithmetic
+(floor), and ``sat_N`` clamps to the N-bit two's-complement range.
+
+=============================  =======  ==============================================
+name                           value    meaning
+=============================  =======  ==============================================
+``D``                          64       body level unit at the input and output
+``A``                          256      PN chip amplitude on both I and Q
+``P``                          10       lag at which the main path is placed
+``C``                          10       FFF cursor tap (future samples in the FFF)
+``NB``                         3780     body symbols per frame
+``FB_TAPS``                    256      feedback span, 96 to 320, a multiple of 16
+``SYNC_MIN``                   2048     least peak (L1 norm) accepted as a header
+``FB_DEPTH``                   5120     frame-buffer symbols
+=============================  =======  ==============================================
+
+A body symbol has I and Q levels that are odd multiples of ``D``:
+4QAM uses +-1, 16QAM +-1 and +-3, 64QAM +-1 to +-7, and 32QAM is the cross
+constellation of levels +-1, +-3 and +-5 without the four corners where both
+magnitudes are 5. The synchronizer's gain control sets this scale for every
+constellation.
+
+A PN chip ``c`` is +1 for a sequence bit of 0 and -1 for a bit of 1, and is
+sent as ``A*c*(1+j)``.
+
+The channel estimate, FFF taps and FBF taps are complex with 16-bit I and Q,
+where 4096 stands for 1.0. Equalizer samples ``u`` and outputs ``y`` are
+14-bit I and Q in input units.
+
+Header modes
+------------
+
+Each header mode uses one m-sequence ``a``. A generator of degree ``N`` starts
+with ``a[0] = 1`` and ``a[1..N-1] = 0`` and continues with
+``a[n+N] = a[n] xor a[n+t1] xor ...`` over the taps of its polynomial.
+
+=========  ====  ===================  =======  ======  ========  ===========  ======  ======
+mode code  name  polynomial           period   Lh      L (corr)  ref offset   W       frame
+=========  ====  ===================  =======  ======  ========  ===========  ======  ======
+0          PN420 x^8+x^6+x^5+x+1      255      420     255       82           255     4200
+1          PN595 x^10+x^3+1           1023     595     511       0            512     4375
+2          PN945 x^9+x^4+1            511      945     511       217          511     4725
+=========  ====  ===================  =======  ======  ========  ===========  ======  ======
+
+Code 3 behaves exactly as code 2. Header chip ``i`` (0 to Lh-1) is
+``a[(start + i) mod period]`` with ``start`` = period minus the reference
+offset for PN420 and PN945 (173 and 294) and 0 for PN595. The header
+therefore holds one whole period of ``a`` starting at its reference offset,
+with a cyclic prefix and postfix in PN420 and PN945. The local correlation
+sequence is ``c[n] = chip(a[n])`` for n = 0 to L-1.
+
+The reference point of a frame is ``pr = hs + offset``, where ``hs`` is the
+frame-buffer address of the first header symbol. Lag ``k`` of the estimate
+stands for a path delay of ``k - P`` symbols, so a path up to ``P`` symbols
+ahead of the strongest one still lies inside the estimate window and is not
+folded to the far end by the cyclic header.
+
+Frame buffer
+------------
+
+The frame buffer is a circular store of 5120 symbols in five 512x64
+single-port banks. Symbol address ``s`` (0 to 5119) lives in word ``s>>1``,
+bank ``(s>>1) >> 9``, row ``(s>>1) & 511``. An even symbol takes bits 23:0
+(I in 11:0, Q in 23:12), an odd symbol bits 47:24, and bits 63:48 are written
+zero. Accepted symbols are packed in pairs, so the write pointer ``wp``
+advances by two at each word write, and a symbol is readable once its word
+is written.
+
+Every unit that still needs stored symbols holds a pointer to the oldest
+one. The tail is the oldest of them, or ``wp`` when none is held, and the
+occupancy is ``(wp - tail) mod 5120`` plus the symbol waiting for its pair.
+``sym_in_ready`` is 0 when the occupancy is 5116 or more.
+
+Three requesters share the banks: the input write, the body reader and the
+correlator. Each bank takes one access a cycle, granted in that order of
+priority, and a request that loses is repeated in the next cycle. Read data
+reaches its requester three cycles after the grant (two in the memory
+wrapper and one in the bank multiplexer's register).
+
+Channel estimation
+------------------
+
+For a frame with reference point ``pr`` the correlator forms, for every lag
+``k`` from 0 to 511,
+
+``corr[k] = sum_{n=0}^{L-1} c[n] * r[pr - P + k + n]``
+
+over I and Q separately with 22-bit accumulators. It runs 16 lags at a time
+(one accumulator lane each), so a frame takes 32 passes of L+15 cycles for
+PN595 and PN945 and 16 passes for PN420. The raw estimate rotates the
+(1+j) chip phase out and scales by 2LA, rounded to a power of two:
+
+``h_I = sat_16((corr_I + corr_Q) >>> s)``, ``h_Q = sat_16((corr_Q - corr_I) >>> s)``
+
+with ``s`` = 5 for PN420 and 6 for PN595 and PN945. The gain error of that
+rounding (1/256 and 1/512) cancels in the seeding, which divides by the
+estimate. Lags ``k >= W`` are set to zero: this is the window of each
+header mode (PN420 0 to 254, PN595 0 to 511, PN945 0 to 510), which keeps
+the repeat of the cyclic header out of the estimate.
+
+The estimate is kept in two sets of 512 taps, A (banks 0 and 1) and B
+(banks 2 and 3), tap ``k`` in bank ``k >> 8`` of its set, row ``k & 255``,
+I in bits 15:0 and Q in bits 31:16. One set is active. The averaging reads
+``old`` from the active set and writes the idle set:
+
+``new = old + ((h - old) >>> avg_shift)`` when the active set is valid, else ``new = h``.
+
+After the last tap the idle set becomes active and valid. Both valid flags
+are cleared by the main reset, by every entry into acquisition, and so by a
+header-mode change.
+
+The peak of a correlation is the largest ``|h_I| + |h_Q|`` over the window,
+at the lowest lag that has it. Users of the estimate read it through a
+threshold: a tap whose ``|h_I| + |h_Q|`` is below ``est_threshold`` reads as
+zero. We write ``hq`` for the thresholded estimate.
+
+Frame sync
+----------
+
+The controller is in acquisition or in tracking.
+
+**Acquisition.** The search starts at a base ``sb``, the write pointer at
+entry (or the expected header start after a header-mode change). A trial
+waits until ``wp - sb >= 511 + L`` and correlates lags 0 to 511 at
+``r[sb + k + n]``, with no window. If the peak is at least ``SYNC_MIN`` the
+header is found at ``pr = sb + k_peak`` and ``hs = pr - offset``, and the
+controller tracks from that frame. Otherwise ``sb`` moves on by 512, or
+jumps to ``wp`` when ``(wp - sb - 512) mod 5120`` is above 2048. Any configuration received in
+acquisition is applied at once and restarts the search at ``wp``. No body
+leaves in acquisition.
+
+**Tracking.** Each frame's correlation is also its sync check. A frame hits
+when its peak lies at lag ``P`` and is at least ``SYNC_MIN``. A hit clears
+the miss count. A miss drops the frame (no estimate update, no body out) and
+counts; when the count reaches ``max_miss`` (0 counts as 1) the controller
+returns to acquisition with ``sb = wp``. The next header is expected at
+``hs + Lh + 3780``.
+
+Frame schedule
+--------------
+
+Every frame passes through five jobs, in order, each on its own unit:
+
+1. CORR: correlation, averaging into the idle estimate set and peak check.
+   It starts once ``r[pr - P + 511 + L - 1]`` is stored, the correlator is
+   free and the previous frame's SEED has finished.
+2. CONV: convolution of the header chips with ``hq`` into the idle replica
+   bank.
+3. SEED: once CONV is done and the previous body has finished, the seeding
+   unit loads the FFF and FBF taps.
+4. BODY: the replica banks swap, and the equalizer runs ``NB + C`` slots.
+5. Output of the body through ``eq_out``.
+
+CORR and CONV of a frame overlap the previous frame's BODY. They use the
+idle estimate set and the idle replica bank, which the body in progress does
+not read. CORR waits for the previous SEED because the swap at its end
+changes the active set that SEED reads.
+
+At PN945 and the line rate (7.56 Msymbol/s, 17.2 cycles a symbol) the header
+and the 283 body symbols that the largest lags read are stored 21,100 cycles
+after the header starts. CORR then takes 32 x 526 = 16,830 cycles and CONV
+33 x 532 = 17,560, and SEED about 600. The body starts some 56,100 cycles
+after its header and runs 3,790 x 16 = 60,640 cycles, ending 35,500 cycles
+before the next body can start. The equalizer is busy 75% of the time.
+
+Frame-buffer occupancy is highest just before a body starts, when the
+body's first symbol is the tail and ``wp`` has run 56,100 / 17.2 = 3,262
+symbols past the header start: 3,262 - 945 = 2,317 symbols. During the body
+the reader gains 1.2 cycles a symbol on the writer. With input offered ahead
+the input stops at 5,116 and the body then runs without a gap between
+slots. The tail is never closer than 5,116 to the write pointer, so
+``sym_in_ready`` does not fall at the line rate of any header mode.
+
+Configuration per frame
+-----------------------
+
+The main domain keeps the newest configuration it received
+(``cfg_pending``). At the start of each tracked frame's header (when ``wp``
+passes ``hs``) it copies ``cfg_pending`` into that frame's record. CORR,
+CONV, SEED and BODY of the frame use only its record: ``avg_shift`` and
+``est_threshold`` in CORR, CONV and SEED, and ``constellation``, ``mu_ff``
+and ``mu_fb`` in BODY. A body in progress therefore keeps its constellation
+to its last symbol.
+
+If the copied header mode differs from the mode in use, the frame is not
+tracked. Jobs of earlier frames finish (a body in progress leaves whole),
+and acquisition starts in the new mode with ``sb`` at that header start. A
+configuration that arrives in acquisition applies at once (see Frame sync).
+After a main reset the received configuration is the first, not a change.
+
+Tail cancellation
+-----------------
+
+The replica is the header as received through ``hq``:
+
+``rep(t) = sum_{k=0}^{511} hq[k] * x(t - k + P)``
+
+where ``x(i) = A*chip_i*(1+j)`` for ``0 <= i < Lh`` and 0 elsewhere. In
+integers, with ``sg`` the chip sign,
+
+``rep_I = sat_16((sum sg*(hq_I - hq_Q)) >>> 4)``, ``rep_Q = sat_16((sum sg*(hq_I + hq_Q)) >>> 4)``.
+
+CONV computes the tail ``t = Lh + m`` for m = 0 to 511 (replica index m)
+and the head of the next header ``t = -P + i`` for i = 0 to P-1 (replica
+index 512 + i). It runs 16 outputs at a time (lanes), with ``hq[k]``
+broadcast from k = 511 down to 0 and each lane's chip taken from a shifting
+window of the chip generator. A replica word holds two samples: the even
+index in bits 31:0 and the odd one in 63:32, I below Q, 16 bits each.
+
+The body reader forms the equalizer's samples from the body at
+``bs = hs + Lh``:
+
+==============================  ===========================================
+body index m                    ``u[m]``
+==============================  ===========================================
+0 to 511                        ``sat_14(r[bs+m] - rep(m))``
+3780 - P to 3779                ``sat_14(r[bs+m] - rep(512 + m - 3780 + P))``
+other m below 3780              ``r[bs+m]``
+3780 to 3780 + C - 1            ``r[bs+m]``, the next header unchanged
+==============================  ===========================================
+
+The head term removes the next header's chips that arrive early through a
+path ahead of the main one. The last ``C`` samples let the FFF finish the
+last body symbols with real samples rather than zeros, and are never
+output.
+
+Tap seeding
+-----------
+
+SEED reads ``hq[P]`` and forms its reciprocal in the tap scale with a
+sequential divider:
+
+``g_I = sat_16(trunc(hq_I[P] * 2^24 / |hq[P]|^2))``, ``g_Q = sat_16(trunc(-hq_Q[P] * 2^24 / |hq[P]|^2))``
+
+where ``trunc`` rounds toward zero and ``g = 0`` if ``|hq[P]|^2 = 0``. The
+FFF cursor tap ``f[C]`` gets ``g`` and the other 31 FFF taps get zero. Each
+FBF tap is the post-cursor echo over the main path:
+
+``b[k] = sat_16((hq[P+k] * g) >>> 12)`` for k = 1 to FB_TAPS, per component of the complex product,
+
+and ``b[k] = 0`` where ``P + k >= W``, so taps beyond the usable span of
+the header mode start at zero. Precursor taps are left to the adaptation.
+
+Equalizer
+---------
+
+Body slot ``n`` runs from n = -C to NB-1. In slot n the sample ``u[n+C]``
+enters the FFF delay line, which is cleared at body start together with the
+FBF decision history. Slots below 0 only fill the delay line. From n = 0 on:
+
+``Z[n] = sum_{j=0}^{31} f_j * u[n + C - j]`` (``u`` below index 0 is zero)
+
+``F[n] = sum_{k=1}^{FB_TAPS} b_k * d[n - k]`` (``d`` below index 0 is zero)
+
+``y[n] = sat_14((Z[n] >>> 12) - (F[n] >>> 6))`` per component,
+
+where ``d`` is a decision as signed levels (I and Q each an odd integer),
+so ``b * d`` needs only shifts and adds. The products and sums are exact.
+
+**Slicer.** Per component ``lev = clamp(2*(y >>> 7) + 1, -M, M)`` with
+``M`` = 1, 3, 5 and 7 for 4QAM, 16QAM, 32QAM and 64QAM. For 32QAM, a
+decision with both magnitudes 5 is moved to 3 in the component with the
+smaller ``|y|`` (I when equal). The error is ``e[n] = y[n] - D*lev[n]``. The
+output carries ``sat_12(y)`` and the level indices ``(lev + 7) / 2``.
+
+**Adaptation.** The taps that slot n uses are those left after slot n-1.
+During slot n each tap is updated with the error of symbol n-2, which is
+ready by then:
+
+``f_j -= rnd(e[n-2] * conj(u[n-2+C-j]), mu_ff)``, ``b_k += rnd(e[n-2] * conj(d[n-2-k]), mu_fb)``
+
+with ``rnd(x, s) = (x + 2^(s-1)) >>> s`` per component, ``sat_16`` on the
+result, and no update when the step is 0 or n-2 is below 0.
+
+**Decision loop.** Each lane holds 16 taps and their decisions in rotating
+registers and does one complex shift-add product a cycle. The cycle-by-cycle
+schedule of symbol n, counted from the start of its slot:
+
+=======  ====================================================================
+cycle    work
+=======  ====================================================================
+0-15     FFF lanes multiply taps 0-15 and 16-31, FBF lanes multiply taps
+         2 to FB_TAPS and tap 17, 33, ... in their own slots; all taps update
+16-17    last products accumulate
+18       FFF lane sums added, ``Z >>> 12``; FBF lane sums enter the adder tree
+19-20    adder tree (16 lanes at 256 taps, two levels a cycle)
+21       ``b_1 * d[n-1]`` (ready since cycle 7 of this slot) added last, ``y[n]`` registered
+22       slicer: ``d[n]`` and ``e[n]`` registered and sent to every lane
+23       ``d[n]`` shifted into each lane's history
+=======  ====================================================================
+
+``d[n]`` is needed next by ``b_1`` for ``y[n+1]``, 15 cycles after it is
+registered, and by tap 2 at the start of slot n+2. The loop from ``y[n]``
+through ``d[n]`` and ``b_1 * d[n]`` to ``y[n+1]`` holds three register
+stages of its 16 cycles, so the slicer's single cycle and the broadcast to
+every lane have a whole cycle each. The decision and error registers are replicated per lane group
+if placement needs it.
+
+Output stage
+------------
+
+``eq_out`` is a registered valid/ready stage with a two-entry buffer. A slot
+starts only when its input sample is available and the output stage can
+take every result in flight, so back-pressure pauses the body between
+slots and never inside one. ``eq_out_first`` marks body symbol 0.
+Throughput inside a body is one symbol per 16 cycles, 8.125 Msymbol/s
+against the line rate of 7.56.
+
+Register ring
+-------------
+
+Configuration and status cross between ``ring_clk`` and ``clk`` as held
+registers qualified by toggle request and acknowledge signals, each through
+a two-stage synchronizer.
+
+* Each ``ring_update`` loads the shadow register and sets a pending flag.
+  When pending is set and request equals the synchronized acknowledge, the
+  held register takes the newest shadow value and the request toggles. A
+  second update during a main reset therefore reaches the main side after
+  it leaves reset.
+* The main side loads ``cfg_pending`` from the held register when the
+  synchronized request differs from its acknowledge, then toggles the
+  acknowledge.
+* Status and the main side's ``cfg_pending`` return the same way, refreshed
+  whenever the previous snapshot has been acknowledged.
+* While the main side has received nothing since its reset it raises a
+  reload request, and the ring side sends the held value again.
+
+Resets
+------
+
+Both resets are asserted asynchronously and leave through a two-stage reset
+synchronizer of their own domain, so each domain leaves reset on the second
+edge of its clock after release. ``scan_mode`` bypasses both synchronizers.
+
+* **Main reset alone.** The datapath, controller, frame buffer pointers,
+  estimate valid flags and output stage are cleared, ``sym_in_ready`` and
+  ``eq_out_valid`` are 0 until the domain is out of reset, and the
+  controller then acquires. ``cfg_pending`` takes the defaults and the main
+  side requests a reload of the held configuration. The ring domain keeps
+  running and keeps its registers.
+* **Ring reset alone.** The shift register, the pending flag, the request
+  and the status copy are cleared. The shadow and held registers keep their
+  values, so the configuration in use is kept. Shifts and updates before
+  the domain leaves reset are ignored and ``ring_sdo`` is 0; the first
+  shift after it is accepted. The main domain keeps running.
+* **Both resets.** While both are asserted the held register takes the
+  defaults on ``ring_clk``, so the first configuration after power-up is
+  the documented one.
+
+Clocks and modes
+----------------
+
+============  =====================  ==========================  ==============
+clock         func                   shift                       source
+============  =====================  ==========================  ==============
+``clk``       7.692 ns (130 MHz)     50 ns                       port ``clk``
+``ring_clk``  50 ns, asynchronous    50 ns, in phase with clk    port ``ring_clk``
+============  =====================  ==========================  ==============
+
+Uncertainty is 0.23 ns for setup and 0.05 ns for hold on every clock, with
+5% OCV on cells and nets. Setup is judged at slow_1p08V_125C and hold at the
+slow and fast_1p32V_m40C corners. Main-clock insertion delay is at most
+3.0 ns at the slow corner.
+
+In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and both clock ports
+run at 20 MHz from one tester source. The 12 chains are balanced within 10%
+over every flip-flop of both domains. Chain 11 starts with the ring
+domain's flip-flops, followed by a lockup latch. No chain ends on a
+synchronizer's first stage. Clock gates pass the clock while ``scan_en`` is
+1.
+
+Clock gates (``tde_clock_gate``) are used where a register group has a
+clear enable: the correlator lanes, the convolution lanes, the seeding unit
+and the ring's shadow register.
+
+Memories
+--------
+
+Every SRAM sits behind a kit wrapper with one interface. A read issued in
+cycle n returns its word on ``rdata`` in cycle n+2 from a capture register
+inside the wrapper, which holds it until the next read returns. On IHP the
+macro output goes straight into that register. On sky130 the 1RW+1R
+macros give data after the falling edge and the same register takes it.
+Each macro makes one access per cycle and write-through is never used.
+
+==================  ===================  ===========================  ==========================
+store               instances            IHP macro                    sky130 macros
+==================  ===================  ===========================  ==========================
+frame buffer        ``u_fb_bank0..4``    RM_IHPSG13_1P_512x64_c2      2 x 2kbyte 32x512 each
+channel estimate    ``u_est_bank0..3``   RM_IHPSG13_1P_256x32_c2      1 x 1kbyte 32x256 each
+header replica      ``u_rep_bank0..1``   RM_IHPSG13_1P_512x64_c2      2 x 2kbyte 32x512 each
+==================  ===================  ===========================  ==========================
+
+On IHP the BIST inputs are tied inactive, the byte mask is all ones and
+``A_DLY`` is tied to 1.
