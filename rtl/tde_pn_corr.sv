@@ -1,0 +1,511 @@
+// PN correlator and channel-estimate store, sixteen lags per pass over the stored header.
+module tde_pn_corr
+  import tde_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        start,
+  input  logic [12:0] base,
+  input  logic [1:0]  mode,
+  input  logic        acq,
+  input  logic [2:0]  avg_shift,
+  input  logic        est_clear,
+  output logic        busy,
+  output logic        done,
+  output logic [16:0] peak,
+  output logic [8:0]  peak_lag,
+  output logic        hit,
+  output logic        fb_rd_req,
+  output logic [12:0] fb_rd_addr,
+  input  logic        fb_rd_gnt,
+  input  logic        fb_rd_valid,
+  input  logic [23:0] fb_rd_data,
+  input  logic        est_rd_req,
+  input  logic [8:0]  est_rd_tap,
+  output logic [31:0] est_rd_data
+);
+
+  localparam int LANES = 16;
+
+  function automatic logic signed [15:0] sat16(input logic signed [22:0] value);
+    if (value > 23'sd32767) begin
+      sat16 = 16'sh7fff;
+    end else if (value < -23'sd32768) begin
+      sat16 = 16'sh8000;
+    end else begin
+      sat16 = value[15:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] magnitude(input logic signed [15:0] value);
+    magnitude = value[15] ? 16'(-value) : value;
+  endfunction
+
+  // JOB SETUP
+  logic        launch;
+  logic        accept;
+  logic        finish;
+  logic [1:0]  job_mode;
+  logic        job_acq;
+  logic        job_average;       // active set valid at the start
+  logic [2:0]  job_shift;         // 0 unless averaging
+  logic        job_stale;         // est_clear seen since the start
+  logic        active;            // set B active
+  logic [1:0]  set_valid;
+
+  assign accept = start && !busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy        <= 1'b0;
+      launch      <= 1'b0;
+      job_mode    <= MODE_PN945;
+      job_acq     <= 1'b0;
+      job_average <= 1'b0;
+      job_shift   <= 3'd0;
+      job_stale   <= 1'b0;
+    end else begin
+      launch <= accept;
+      if (accept) begin
+        busy        <= 1'b1;
+        job_mode    <= mode;
+        job_acq     <= acq;
+        job_average <= !acq && set_valid[active] && !est_clear;
+        job_shift   <= (!acq && set_valid[active] && !est_clear) ? avg_shift : 3'd0;
+        job_stale   <= 1'b0;
+      end else begin
+        if (finish) begin
+          busy <= 1'b0;
+        end
+        if (est_clear) begin
+          job_stale <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [9:0] chip_last;          // L - 1
+  logic [9:0] span_last;          // L + 14
+  logic [4:0] pass_last;
+  logic [8:0] lag_last;
+  logic [9:0] window;
+
+  assign chip_last = corr_len(job_mode) - 10'd1;
+  assign span_last = corr_len(job_mode) + 10'd14;
+  assign pass_last = (job_acq || job_mode != MODE_PN420) ? 5'd31 : 5'd15;
+  assign lag_last  = {pass_last, 4'hf};
+  assign window    = window_len(job_mode);
+
+  // FRAME-BUFFER REQUESTS
+  logic [4:0]  request_pass;
+  logic [9:0]  request_index;
+  logic [12:0] request_addr;
+  logic [12:0] pass_addr;
+  logic [12:0] pass_next;
+
+  assign pass_next  = fb_add(pass_addr, 13'd16);
+  assign fb_rd_addr = request_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fb_rd_req     <= 1'b0;
+      request_pass  <= 5'd0;
+      request_index <= 10'd0;
+      request_addr  <= 13'd0;
+      pass_addr     <= 13'd0;
+    end else if (accept) begin
+      fb_rd_req     <= 1'b1;
+      request_pass  <= 5'd0;
+      request_index <= 10'd0;
+      request_addr  <= base;
+      pass_addr     <= base;
+    end else if (fb_rd_req && fb_rd_gnt) begin
+      if (request_index == span_last) begin
+        request_index <= 10'd0;
+        request_pass  <= request_pass + 5'd1;
+        request_addr  <= pass_next;
+        pass_addr     <= pass_next;
+        if (request_pass == pass_last) begin
+          fb_rd_req <= 1'b0;
+        end
+      end else begin
+        request_index <= request_index + 10'd1;
+        request_addr  <= (request_addr == 13'(FB_DEPTH - 1)) ? 13'd0 : request_addr + 13'd1;
+      end
+    end
+  end
+
+  // CHIP SEQUENCE
+  logic [9:0] arrive_index;       // position in the pass of the symbol now arriving
+  logic       chip_bit;
+  logic       chip_valid;
+  logic       chip_end;
+
+  assign chip_valid = arrive_index <= chip_last;
+  assign chip_end   = arrive_index == chip_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_index <= 10'd0;
+    end else if (accept) begin
+      arrive_index <= 10'd0;
+    end else if (fb_rd_valid) begin
+      arrive_index <= (arrive_index == span_last) ? 10'd0 : arrive_index + 10'd1;
+    end
+  end
+
+  // Reload the generator on the last chip of a pass, because the next pass starts again at c[0].
+  tde_pn_gen u_pn_gen (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .mode     (job_mode),
+    .load     (launch || (fb_rd_valid && chip_end)),
+    .step     (fb_rd_valid && arrive_index < chip_last),
+    .chip_bit (chip_bit)
+  );
+
+  // SYMBOL AND CHIP WINDOW
+  logic                    input_clk;
+  logic signed [12:0]      sample_i;
+  logic signed [12:0]      sample_q;
+  logic signed [12:0]      sample_neg_i;
+  logic signed [12:0]      sample_neg_q;
+  logic [LANES-1:0]        window_valid;
+  logic [LANES-1:0]        window_first;
+  logic [LANES-1:0]        window_last;
+  logic [LANES-1:0]        window_negate;
+
+  tde_clock_gate u_cg_input (
+    .clk         (clk),
+    .enable      (fb_rd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    sample_i      <= {fb_rd_data[11], fb_rd_data[11:0]};
+    sample_q      <= {fb_rd_data[23], fb_rd_data[23:12]};
+    sample_neg_i  <= -{fb_rd_data[11], fb_rd_data[11:0]};
+    sample_neg_q  <= -{fb_rd_data[23], fb_rd_data[23:12]};
+    window_first  <= {window_first[LANES-2:0], arrive_index == 10'd0};
+    window_negate <= {window_negate[LANES-2:0], chip_bit};
+  end
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= '0;
+      window_last  <= '0;
+    end else begin
+      window_valid <= {window_valid[LANES-2:0], chip_valid};
+      window_last  <= {window_last[LANES-2:0], chip_end};
+    end
+  end
+
+  // LANES
+  logic                          step;
+  logic [LANES-1:0]              final_lane;    // lane holds its finished sum
+  logic [LANES-1:0][21:0]        lane_sum_i;
+  logic [LANES-1:0][21:0]        lane_sum_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step       <= 1'b0;
+      final_lane <= '0;
+    end else begin
+      step       <= fb_rd_valid;
+      final_lane <= {LANES{step}} & window_last;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_clk;
+
+    tde_clock_gate u_cg (
+      .clk         (clk),
+      .enable      (step && window_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    tde_corr_lane u_lane (
+      .clk          (lane_clk),
+      .first        (window_first[lane]),
+      .negate       (window_negate[lane]),
+      .sample_i     (sample_i),
+      .sample_q     (sample_q),
+      .sample_neg_i (sample_neg_i),
+      .sample_neg_q (sample_neg_q),
+      .sum_i        (lane_sum_i[lane]),
+      .sum_q        (lane_sum_q[lane])
+    );
+  end
+
+  // RESULT PICK
+  // An AND-OR is enough to pick the finished sum. Lanes finish one step apart and in lag order, and at most one final flag is set.
+  logic [21:0] pick_i;
+  logic [21:0] pick_q;
+  logic [8:0]  lag;
+
+  always_comb begin
+    pick_i = '0;
+    pick_q = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pick_i = pick_i | (lane_sum_i[lane] & {22{final_lane[lane]}});
+      pick_q = pick_q | (lane_sum_q[lane] & {22{final_lane[lane]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag <= 9'd0;
+    end else if (accept) begin
+      lag <= 9'd0;
+    end else if (|final_lane) begin
+      lag <= lag + 9'd1;
+    end
+  end
+
+  // RESULT PIPELINE
+  logic                s1_valid;
+  logic                s2_valid;
+  logic                s3_valid;
+  logic                s4_valid;
+  logic                s5_valid;
+  logic                s5_write;
+  logic [8:0]          s1_lag;
+  logic [8:0]          s2_lag;
+  logic [8:0]          s3_lag;
+  logic [8:0]          s4_lag;
+  logic [8:0]          s5_lag;
+  logic signed [21:0]  s1_i;
+  logic signed [21:0]  s1_q;
+  logic signed [22:0]  s2_sum;        // corr_I + corr_Q
+  logic signed [22:0]  s2_diff;       // corr_Q - corr_I
+  logic signed [15:0]  s3_i;
+  logic signed [15:0]  s3_q;
+  logic                s3_outside;    // lag at or above the window
+  logic [15:0]         s4_abs_i;
+  logic [15:0]         s4_abs_q;
+  logic signed [15:0]  s4_old_i;
+  logic signed [15:0]  s4_old_q;
+  logic signed [16:0]  s4_delta_i;
+  logic signed [16:0]  s4_delta_q;
+  logic [16:0]         s5_mag;
+  logic [31:0]         s5_word;
+
+  logic signed [22:0]  scaled_i;
+  logic signed [22:0]  scaled_q;
+  logic                outside;
+  logic [31:0]         old_word;
+  logic signed [15:0]  old_i;
+  logic signed [15:0]  old_q;
+  logic signed [15:0]  shifted_i;
+  logic signed [15:0]  shifted_q;
+  logic [3:0][31:0]    bank_rdata;
+
+  assign scaled_i  = (job_mode == MODE_PN420) ? (s2_sum >>> 5) : (s2_sum >>> 6);
+  assign scaled_q  = (job_mode == MODE_PN420) ? (s2_diff >>> 5) : (s2_diff >>> 6);
+  assign outside   = !job_acq && ({1'b0, s2_lag} >= window);
+  assign old_word  = bank_rdata[{active, s3_lag[8]}];
+  assign old_i     = (job_average && !s3_outside) ? old_word[15:0] : 16'sd0;
+  assign old_q     = (job_average && !s3_outside) ? old_word[31:16] : 16'sd0;
+  assign shifted_i = 16'(s4_delta_i >>> job_shift);
+  assign shifted_q = 16'(s4_delta_q >>> job_shift);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+      s5_write <= 1'b0;
+    end else begin
+      s1_valid <= |final_lane;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+      s5_valid <= s4_valid;
+      s5_write <= s4_valid && !job_acq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    // rotate out the chip phase
+    s1_lag  <= lag;
+    s1_i    <= pick_i;
+    s1_q    <= pick_q;
+    s2_lag  <= s1_lag;
+    s2_sum  <= {s1_i[21], s1_i} + {s1_q[21], s1_q};
+    s2_diff <= {s1_q[21], s1_q} - {s1_i[21], s1_i};
+
+    // scale and window
+    s3_lag     <= s2_lag;
+    s3_i       <= outside ? 16'sd0 : sat16(scaled_i);
+    s3_q       <= outside ? 16'sd0 : sat16(scaled_q);
+    s3_outside <= outside;
+
+    // magnitude and averaging step
+    s4_lag     <= s3_lag;
+    s4_abs_i   <= magnitude(s3_i);
+    s4_abs_q   <= magnitude(s3_q);
+    s4_old_i   <= old_i;
+    s4_old_q   <= old_q;
+    s4_delta_i <= {s3_i[15], s3_i} - {old_i[15], old_i};
+    s4_delta_q <= {s3_q[15], s3_q} - {old_q[15], old_q};
+
+    s5_lag  <= s4_lag;
+    s5_mag  <= {1'b0, s4_abs_i} + {1'b0, s4_abs_q};
+    s5_word <= {s4_old_q + shifted_q, s4_old_i + shifted_i};
+  end
+
+  // PEAK
+  logic        take;
+  logic [16:0] winner;
+  logic [8:0]  winner_lag;
+  logic        winner_hit;
+
+  assign take       = s5_mag > peak;
+  assign winner     = take ? s5_mag : peak;
+  assign winner_lag = take ? s5_lag : peak_lag;
+  assign winner_hit = !job_acq && winner_lag == 9'(LAG_P) && winner >= 17'(SYNC_MIN);
+  assign finish     = s5_valid && s5_lag == lag_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak     <= 17'd0;
+      peak_lag <= 9'd0;
+      hit      <= 1'b0;
+      done     <= 1'b0;
+    end else begin
+      done <= finish;
+      if (accept) begin
+        peak     <= 17'd0;
+        peak_lag <= 9'd0;
+        hit      <= 1'b0;
+      end else if (s5_valid) begin
+        peak     <= winner;
+        peak_lag <= winner_lag;
+        if (finish) begin
+          hit <= winner_hit;
+        end
+      end
+    end
+  end
+
+  // SET SWAP
+  // A job that saw est_clear leaves the flags cleared, because its averaging used a set that is no longer valid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active    <= 1'b0;
+      set_valid <= 2'b00;
+    end else if (est_clear) begin
+      set_valid <= 2'b00;
+    end else if (finish && winner_hit && !job_stale) begin
+      active             <= !active;
+      set_valid[!active] <= 1'b1;
+    end
+  end
+
+  // ZERO FILL
+  // Clear the upper bank of the idle set during PN420 tracking, because its 16 passes never reach lags 256 to 511.
+  logic       fill_active;
+  logic [7:0] fill_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_active <= 1'b0;
+      fill_row    <= 8'd0;
+    end else if (accept) begin
+      fill_active <= !acq && mode == MODE_PN420;
+      fill_row    <= 8'd0;
+    end else if (fill_active) begin
+      fill_row <= fill_row + 8'd1;
+      if (fill_row == 8'hff) begin
+        fill_active <= 1'b0;
+      end
+    end
+  end
+
+  // ESTIMATE BANKS
+  logic             read_request;
+  logic [8:0]       read_tap;
+  logic [3:0]       bank_ce;
+  logic [3:0]       bank_we;
+  logic [3:0][7:0]  bank_addr;
+  logic [3:0][31:0] bank_wdata;
+  logic [1:0]       read_bank_d1;
+  logic [1:0]       read_bank_d2;
+
+  assign read_request = busy ? (s1_valid && job_average) : est_rd_req;
+  assign read_tap     = busy ? s1_lag : est_rd_tap;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic in_active;
+      logic half;
+      logic fill_here;
+      logic write_here;
+      half       = bank[0];
+      in_active  = bank[1] == active;
+      fill_here  = fill_active && half;
+      write_here = fill_here || (s5_write && s5_lag[8] == half);
+      if (in_active) begin
+        bank_ce[bank]   = read_request && read_tap[8] == half;
+        bank_we[bank]   = 1'b0;
+        bank_addr[bank] = read_tap[7:0];
+      end else begin
+        bank_ce[bank]   = write_here;
+        bank_we[bank]   = write_here;
+        bank_addr[bank] = fill_here ? fill_row : s5_lag[7:0];
+      end
+      bank_wdata[bank] = fill_here ? 32'd0 : s5_word;
+    end
+  end
+
+  tde_sram_256x32 u_est_bank0 (
+    .clk   (clk),
+    .ce    (bank_ce[0]),
+    .we    (bank_we[0]),
+    .addr  (bank_addr[0]),
+    .wdata (bank_wdata[0]),
+    .rdata (bank_rdata[0])
+  );
+
+  tde_sram_256x32 u_est_bank1 (
+    .clk   (clk),
+    .ce    (bank_ce[1]),
+    .we    (bank_we[1]),
+    .addr  (bank_addr[1]),
+    .wdata (bank_wdata[1]),
+    .rdata (bank_rdata[1])
+  );
+
+  tde_sram_256x32 u_est_bank2 (
+    .clk   (clk),
+    .ce    (bank_ce[2]),
+    .we    (bank_we[2]),
+    .addr  (bank_addr[2]),
+    .wdata (bank_wdata[2]),
+    .rdata (bank_rdata[2])
+  );
+
+  tde_sram_256x32 u_est_bank3 (
+    .clk   (clk),
+    .ce    (bank_ce[3]),
+    .we    (bank_we[3]),
+    .addr  (bank_addr[3]),
+    .wdata (bank_wdata[3]),
+    .rdata (bank_rdata[3])
+  );
+
+  // SHARED READ PORT
+  always_ff @(posedge clk) begin
+    read_bank_d1 <= {active, est_rd_tap[8]};
+    read_bank_d2 <= read_bank_d1;
+  end
+
+  assign est_rd_data = bank_rdata[read_bank_d2];
+
+endmodule
