@@ -1,0 +1,666 @@
+import argparse
+import sys
+from dataclasses import dataclass, field, replace
+
+import numpy as np
+from numpy.lib.stride_tricks import sliding_window_view
+
+# CONSTANTS
+LEVEL_D = 64
+PN_AMP = 256
+LAG_P = 10
+CURSOR_C = 10
+NB = 3780
+FB_TAPS = 256
+SYNC_MIN = 2048
+ACQ_MIN = 3072
+FB_DEPTH = 5120
+EST_TAPS = 512
+FFF_TAPS = 32
+REPLICA_TAIL = 512
+HEAD_LEN = LAG_P + CURSOR_C
+MAX_LEVEL = (1, 3, 5, 7)
+CONSTELLATION_NAMES = ("4QAM", "16QAM", "32QAM", "64QAM")
+
+
+# FIXED-POINT HELPERS
+def sat(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return low if value < low else high if value > high else value
+
+
+def sat_array(values, bits):
+    return np.clip(values, -(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+
+
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def trunc_div(numerator, denominator):
+    quotient = abs(numerator) // abs(denominator)
+    return quotient if (numerator < 0) == (denominator < 0) else -quotient
+
+
+def even(position):
+    return position & ~1
+
+
+# CONFIGURATION WORD
+CONFIG_FIELDS = (("header_mode", 0, 2), ("constellation", 2, 2), ("avg_shift", 4, 3),
+                 ("mu_ff", 7, 4), ("mu_fb", 11, 4), ("max_miss", 15, 3),
+                 ("est_threshold", 18, 12))
+DEFAULT_WORD = 0x0301CF2E
+
+
+@dataclass(frozen=True)
+class Config:
+    header_mode: int = 2
+    constellation: int = 3
+    avg_shift: int = 2
+    mu_ff: int = 14
+    mu_fb: int = 9
+    max_miss: int = 3
+    est_threshold: int = 192
+
+    @classmethod
+    def from_word(cls, word):
+        return cls(**{name: (word >> low) & ((1 << width) - 1) for name, low, width in CONFIG_FIELDS})
+
+    def word(self):
+        value = 0
+        for name, low, width in CONFIG_FIELDS:
+            field_value = getattr(self, name)
+            if not 0 <= field_value < (1 << width):
+                raise ValueError(f"{name}={field_value} does not fit in {width} bits")
+            value |= field_value << low
+        return value
+
+    def changed(self, **changes):
+        return replace(self, **changes)
+
+
+# HEADER MODES
+@dataclass(frozen=True)
+class HeaderMode:
+    code: int
+    name: str
+    degree: int
+    taps: tuple          # recurrence taps besides a[n]
+    header_len: int
+    corr_len: int
+    offset: int
+    window: int
+    shift: int
+
+    @property
+    def period(self):
+        return (1 << self.degree) - 1
+
+    @property
+    def frame_len(self):
+        return self.header_len + NB
+
+    @property
+    def clean_lags(self):
+        # Lags from this one on read body symbols and use four times est_threshold.
+        # PN595 has no cyclic part, so the higher threshold applies at every lag.
+        if self.code == 1:
+            return 0
+        return self.header_len - self.offset - self.corr_len + LAG_P + 1
+
+
+HEADER_MODES = (
+    HeaderMode(0, "PN420", 8, (1, 5, 6), 420, 255, 82, 255, 5),
+    HeaderMode(1, "PN595", 10, (3,), 595, 511, 0, 512, 6),
+    HeaderMode(2, "PN945", 9, (4,), 945, 511, 217, 511, 6),
+)
+
+
+def header_mode(code):
+    return HEADER_MODES[2 if code == 3 else code]
+
+
+# PN GENERATORS
+def m_sequence(mode):
+    bits = [1] + [0] * (mode.degree - 1)
+    while len(bits) < mode.period:
+        n = len(bits) - mode.degree
+        bit = bits[n]
+        for tap in mode.taps:
+            bit ^= bits[n + tap]
+        bits.append(bit)
+    return bits
+
+
+def measured_period(mode):
+    start = [1] + [0] * (mode.degree - 1)
+    state = list(start)
+    for steps in range(1, (1 << mode.degree) + 1):
+        bit = state[0]
+        for tap in mode.taps:
+            bit ^= state[tap]
+        state = state[1:] + [bit]
+        if state == start:
+            return steps
+    return None
+
+
+def chip(bit):
+    return 1 - 2 * bit
+
+
+_chip_cache = {}
+
+
+def header_chips(mode):
+    key = ("header", mode.code)
+    if key not in _chip_cache:
+        bits = m_sequence(mode)
+        start = (mode.period - mode.offset) % mode.period
+        _chip_cache[key] = np.array(
+            [chip(bits[(start + i) % mode.period]) for i in range(mode.header_len)], dtype=np.int64)
+    return _chip_cache[key]
+
+
+def corr_sequence(mode):
+    key = ("corr", mode.code)
+    if key not in _chip_cache:
+        bits = m_sequence(mode)
+        _chip_cache[key] = np.array([chip(bits[n]) for n in range(mode.corr_len)], dtype=np.int64)
+    return _chip_cache[key]
+
+
+# TRANSMITTER
+def constellation_points(code):
+    top = MAX_LEVEL[code]
+    levels = range(-top, top + 1, 2)
+    return [(i, q) for q in levels for i in levels
+            if not (code == 2 and abs(i) == 5 and abs(q) == 5)]
+
+
+def body_power(constellation):
+    points = constellation_points(constellation)
+    return LEVEL_D ** 2 * sum(i * i + q * q for i, q in points) / len(points)
+
+
+class SymbolSource:
+    """xorshift64*, so that committed test data never depends on a library's generator."""
+
+    MASK = (1 << 64) - 1
+
+    def __init__(self, seed):
+        self.state = ((seed + 1) * 0x9E3779B97F4A7C15) & self.MASK or 1
+
+    def draw(self, count, size):
+        values = []
+        for _ in range(size):
+            self.state ^= self.state >> 12
+            self.state ^= (self.state << 25) & self.MASK
+            self.state ^= self.state >> 27
+            values.append((((self.state * 0x2545F4914F6CDD1D) & self.MASK) >> 32) % count)
+        return np.array(values, dtype=np.int64)
+
+
+@dataclass
+class Transmission:
+    i: np.ndarray
+    q: np.ndarray
+    header_starts: list
+    bodies: list         # per frame, (NB, 2) levels
+
+    def frame_at(self, header_start):
+        try:
+            return self.header_starts.index(header_start)
+        except ValueError:
+            return None
+
+
+def transmit(mode_code, constellations, seed, lead=0):
+    """One frame per entry of constellations, after lead body symbols of filler."""
+    mode = header_mode(mode_code)
+    source = SymbolSource(seed)
+    header = header_chips(mode) * PN_AMP
+
+    pieces_i, pieces_q, starts, bodies = [], [], [], []
+    if lead:
+        points = np.array(constellation_points(constellations[0]), dtype=np.int64)
+        filler = points[source.draw(len(points), lead)] * LEVEL_D
+        pieces_i.append(filler[:, 0])
+        pieces_q.append(filler[:, 1])
+
+    position = lead
+    for constellation in constellations:
+        points = np.array(constellation_points(constellation), dtype=np.int64)
+        levels = points[source.draw(len(points), NB)]
+        pieces_i += [header, levels[:, 0] * LEVEL_D]
+        pieces_q += [header, levels[:, 1] * LEVEL_D]
+        starts.append(position)
+        bodies.append(levels)
+        position += mode.frame_len
+    return Transmission(np.concatenate(pieces_i), np.concatenate(pieces_q), starts, bodies)
+
+
+def concatenate(first, second):
+    offset = len(first.i)
+    return Transmission(np.concatenate([first.i, second.i]), np.concatenate([first.q, second.q]),
+                        first.header_starts + [start + offset for start in second.header_starts],
+                        first.bodies + second.bodies)
+
+
+# CHANNEL
+CHANNEL_FRACTION = 14
+
+
+def channel(tx_i, tx_q, paths, snr_db=None, signal_power=None, seed=0):
+    """Paths are (delay, complex gain) pairs.  A negative delay is a pre-echo."""
+    length = len(tx_i)
+    acc_i = np.zeros(length, dtype=np.int64)
+    acc_q = np.zeros(length, dtype=np.int64)
+    for delay, gain in paths:
+        gain = complex(gain)
+        gain_i = int(round(gain.real * (1 << CHANNEL_FRACTION)))
+        gain_q = int(round(gain.imag * (1 << CHANNEL_FRACTION)))
+        shifted_i = np.zeros(length, dtype=np.int64)
+        shifted_q = np.zeros(length, dtype=np.int64)
+        if delay >= 0:
+            shifted_i[delay:] = tx_i[:length - delay]
+            shifted_q[delay:] = tx_q[:length - delay]
+        else:
+            shifted_i[:length + delay] = tx_i[-delay:]
+            shifted_q[:length + delay] = tx_q[-delay:]
+        acc_i += gain_i * shifted_i - gain_q * shifted_q
+        acc_q += gain_i * shifted_q + gain_q * shifted_i
+
+    if snr_db is not None:
+        rng = np.random.default_rng(seed)
+        sigma = np.sqrt(signal_power / 2.0 / 10.0 ** (snr_db / 10.0)) * (1 << CHANNEL_FRACTION)
+        acc_i += np.rint(rng.standard_normal(length) * sigma).astype(np.int64)
+        acc_q += np.rint(rng.standard_normal(length) * sigma).astype(np.int64)
+
+    half = 1 << (CHANNEL_FRACTION - 1)
+    return (sat_array((acc_i + half) >> CHANNEL_FRACTION, 12),
+            sat_array((acc_q + half) >> CHANNEL_FRACTION, 12))
+
+
+# RECEIVER RECORDS
+@dataclass(frozen=True)
+class Output:
+    first: int
+    dec_i: int
+    dec_q: int
+    eq_i: int
+    eq_q: int
+
+    def word(self):
+        dec = (self.dec_q << 3) | self.dec_i
+        return (self.first << 30) | (dec << 24) | ((self.eq_q & 0xFFF) << 12) | (self.eq_i & 0xFFF)
+
+
+@dataclass
+class FrameRecord:
+    header_start: int
+    config: Config
+    hit: bool
+    peak: int
+    peak_lag: int
+    estimate: tuple = None       # hq, I and Q
+    reciprocal: tuple = None     # g, I and Q
+    levels: np.ndarray = None    # decisions, (NB, 2)
+    first_output: int = None
+    read_before_stream: bool = False
+
+
+@dataclass
+class SyncEvent:
+    kind: str                    # config, lock, miss, resync, mode_change
+    position: int
+    detail: dict = field(default_factory=dict)
+
+
+# RECEIVER
+class Receiver:
+    def __init__(self, config=None, fb_taps=FB_TAPS, acq_lead=0, resync_lead=0):
+        self.config = Config.from_word(DEFAULT_WORD) if config is None else config
+        if fb_taps % 16 or not 96 <= fb_taps <= 320:
+            raise ValueError("FB_TAPS must be a multiple of 16 from 96 to 320")
+        self.fb_taps = fb_taps
+        # The write pointer at an acquisition decision and at the last miss depends on
+        # timing, which a symbol-level model lacks.  It is taken as the end of the
+        # window that correlation read, plus these leads.
+        self.acq_lead = acq_lead
+        self.resync_lead = resync_lead
+
+    # STREAM ACCESS
+    def samples(self, start, stop):
+        if start >= 0:
+            return self.r_i[start:stop], self.r_q[start:stop]
+        # Symbols before the stream were never written.  They read as zero here, and
+        # the frame is flagged.
+        self.read_before_stream = True
+        pad = np.zeros(-start, dtype=np.int64)
+        return np.concatenate([pad, self.r_i[:stop]]), np.concatenate([pad, self.r_q[:stop]])
+
+    # CORRELATION
+    def correlate(self, base, mode):
+        length = mode.corr_len
+        seg_i, seg_q = self.samples(base, base + EST_TAPS - 1 + length)
+        reference = corr_sequence(mode)
+        corr_i = sliding_window_view(seg_i, length) @ reference
+        corr_q = sliding_window_view(seg_q, length) @ reference
+        # 22-bit accumulators cannot wrap, since 511 * 2048 < 2**21.
+        h_i = sat_array((corr_i + corr_q) >> mode.shift, 16)
+        h_q = sat_array((corr_q - corr_i) >> mode.shift, 16)
+        return h_i, h_q
+
+    @staticmethod
+    def peak(h_i, h_q, lags):
+        l1 = np.abs(h_i[:lags]) + np.abs(h_q[:lags])
+        lag = int(np.argmax(l1))
+        return int(l1[lag]), lag
+
+    @staticmethod
+    def threshold(est_i, est_q, mode, est_threshold):
+        limit = np.full(EST_TAPS, est_threshold, dtype=np.int64)
+        limit[mode.clean_lags:] *= 4
+        used = (np.abs(est_i) + np.abs(est_q)) >= limit
+        return np.where(used, est_i, 0), np.where(used, est_q, 0)
+
+    # REPLICA
+    @staticmethod
+    def replica(hq_i, hq_q, mode):
+        signs = header_chips(mode)
+        full_i = np.convolve(hq_i - hq_q, signs)
+        full_q = np.convolve(hq_i + hq_q, signs)
+
+        # rep(t) sits at index t + P of the full convolution
+        index = np.concatenate([mode.header_len + LAG_P + np.arange(REPLICA_TAIL),
+                                np.arange(HEAD_LEN)])
+        inside = index < len(full_i)
+        index = np.minimum(index, len(full_i) - 1)
+        rep_i = np.where(inside, full_i[index], 0)
+        rep_q = np.where(inside, full_q[index], 0)
+        return sat_array(rep_i >> 4, 16), sat_array(rep_q >> 4, 16)
+
+    def body_samples(self, body_start, rep_i, rep_q):
+        raw_i, raw_q = self.samples(body_start, body_start + NB + CURSOR_C)
+        u_i = raw_i.copy()
+        u_q = raw_q.copy()
+
+        tail = slice(0, REPLICA_TAIL)
+        u_i[tail] = sat_array(raw_i[tail] - rep_i[:REPLICA_TAIL], 14)
+        u_q[tail] = sat_array(raw_q[tail] - rep_q[:REPLICA_TAIL], 14)
+
+        head = slice(NB - LAG_P, NB + CURSOR_C)
+        u_i[head] = sat_array(raw_i[head] - rep_i[REPLICA_TAIL:], 14)
+        u_q[head] = sat_array(raw_q[head] - rep_q[REPLICA_TAIL:], 14)
+        return u_i, u_q
+
+    # TAP SEEDING
+    def seed(self, hq_i, hq_q, mode):
+        main_i, main_q = int(hq_i[LAG_P]), int(hq_q[LAG_P])
+        power = main_i * main_i + main_q * main_q
+        if power == 0:
+            g_i = g_q = 0
+        else:
+            g_i = sat(trunc_div(main_i << 24, power), 16)
+            g_q = sat(trunc_div(-main_q << 24, power), 16)
+
+        fff_i = np.zeros(FFF_TAPS, dtype=np.int64)
+        fff_q = np.zeros(FFF_TAPS, dtype=np.int64)
+        fff_i[CURSOR_C] = g_i
+        fff_q[CURSOR_C] = g_q
+
+        # precursors, first-order inverse of each pre-echo
+        for ahead in range(1, LAG_P + 1):
+            pre_i, pre_q = int(hq_i[LAG_P - ahead]), int(hq_q[LAG_P - ahead])
+            ratio_i = (pre_i * g_i - pre_q * g_q) >> 12
+            ratio_q = (pre_i * g_q + pre_q * g_i) >> 12
+            fff_i[CURSOR_C - ahead] = sat(-((ratio_i * g_i - ratio_q * g_q) >> 12), 16)
+            fff_q[CURSOR_C - ahead] = sat(-((ratio_i * g_q + ratio_q * g_i) >> 12), 16)
+
+        # post-cursor echoes
+        lags = LAG_P + np.arange(1, self.fb_taps + 1)
+        echo_i = hq_i[lags]
+        echo_q = hq_q[lags]
+        fbf_i = sat_array((echo_i * g_i - echo_q * g_q) >> 12, 16)
+        fbf_q = sat_array((echo_i * g_q + echo_q * g_i) >> 12, 16)
+        fbf_i[lags >= mode.window] = 0
+        fbf_q[lags >= mode.window] = 0
+        return (g_i, g_q), (fff_i, fff_q), (fbf_i, fbf_q)
+
+    # SLICER
+    @staticmethod
+    def slicer(y_i, y_q, constellation):
+        top = MAX_LEVEL[constellation]
+        lev_i = min(max(2 * (y_i >> 7) + 1, -top), top)
+        lev_q = min(max(2 * (y_q >> 7) + 1, -top), top)
+        if constellation == 2 and abs(lev_i) == 5 and abs(lev_q) == 5:
+            if abs(y_q) < abs(y_i):
+                lev_q = 3 if lev_q > 0 else -3
+            else:
+                lev_i = 3 if lev_i > 0 else -3
+        return lev_i, lev_q
+
+    # EQUALIZER
+    def equalize(self, u_i, u_q, fff, fbf, config):
+        fb_taps = self.fb_taps
+
+        # Taps are held reversed, so every sum is a dot product with a slice of the
+        # zero-padded sample line or decision history.
+        fff_i, fff_q = fff[0][::-1].copy(), fff[1][::-1].copy()
+        fbf_i, fbf_q = fbf[0][::-1].copy(), fbf[1][::-1].copy()
+        line_i = np.concatenate([np.zeros(FFF_TAPS - 1, dtype=np.int64), u_i])
+        line_q = np.concatenate([np.zeros(FFF_TAPS - 1, dtype=np.int64), u_q])
+        dec_i = np.zeros(fb_taps + NB, dtype=np.int64)
+        dec_q = np.zeros(fb_taps + NB, dtype=np.int64)
+        errors = []
+        outputs = []
+
+        for n in range(NB):
+            window_i = line_i[n + CURSOR_C:n + CURSOR_C + FFF_TAPS]
+            window_q = line_q[n + CURSOR_C:n + CURSOR_C + FFF_TAPS]
+            z_i = int(fff_i @ window_i - fff_q @ window_q)
+            z_q = int(fff_i @ window_q + fff_q @ window_i)
+
+            history_i = dec_i[n:n + fb_taps]
+            history_q = dec_q[n:n + fb_taps]
+            f_i = int(fbf_i @ history_i - fbf_q @ history_q)
+            f_q = int(fbf_i @ history_q + fbf_q @ history_i)
+
+            y_i = sat((z_i >> 12) - (f_i >> 6), 14)
+            y_q = sat((z_q >> 12) - (f_q >> 6), 14)
+            lev_i, lev_q = self.slicer(y_i, y_q, config.constellation)
+            dec_i[n + fb_taps] = lev_i
+            dec_q[n + fb_taps] = lev_q
+            errors.append((y_i - LEVEL_D * lev_i, y_q - LEVEL_D * lev_q))
+            outputs.append(Output(int(n == 0), (lev_i + 7) // 2, (lev_q + 7) // 2,
+                                  sat(y_i, 12), sat(y_q, 12)))
+
+            # update with the error of symbol n-2
+            if n < 2:
+                continue
+            e_i, e_q = errors[n - 2]
+            if config.mu_ff:
+                old_i = line_i[n - 2 + CURSOR_C:n - 2 + CURSOR_C + FFF_TAPS]
+                old_q = line_q[n - 2 + CURSOR_C:n - 2 + CURSOR_C + FFF_TAPS]
+                fff_i = sat_array(fff_i - rnd(e_i * old_i + e_q * old_q, config.mu_ff), 16)
+                fff_q = sat_array(fff_q - rnd(e_q * old_i - e_i * old_q, config.mu_ff), 16)
+            if config.mu_fb:
+                old_i = dec_i[n - 2:n - 2 + fb_taps]
+                old_q = dec_q[n - 2:n - 2 + fb_taps]
+                fbf_i = sat_array(fbf_i + rnd(e_i * old_i + e_q * old_q, config.mu_fb), 16)
+                fbf_q = sat_array(fbf_q + rnd(e_q * old_i - e_i * old_q, config.mu_fb), 16)
+
+        levels = np.stack([dec_i[fb_taps:], dec_q[fb_taps:]], axis=1)
+        return outputs, levels
+
+    # FRAME SYNC AND SCHEDULE
+    def run(self, r_i, r_q, config_events=()):
+        """config_events holds (position, Config): the configuration arrives when
+        position symbols have been accepted."""
+        self.r_i = np.asarray(r_i, dtype=np.int64)
+        self.r_q = np.asarray(r_q, dtype=np.int64)
+        stream_len = len(self.r_i)
+        events = sorted(config_events, key=lambda event: event[0])
+        next_event = 0
+
+        self.outputs = []
+        self.frames = []
+        self.log = []
+        self.read_before_stream = False
+        pending = self.config
+        mode_code = header_mode(pending.header_mode).code
+        sets_i = [np.zeros(EST_TAPS, dtype=np.int64) for _ in range(2)]
+        sets_q = [np.zeros(EST_TAPS, dtype=np.int64) for _ in range(2)]
+        valid = [False, False]
+        active = 0
+        tracking = False
+        search_base = 0
+        expected = 0
+        misses = 0
+
+        while True:
+            mode = header_mode(mode_code)
+
+            # ACQUISITION
+            if not tracking:
+                window_end = search_base + EST_TAPS - 1 + mode.corr_len
+                decision_wp = window_end + self.acq_lead
+                if next_event < len(events) and events[next_event][0] <= decision_wp:
+                    position, pending = events[next_event]
+                    next_event += 1
+                    mode_code = header_mode(pending.header_mode).code
+                    search_base = even(position)
+                    valid = [False, False]
+                    self.log.append(SyncEvent("config", position, {"mode": mode_code}))
+                    continue
+                if window_end > stream_len:
+                    break
+
+                h_i, h_q = self.correlate(search_base, mode)
+                peak, lag = self.peak(h_i, h_q, EST_TAPS)
+                if peak >= ACQ_MIN:
+                    expected = search_base + lag - mode.offset
+                    # This frame's CORR would read before sb, where nothing may be
+                    # stored yet, so tracking waits for the next header.
+                    if lag < LAG_P:
+                        expected += mode.frame_len
+                    tracking = True
+                    misses = 0
+                    self.log.append(SyncEvent("lock", expected, {"peak": peak, "base": search_base}))
+                    continue
+
+                write_pointer = even(decision_wp)
+                if (write_pointer - search_base - 512) % FB_DEPTH > 2048:
+                    search_base = write_pointer
+                else:
+                    search_base += 512
+                continue
+
+            # CONFIGURATION RECORD
+            header_start = expected
+            while next_event < len(events) and events[next_event][0] <= header_start:
+                pending = events[next_event][1]
+                next_event += 1
+            record_config = pending
+            if header_mode(record_config.header_mode).code != mode_code:
+                mode_code = header_mode(record_config.header_mode).code
+                tracking = False
+                search_base = header_start
+                valid = [False, False]
+                self.log.append(SyncEvent("mode_change", header_start, {"mode": mode_code}))
+                continue
+
+            # CORR
+            base = header_start + mode.offset - LAG_P
+            window_end = base + EST_TAPS - 1 + mode.corr_len
+            if window_end > stream_len:
+                break
+            self.read_before_stream = False
+            h_i, h_q = self.correlate(base, mode)
+            h_i[mode.window:] = 0
+            h_q[mode.window:] = 0
+            peak, lag = self.peak(h_i, h_q, mode.window)
+            hit = lag == LAG_P and peak >= SYNC_MIN
+            record = FrameRecord(header_start, record_config, hit, peak, lag,
+                                 read_before_stream=self.read_before_stream)
+            self.frames.append(record)
+            expected = header_start + mode.frame_len
+
+            if not hit:
+                misses += 1
+                self.log.append(SyncEvent("miss", header_start, {"peak": peak, "lag": lag}))
+                if misses >= max(1, record_config.max_miss):
+                    tracking = False
+                    search_base = even(window_end + self.resync_lead)
+                    mode_code = header_mode(pending.header_mode).code
+                    valid = [False, False]
+                    self.log.append(SyncEvent("resync", search_base))
+                continue
+            misses = 0
+
+            idle = 1 - active
+            if valid[active]:
+                shift = record_config.avg_shift
+                sets_i[idle] = sets_i[active] + ((h_i - sets_i[active]) >> shift)
+                sets_q[idle] = sets_q[active] + ((h_q - sets_q[active]) >> shift)
+            else:
+                sets_i[idle] = h_i.copy()
+                sets_q[idle] = h_q.copy()
+            valid[idle] = True
+            active = idle
+
+            # CONV AND SEED
+            hq_i, hq_q = self.threshold(sets_i[active], sets_q[active], mode,
+                                        record_config.est_threshold)
+            record.estimate = (hq_i, hq_q)
+            rep_i, rep_q = self.replica(hq_i, hq_q, mode)
+            record.reciprocal, fff, fbf = self.seed(hq_i, hq_q, mode)
+
+            # BODY
+            body_start = header_start + mode.header_len
+            if body_start + NB + CURSOR_C > stream_len:
+                break
+            u_i, u_q = self.body_samples(body_start, rep_i, rep_q)
+            record.read_before_stream |= self.read_before_stream
+            outputs, record.levels = self.equalize(u_i, u_q, fff, fbf, record_config)
+            record.first_output = len(self.outputs)
+            self.outputs.extend(outputs)
+
+        return self.outputs
+
+
+# COMMAND LINE
+def read_stimulus(path):
+    r_i, r_q = [], []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if not line:
+                continue
+            word = int(line, 16)
+            r_i.append(((word & 0xFFF) ^ 0x800) - 0x800)
+            r_q.append((((word >> 12) & 0xFFF) ^ 0x800) - 0x800)
+    return np.array(r_i, dtype=np.int64), np.array(r_q, dtype=np.int64)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="run the receiver on a stimulus file")
+    parser.add_argument("stimulus", help="one {Q, I} word of 24 bits a line, in hex")
+    parser.add_argument("--config", default=hex(DEFAULT_WORD), help="configuration word")
+    parser.add_argument("--fb-taps", type=int, default=FB_TAPS)
+    args = parser.parse_args()
+
+    r_i, r_q = read_stimulus(args.stimulus)
+    receiver = Receiver(Config.from_word(int(args.config, 0)), args.fb_taps)
+    for output in receiver.run(r_i, r_q):
+        print(f"{output.word():08x}")
+    for event in receiver.log:
+        print(f"{event.kind} at {event.position} {event.detail}", file=sys.stderr)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
