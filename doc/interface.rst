@@ -140,8 +140,9 @@ Resets at the ports
 event                               seen at the ports
 ==================================  ============================================================
 ``rst_n`` low                       ``sym_in_ready`` and ``eq_out_valid`` 0 at once; ring unaffected
-``rst_n`` rises                     ``sym_in_ready`` rises after the third ``clk`` edge; a symbol
-                                    offered then is taken at the fourth; acquisition starts
+``rst_n`` rises                     ``sym_in_ready`` rises once the held configuration has crossed
+                                    (about 10 ``ring_clk`` cycles, never before the third ``clk``
+                                    edge); a symbol offered in its first cycle is taken
 ``ring_rst_n`` low                  ``ring_sdo`` 0; ``clk`` domain and configuration in use unaffected
 ``ring_rst_n`` rises                ring inputs on the first two ``ring_clk`` edges are ignored;
                                     the third edge takes its shift or update

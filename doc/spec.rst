@@ -32,7 +32,8 @@ name                           value    meaning
 ``C``                          10       FFF cursor tap (future samples in the FFF)
 ``NB``                         3780     body symbols per frame
 ``FB_TAPS``                    256      feedback span, 96 to 320, a multiple of 16
-``SYNC_MIN``                   2048     least peak (L1 norm) accepted as a header
+``SYNC_MIN``                   2048     least peak (L1 norm) of a tracked header
+``ACQ_MIN``                    3072     least peak (L1 norm) that acquisition accepts
 ``FB_DEPTH``                   5120     frame-buffer symbols
 =============================  =======  ==============================================
 
@@ -133,8 +134,16 @@ header-mode change.
 
 The peak of a correlation is the largest ``|h_I| + |h_Q|`` over the window,
 at the lowest lag that has it. Users of the estimate read it through a
-threshold: a tap whose ``|h_I| + |h_Q|`` is below ``est_threshold`` reads as
-zero. We write ``hq`` for the thresholded estimate.
+threshold: a tap whose ``|h_I| + |h_Q|`` is below the threshold of its lag
+reads as zero. We write ``hq`` for the thresholded estimate.
+
+The threshold is ``est_threshold`` where the correlation window lies inside
+the header, that is for lags up to ``Lh - offset - L + P`` (93 for PN420 and
+227 for PN945), and four times ``est_threshold`` above that and at every
+PN595 lag. Beyond that lag the window runs into the body, and body data and
+the partial correlation of the header leave a floor of up to 630 at 64QAM in
+a frame with no averaging yet, while the clean lags stay below 300. PN595 is
+not cyclic, so all its lags carry the floor.
 
 Frame sync
 ----------
@@ -144,9 +153,14 @@ The controller is in acquisition or in tracking.
 **Acquisition.** The search starts at a base ``sb``, the write pointer at
 entry (or the expected header start after a header-mode change). A trial
 waits until ``wp - sb >= 511 + L`` and correlates lags 0 to 511 at
-``r[sb + k + n]``, with no window. If the peak is at least ``SYNC_MIN`` the
+``r[sb + k + n]``, with no window. If the peak is at least ``ACQ_MIN`` the
 header is found at ``pr = sb + k_peak`` and ``hs = pr - offset``, and the
-controller tracks from that frame. Otherwise ``sb`` moves on by 512, or
+controller tracks from that frame. If ``k_peak`` is below ``P`` the frame's
+own correlation would read symbols before ``sb``, which may never have been
+stored, so tracking starts with the next header instead. ``ACQ_MIN`` is
+above ``SYNC_MIN`` because a window that holds only the 217-chip prefix or
+postfix of a PN945 header reaches 2,455 for a main path at 45 degrees, which
+would lock on the wrong chip. Otherwise ``sb`` moves on by 512, or
 jumps to ``wp`` when ``(wp - sb - 512) mod 5120`` is above 2048. Any configuration received in
 acquisition is applied at once and restarts the search at ``wp``. No body
 leaves in acquisition.
@@ -223,8 +237,8 @@ integers, with ``sg`` the chip sign,
 ``rep_I = sat_16((sum sg*(hq_I - hq_Q)) >>> 4)``, ``rep_Q = sat_16((sum sg*(hq_I + hq_Q)) >>> 4)``.
 
 CONV computes the tail ``t = Lh + m`` for m = 0 to 511 (replica index m)
-and the head of the next header ``t = -P + i`` for i = 0 to P-1 (replica
-index 512 + i). It runs 16 outputs at a time (lanes), with ``hq[k]``
+and the head of the next header ``t = -P + i`` for i = 0 to P+C-1 (replica
+index 512 + i), 34 passes of 16 outputs in all. It runs 16 outputs at a time (lanes), with ``hq[k]``
 broadcast from k = 511 down to 0 and each lane's chip taken from a shifting
 window of the chip generator. A replica word holds two samples: the even
 index in bits 31:0 and the odd one in 63:32, I below Q, 16 bits each.
@@ -236,15 +250,14 @@ The body reader forms the equalizer's samples from the body at
 body index m                    ``u[m]``
 ==============================  ===========================================
 0 to 511                        ``sat_14(r[bs+m] - rep(m))``
-3780 - P to 3779                ``sat_14(r[bs+m] - rep(512 + m - 3780 + P))``
-other m below 3780              ``r[bs+m]``
-3780 to 3780 + C - 1            ``r[bs+m]``, the next header unchanged
+3780 - P to 3780 + C - 1        ``sat_14(r[bs+m] - rep(512 + m - 3780 + P))``
+other m                         ``r[bs+m]``
 ==============================  ===========================================
 
 The head term removes the next header's chips that arrive early through a
-path ahead of the main one. The last ``C`` samples let the FFF finish the
-last body symbols with real samples rather than zeros, and are never
-output.
+path ahead of the main one, and the header itself from the ``C`` samples
+after the body. Those samples let the FFF finish the last body symbols with
+the body's own echoes rather than zeros, and are never output.
 
 Tap seeding
 -----------
@@ -255,13 +268,20 @@ sequential divider:
 ``g_I = sat_16(trunc(hq_I[P] * 2^24 / |hq[P]|^2))``, ``g_Q = sat_16(trunc(-hq_Q[P] * 2^24 / |hq[P]|^2))``
 
 where ``trunc`` rounds toward zero and ``g = 0`` if ``|hq[P]|^2 = 0``. The
-FFF cursor tap ``f[C]`` gets ``g`` and the other 31 FFF taps get zero. Each
-FBF tap is the post-cursor echo over the main path:
+FFF cursor tap ``f[C]`` gets ``g``. The ``P`` taps ahead of it get the
+first-order inverse of the pre-echoes, for j = 1 to P:
+
+``q_j = (hq[P-j] * g) >>> 12`` (exact, per component of the complex product),
+``f[C-j] = sat_16(-((q_j * g) >>> 12))``
+
+and the other FFF taps get zero. Without these taps a pre-echo of 0.5 closes
+the 16QAM eye at every body start, and the decision-directed adaptation
+cannot open it. Each FBF tap is the post-cursor echo over the main path:
 
 ``b[k] = sat_16((hq[P+k] * g) >>> 12)`` for k = 1 to FB_TAPS, per component of the complex product,
 
 and ``b[k] = 0`` where ``P + k >= W``, so taps beyond the usable span of
-the header mode start at zero. Precursor taps are left to the adaptation.
+the header mode start at zero.
 
 Equalizer
 ---------
@@ -359,8 +379,11 @@ edge of its clock after release. ``scan_mode`` bypasses both synchronizers.
   estimate valid flags and output stage are cleared, ``sym_in_ready`` and
   ``eq_out_valid`` are 0 until the domain is out of reset, and the
   controller then acquires. ``cfg_pending`` takes the defaults and the main
-  side requests a reload of the held configuration. The ring domain keeps
-  running and keeps its registers.
+  side requests a reload of the held configuration. ``sym_in_ready`` stays
+  0 until that reload has arrived, so that acquisition starts in the
+  configured mode and no symbol taken after the reset is thrown away by a
+  restart of the search. The ring domain keeps running and keeps its
+  registers.
 * **Ring reset alone.** The shift register, the pending flag, the request
   and the status copy are cleared. The shadow and held registers keep their
   values, so the configuration in use is kept. Shifts and updates before

@@ -8,7 +8,9 @@ package tde_pkg;
   localparam int PN_AMP    = 256;    // chip amplitude on I and Q
   localparam int LAG_P     = 10;     // lag of the main path
   localparam int CURSOR_C  = 10;     // FFF cursor tap
-  localparam int SYNC_MIN  = 2048;   // least accepted peak
+  localparam int SYNC_MIN  = 2048;   // least peak of a tracked header
+  localparam int ACQ_MIN   = 3072;   // least peak that acquisition accepts
+  localparam int HEAD_LEN  = 20;     // replica head, LAG_P + CURSOR_C
   localparam int READY_MAX = 5116;   // occupancy that stops the input
 
   // HEADER MODES
@@ -51,6 +53,15 @@ package tde_pkg;
       MODE_PN420: window_len = 10'd255;
       MODE_PN595: window_len = 10'd512;
       default:    window_len = 10'd511;
+    endcase
+  endfunction
+
+  // lags above this compare with four times est_threshold; PN595 has none below
+  function automatic logic clean_lag(input logic [1:0] mode, input logic [8:0] lag);
+    case (mode)
+      MODE_PN420: clean_lag = (lag <= 9'd93);
+      MODE_PN595: clean_lag = 1'b0;
+      default:    clean_lag = (lag <= 9'd227);
     endcase
   endfunction
 
