@@ -315,28 +315,39 @@ with ``rnd(x, s) = (x + 2^(s-1)) >>> s`` per component, ``sat_16`` on the
 result, and no update when the step is 0 or n-2 is below 0.
 
 **Decision loop.** Each lane holds 16 taps and their decisions in rotating
-registers and does one complex shift-add product a cycle. The cycle-by-cycle
-schedule of symbol n, counted from the start of its slot:
+registers and does one complex shift-add product and one update a cycle.
+The schedule of symbol n, with cycle 0 the first after the edge that starts
+its slot, is below for spans up to 256 taps.
 
 =======  ====================================================================
 cycle    work
 =======  ====================================================================
-0-15     FFF lanes multiply taps 0-15 and 16-31, FBF lanes multiply taps
-         2 to FB_TAPS and tap 17, 33, ... in their own slots; all taps update
-16-17    last products accumulate
-18       FFF lane sums added, ``Z >>> 12``; FBF lane sums enter the adder tree
-19-20    adder tree (16 lanes at 256 taps, two levels a cycle)
-21       ``b_1 * d[n-1]`` (ready since cycle 7 of this slot) added last, ``y[n]`` registered
-22       slicer: ``d[n]`` and ``e[n]`` registered and sent to every lane
-23       ``d[n]`` shifted into each lane's history
+start    ``u[n+C]`` enters the delay line, the FBF histories move one place
+         from lane to lane, and both filters take ``e[n-2]``
+0-15     FFF lanes multiply taps c and 16+c, FBF lane L multiplies tap
+         16L+1+c by ``d[n-16L-1-c]`` (tap 1 masked in cycle 0), and the same
+         tap is updated with the sample or decision two places on
+0        copy of ``b_1`` before its update
+5        ``d[n-1]`` and ``e[n-1]`` arrive: ``d[n-1]`` enters lane 0 and the
+         ``b_1 * d[n-1]`` terms start
+6        ``b_1 * d[n-1]`` complete
+1-16     lane accumulation
+17       ``Z >>> 12``, adder tree levels 1 and 2
+18       tree levels 3 and 4, ``V = 64*(Z >>> 12) + 63 - b_1*d[n-1]``
+19       ``y[n] = sat_14((V - F') >>> 6)``, with ``F'`` the sum of taps 2 and up
+20       slicer: ``d[n]`` and ``e[n]`` registered
+21       result into ``eq_out``, ``eq_out_valid`` from cycle 22
 =======  ====================================================================
 
-``d[n]`` is needed next by ``b_1`` for ``y[n+1]``, 15 cycles after it is
-registered, and by tap 2 at the start of slot n+2. The loop from ``y[n]``
-through ``d[n]`` and ``b_1 * d[n]`` to ``y[n+1]`` holds three register
-stages of its 16 cycles, so the slicer's single cycle and the broadcast to
-every lane have a whole cycle each. The decision and error registers are replicated per lane group
-if placement needs it.
+Folding ``b_1 * d[n-1]`` into the feedforward term gives exactly the
+``y[n]`` of the formula above, because ``(Z >>> 12) - (F >>> 6)`` equals
+``(64*(Z >>> 12) - F + 63) >>> 6`` for integers. ``d[n]`` is registered at
+cycle 20 and is needed at cycle 5 of slot n+1, which is the same edge when
+slots run back to back, so the loop from the slicer through ``b_1`` to
+``y[n+1]`` has no spare cycle but each of its steps has a whole cycle. At
+272 to 320 taps the adder tree takes one more cycle and every step from
+cycle 19 on moves one later. The error and decision registers feed every
+lane and are replicated by lane group if placement needs it.
 
 Output stage
 ------------
@@ -416,8 +427,10 @@ synchronizer's first stage. Clock gates pass the clock while ``scan_en`` is
 1.
 
 Clock gates (``tde_clock_gate``) are used where a register group has a
-clear enable: the correlator lanes, the convolution lanes, the seeding unit
-and the ring's shadow register.
+clear enable: the correlator lanes, the convolution lanes, the seeding unit,
+the FFF and FBF lanes' rotating registers and the ring's shadow register.
+IHP has no enable flip-flop, so a gate per register group replaces a
+multiplexer per bit.
 
 Memories
 --------
