@@ -194,14 +194,15 @@ changes the active set that SEED reads.
 
 At PN945 and the line rate (7.56 Msymbol/s, 17.2 cycles a symbol) the header
 and the 283 body symbols that the largest lags read are stored 21,100 cycles
-after the header starts. CORR then takes 32 x 526 = 16,830 cycles and CONV
-33 x 532 = 17,560, and SEED about 600. The body starts some 56,100 cycles
-after its header and runs 3,790 x 16 = 60,640 cycles, ending 35,500 cycles
-before the next body can start. The equalizer is busy 75% of the time.
+after the header starts. CORR then takes 32 x 526 = 16,830 cycles, CONV
+34 x 529 = 17,990 plus up to 230 to place its chip generators, and SEED
+about 750. The body starts some 57,000 cycles after its header and runs
+3,790 x 16 = 60,640 cycles, ending about 36,400 cycles before the next body
+can start. The equalizer is busy 75% of the time.
 
 Frame-buffer occupancy is highest just before a body starts, when the
-body's first symbol is the tail and ``wp`` has run 56,100 / 17.2 = 3,262
-symbols past the header start: 3,262 - 945 = 2,317 symbols. During the body
+body's first symbol is the tail and ``wp`` has run 57,000 / 17.2 = 3,314
+symbols past the header start: 3,314 - 945 = 2,369 symbols. During the body
 the reader gains 1.2 cycles a symbol on the writer. With input offered ahead
 the input stops at 5,116 and the body then runs without a gap between
 slots. The tail is never closer than 5,116 to the write pointer, so
