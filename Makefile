@@ -1,0 +1,161 @@
+include tools/tools.mk
+
+THREADS := 8
+export THREADS
+
+# KIT VIEWS
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+IHP := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SKY130 := $(PDK_ROOT)/sky130A/libs.ref
+WIDE_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+NARROW_SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+SKY130_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+# Sign-off reads the platform's views, and the SRAM views that the platform lacks from the PDK, so the flow does the same.
+ihp_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(IHP)/sg13g2_sram/$(1)/$(2))
+export LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(call ihp_view,lef,$(WIDE_SRAM).lef) $(call ihp_view,lef,$(NARROW_SRAM).lef)
+# The platform's Liberty of the 512x64 SRAM gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for the 0.064 pF at
+# which its tables end. The flow reads mended copies, and sign-off lists those pins as macro pins.
+KIT_DIR := build/kit
+KIT_LIBS := $(KIT_DIR)/$(WIDE_SRAM)_slow_1p08V_125C.lib $(KIT_DIR)/$(WIDE_SRAM)_fast_1p32V_m55C.lib
+export SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_DIR)/$(WIDE_SRAM)_slow_1p08V_125C.lib $(call ihp_view,lib,$(NARROW_SRAM)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_DIR)/$(WIDE_SRAM)_fast_1p32V_m55C.lib $(call ihp_view,lib,$(NARROW_SRAM)_fast_1p32V_m55C.lib)
+export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# CELLS KEPT OUT OF SYNTHESIS AND REPAIR
+DONT_USE_IHP := sg13g2_sighold sg13g2_dfrbp_2
+DONT_USE_SKY130 := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# DESIGN
+export DESIGN_TOP := tde
+export BUILD_DIR ?= build/tde
+export SDC_FUNC := constraints/tde_func.sdc
+export NETLIST := $(BUILD_DIR)/synth/tde.v
+SKY130_DIR ?= build/tde_sky130
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_FILES ?= $(call design_files,designs/tde.json)
+SKY130_RTL_FILES ?= $(call design_files,designs/tde_sky130.json)
+FLOW_COMMON := flow/common.tcl
+
+# STAMPS
+# A stamp holds the digest of its inputs and a note of its settings, and is rewritten only when they change.
+stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: all synth synth-sky130 floorplan scan grid place picture check-floorplan check-kit early early-sky130 ci FORCE
+all: place
+
+# KIT
+$(KIT_DIR)/$(WIDE_SRAM)_%.lib: $(PLATFORM_DIR)/lib/$(WIDE_SRAM)_%.lib
+	@mkdir -p $(@D)
+	sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@
+
+# SYNTHESIS
+synth: $(NETLIST)
+$(BUILD_DIR)/stamps/synth: FORCE | $(KIT_LIBS)
+	@$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(KIT_LIBS),$(SLOW_LIB_FILES))
+$(NETLIST): export SYNTH_DIR = $(BUILD_DIR)/synth
+$(NETLIST): export SYNTH_TOP = tde
+$(NETLIST): export SYNTH_FILES = $(RTL_FILES)
+$(NETLIST): export SYNTH_LIBS = $(SLOW_LIB_FILES)
+$(NETLIST): export SYNTH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+$(NETLIST): export SYNTH_SDC = $(SDC_FUNC)
+$(NETLIST): export SYNTH_DONT_USE = $(DONT_USE_IHP)
+$(NETLIST): export SYNTH_TIE_HIGH = sg13g2_tiehi L_HI
+$(NETLIST): export SYNTH_TIE_LOW = sg13g2_tielo L_LO
+$(NETLIST): export SYNTH_MACROS = RM_IHPSG13_*
+$(NETLIST): export SYNTH_BUFFERS = sg13g2_buf_*
+$(NETLIST): export SYNTH_TIES = sg13g2_tie*
+$(NETLIST): $(BUILD_DIR)/stamps/synth
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE)
+	scripts/check_kit_cells.sh $@ sky130_
+
+synth-sky130: $(SKY130_DIR)/synth/tde.v
+$(SKY130_DIR)/stamps/synth: FORCE
+	@$(call stamp,$(SKY130_RTL_FILES) constraints/tde_sky130.sdc tools/synth.tcl,)
+$(SKY130_DIR)/synth/tde.v: export SYNTH_DIR = $(SKY130_DIR)/synth
+$(SKY130_DIR)/synth/tde.v: export SYNTH_TOP = tde
+$(SKY130_DIR)/synth/tde.v: export SYNTH_FILES = $(SKY130_RTL_FILES)
+$(SKY130_DIR)/synth/tde.v: export SYNTH_LIBS = $(SKY130)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(foreach macro,$(SKY130_MACROS),$(SKY130)/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+$(SKY130_DIR)/synth/tde.v: export SYNTH_LEF = $(SKY130)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__min.tlef
+$(SKY130_DIR)/synth/tde.v: export SYNTH_SDC = constraints/tde_sky130.sdc
+$(SKY130_DIR)/synth/tde.v: export SYNTH_DONT_USE = $(DONT_USE_SKY130)
+$(SKY130_DIR)/synth/tde.v: export SYNTH_TIE_HIGH = sky130_fd_sc_hd__conb_1 HI
+$(SKY130_DIR)/synth/tde.v: export SYNTH_TIE_LOW = sky130_fd_sc_hd__conb_1 LO
+$(SKY130_DIR)/synth/tde.v: export SYNTH_MACROS = sky130_sram_*
+$(SKY130_DIR)/synth/tde.v: export SYNTH_BUFFERS = sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_*
+$(SKY130_DIR)/synth/tde.v: export SYNTH_TIES = sky130_fd_sc_hd__conb_*
+$(SKY130_DIR)/synth/tde.v: $(SKY130_DIR)/stamps/synth
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE)
+
+# LAYOUT
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+$(BUILD_DIR)/stamps/floorplan: FORCE
+	@$(call stamp,$(NETLIST) $(SDC_FUNC) $(FLOW_COMMON) flow/floorplan.tcl $(KIT_LIBS),$(LEF_FILES) $(SLOW_LIB_FILES))
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/stamps/floorplan
+	@mkdir -p $(BUILD_DIR)/logs
+	$(call run_layout,floorplan)
+
+scan: $(BUILD_DIR)/2_scan.odb
+$(BUILD_DIR)/stamps/scan: FORCE
+	@$(call stamp,$(BUILD_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/scan.tcl,)
+$(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/stamps/scan
+	$(call run_layout,scan)
+
+grid: $(BUILD_DIR)/3_grid.odb
+$(BUILD_DIR)/stamps/grid: FORCE
+	@$(call stamp,$(BUILD_DIR)/2_scan.odb $(FLOW_COMMON) flow/grid.tcl,)
+$(BUILD_DIR)/3_grid.odb: $(BUILD_DIR)/stamps/grid
+	$(call run_layout,grid)
+
+place: $(BUILD_DIR)/4_place.odb
+$(BUILD_DIR)/stamps/place: FORCE
+	@$(call stamp,$(BUILD_DIR)/3_grid.odb $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl,)
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/stamps/place
+	$(call run_layout,place)
+
+# PICTURE
+# The picture is drawn large, since the drawing leaves out cells that come out under a pixel, and then shrunk to a small palette.
+picture: runs/tde_layout.png
+runs/tde_layout.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
+	@mkdir -p runs $(BUILD_DIR)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/4_place.def PICTURE_PNG=$(BUILD_DIR)/pictures/place.png PICTURE_WIDTH=1000 \
+	  openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/picture.log; false; }
+	magick $(BUILD_DIR)/pictures/place.png -resize 720x -colors 24 -strip $@
+
+# CHECKS
+check-kit: $(NETLIST)
+	scripts/check_kit_cells.sh $(NETLIST) sky130_
+
+# check_floorplan STAGE DEF: the floorplan and scan targets, held against one database
+check_floorplan = CHECK_STAGE=$(1) CHECK_DEF=$(2) openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan_$(1).log 2>&1; \
+  status=$$?; grep -E '^(ok|FAIL|CHECK)' $(BUILD_DIR)/logs/check_floorplan_$(1).log; exit $$status
+
+check-floorplan: $(BUILD_DIR)/2_scan.odb $(BUILD_DIR)/4_place.odb
+	@$(call check_floorplan,start,$(BUILD_DIR)/2_scan.def)
+	@$(call check_floorplan,placed,$(BUILD_DIR)/4_place.def)
+
+early: $(BUILD_DIR)/4_place.odb
+	signoff run signoff/tde.toml --early $(BUILD_DIR)/4_place.def
+
+early-sky130: $(SKY130_DIR)/synth/tde.v
+	signoff run signoff/tde_sky130.toml --early $(SKY130_DIR)/synth/tde.v
+
+ci: synth synth-sky130 place check-floorplan early early-sky130
+	signoff run signoff/tde.toml --only lock,design,bench
+
+# STAMP TARGETS
+$(BUILD_DIR)/stamps/floorplan: | $(NETLIST)
+$(BUILD_DIR)/stamps/scan: | $(BUILD_DIR)/1_floorplan.odb
+$(BUILD_DIR)/stamps/grid: | $(BUILD_DIR)/2_scan.odb
+$(BUILD_DIR)/stamps/place: | $(BUILD_DIR)/3_grid.odb
+
+FORCE:

@@ -1,0 +1,252 @@
+source flow/common.tcl
+
+load_stage 3_grid
+set block [ord::get_db_block]
+
+# The enable stays free in the layout so that the shift paths get hold repair and scan_en gets a buffer tree.
+unset_case_analysis [get_ports scan_en]
+
+# SETTINGS
+set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
+set_routing_layers -signal Metal2-Metal5
+
+# Each SRAM read net stays one short wire into its capture flop. A buffer on it would land outside the fence rows, far from both ends.
+foreach macro [get_cells -hierarchical *u_macro] {
+  set_dont_touch [get_nets -of_objects [get_pins [get_full_name $macro]/A_DOUT*]]
+}
+
+# CAPTURE FLOPS
+# Each capture flop is fixed in the fence rows right under its SRAM read pin, nearest row first, so that the read wire is a few microns long.
+foreach group [$block getGroups] {
+  if {![string match capture_* [$group getName]]} continue
+  set fence [lindex [[$group getRegion] getBoundaries] 0]
+  set fence_left [$fence xMin]
+  set fence_right [$fence xMax]
+  set macro [find_macro "[string range [$group getName] 8 end]\\.u_macro$"]
+  set down [expr {[$macro getOrient] eq "R0"}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [$fence yMin] && [$box yMax] <= [$fence yMax] && [$box xMax] > [$fence xMin] && [$box xMin] < [$fence xMax]} {
+      lappend rows [list [expr {$down ? -[$box yMin] : [$box yMin]}] $row]
+    }
+  }
+  set rows [lmap item [lsort -integer -index 0 $rows] {lindex $item 1}]
+  set free [lmap row $rows {[$row getBBox] xMin}]
+  set flops {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getInst] getGroup] eq $group} {
+        set pin [$iterm getBBox]
+        lappend flops [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$load getInst]]
+      }
+    }
+  }
+  foreach item [lsort -integer -index 0 $flops] {
+    lassign $item pin_x flop
+    set width [[$flop getMaster] getWidth]
+    set placed 0
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+      set row [lindex $rows $index]
+      set box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set x [expr {[$box xMin] + round(double($pin_x - $width / 2 - [$box xMin]) / $site) * $site}]
+      set x [expr {max($x, [lindex $free $index])}]
+      if {$x - ($pin_x - $width / 2) > $width || $x + $width > [$box xMax]} continue
+      $flop setOrient [$row getOrient]
+      $flop setLocation $x [$box yMin]
+      $flop setPlacementStatus FIRM
+      lset free $index [expr {$x + $width}]
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      error "no room for [$flop getName] under its pin in [$group getName]"
+    }
+  }
+
+  # The global placer fails on a fence whose members are all fixed, so the fence gives way to hard blockages over the room that the flops leave in its rows.
+  set region [$group getRegion]
+  foreach item $flops {
+    $group removeInst [lindex $item 1]
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  set taken {}
+  foreach item $flops {
+    set box [[lindex $item 1] getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  foreach row $rows {
+    set box [$row getBBox]
+    set start [expr {max([$box xMin], $fence_left)}]
+    set end [expr {min([$box xMax], $fence_right)}]
+    set spans [expr {[dict exists $taken [$box yMin]] ? [lsort -integer -index 0 [dict get $taken [$box yMin]]] : {}}]
+    foreach span [concat $spans [list [list $end $end]]] {
+      lassign $span left right
+      if {$left > $start} {
+        odb::dbBlockage_create $block $start [$box yMin] $left [$box yMax]
+      }
+      set start [expr {max($start, $right)}]
+    }
+  }
+}
+
+# GLOBAL PLACEMENT
+buffer_ports
+global_placement -timing_driven -routability_driven -density 0.65
+
+# SCAN CHAINS
+# Flops are ordered in a serpentine over vertical bands and cut into equal chains. Chain 11 starts with the ring_clk flops, then a lockup latch.
+set band_width 100.0
+set chains 12
+set ring_flops {}
+foreach pin [all_registers -clock ring_clk -clock_pins] {
+  dict set ring_flops [get_full_name [get_cells -of_objects $pin]] 1
+}
+set main_order {}
+set ring_order {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrb* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set band [expr {int([microns $x] / $band_width)}]
+  set key [expr {$band % 2 ? -$y : $y}]
+  if {[dict exists $ring_flops [string map {\\ ""} [$inst getName]]]} {
+    lappend ring_order [list $band $key $inst]
+  } else {
+    lappend main_order [list $band $key $inst]
+  }
+}
+set ring_order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ring_order]] {lindex $item 2}]
+set main_order [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $main_order]] {lindex $item 2}]
+set total [expr {[llength $ring_order] + [llength $main_order]}]
+puts "SCAN $total flops, [llength $ring_order] on ring_clk"
+
+proc q_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName].q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "$name.net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc add_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The ring flops shift on ring_clk, so a latch open while ring_clk is low holds their last bit for the clk flop that follows.
+set last_ring [lindex $ring_order end]
+lassign [$last_ring getLocation] x y
+set lockup [add_cell sg13g2_dllrq_1 scan_lockup $x $y]
+set tie [add_cell sg13g2_tiehi scan_lockup_tie $x $y]
+set tie_net [odb::dbNet_create $block scan_lockup_tie]
+[$tie findITerm L_HI] connect $tie_net
+[$lockup findITerm RESET_B] connect $tie_net
+[$lockup findITerm D] connect [q_net $last_ring]
+[$lockup findITerm GATE_N] connect [[$last_ring findITerm CLK] getNet]
+
+set size [expr {($total + $chains - 1) / $chains}]
+set heads {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {$chain == $chains - 1} {
+    lappend heads [concat $ring_order [list $lockup] [lrange $main_order [expr {$chain * $size}] end]]
+  } else {
+    lappend heads [lrange $main_order [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+  }
+}
+
+set chain 0
+foreach members $heads {
+  # No chain may end on the first stage of a synchronizer.
+  if {[regexp {\.stage1\M} [[lindex $members end] getName]]} {
+    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  }
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach inst $members {
+    if {$inst eq $lockup} {
+      set previous [q_net $lockup]
+      continue
+    }
+    set scan_data [$inst findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [q_net $inst]
+  }
+  # The RTL ties scan_out low, through a buffer or straight from a tie cell.
+  set out [port_net "scan_out\[$chain\]"]
+  set driver ""
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    $input disconnect
+    $input connect $previous
+  } else {
+    if {$driver ne ""} {
+      $driver disconnect
+    }
+    lassign [[lindex $members end] getLocation] x y
+    set buffer [add_cell sg13g2_buf_2 "scan_out_buffer$chain" $x $y]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $out
+  }
+  puts "SCAN chain $chain: [llength $members] cells"
+  incr chain
+}
+# UNUSED TIES
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  set net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+global_connect
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+foreach macro [get_cells -hierarchical *u_macro] {
+  set path [lindex [find_timing_paths -from [get_pins [get_full_name $macro]/A_CLK] -path_delay max] 0]
+  puts [format "READ %-28s %7.3f ns" [get_full_name $macro] [get_property $path slack]]
+}
+report_design_area
+
+save_stage 4_place
