@@ -2,7 +2,7 @@
 module tde
   import tde_pkg::*;
 #(
-  parameter int FB_TAPS = 256
+  parameter int FB_TAPS = 240
 ) (
   input  logic         clk,
   input  logic         rst_n,
