@@ -59,11 +59,26 @@
       "tb/tde_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/pn420_qam16",
+      "tests/cases/pn945_qam64",
+      "tests/cases/pn595_qam32"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=linerate",
+      "+test=backpressure",
+      "+test=cfgchange",
+      "+test=sync_loss",
+      "+test=main_reset",
+      "+test=ring_reset",
+      "+test=short_echo",
+      "+test=case_pn420_qam16",
+      "+test=case_pn945_qam64",
+      "+test=case_pn595_qam32"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/tde_model.py",

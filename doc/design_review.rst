@@ -70,7 +70,7 @@ S4   high      With the peak placed at lag 0, a path five symbols ahead of     T
 S5   medium    A second ring update while the main side is in reset finds      Every update loads the shadow and sets pending. The newest       bench ``main_reset`` (two
                request and acknowledge apart and is lost without notice.       shadow goes out when request and acknowledge next agree.        updates during reset)
 S6   medium    With the FFF cursor ten samples late, the last ten body         After the body the FFF takes the next header's first ``C``      model scenario (pre-echo);
-               symbols lose their main path if the filter is flushed with      samples unchanged, and is cleared only at the next body start.  bench ``case_pn945``
+               symbols lose their main path if the filter is flushed with      samples unchanged, and is cleared only at the next body start.  bench ``case_pn945_qam64``
                zeros.
 ===  ========  ==============================================================  ==============================================================  ===============================
 
