@@ -1,0 +1,102 @@
+Verification
+============
+
+The design is checked at three levels: a bit-accurate reference model of
+the specification, unit benches kept by the RTL authors in their build
+folders, and the self-checking top-level testbench (``tb/tde_tb.sv``),
+which was written from the specification and the interface page without
+reading the RTL. The testbench is the one that the sign-off command runs on
+the RTL and the netlists.
+
+Reference model
+---------------
+
+``model/tde_model.py`` implements the specification at symbol level with
+exact integer arithmetic: PN generators, transmitter, channel, frame sync,
+correlation with averaging, threshold, replica, body samples, seeding, the
+equalizer with its delayed LMS and the slicer. ``model/check_model.py``
+runs 38 channel, sync and configuration scenarios and fails on any wrong
+decision where none is expected. ``model/gen_cases.py`` writes the three
+bit-exact cases in ``tests/cases`` and ``--check`` compares them with the
+committed files.
+
+Writing the model found five faults in the first specification, each with a
+failing scenario. The specification now carries the fixes:
+
+* ghost taps from lags whose correlation window runs past the header, fixed
+  by the per-lag threshold;
+* a pre-echo of 0.5 closing the 16QAM eye at every body start, fixed by
+  seeding the precursor FFF taps;
+* the next header's chips reaching the FFF after the body, fixed by the
+  longer head replica;
+* a false lock on the 217-chip prefix of a PN945 header, fixed by
+  ``ACQ_MIN``;
+* reads before the search base after a lock below lag ``P``, fixed by
+  tracking from the next header.
+
+Testbench runs
+--------------
+
+==================  ==================================================================
+run                 what it shows
+==================  ==================================================================
+workload            PN945 64QAM, four frames, input offered ahead, three-path channel;
+                    prints ``FIGURE cycles_per_symbol``; feedthrough delay and data
+linerate            each header mode at 7.56 Msymbol/s: PN420 16QAM with an echo at
+                    lag 250, PN595 32QAM, PN945 4QAM with a pre-echo of 0.5 five
+                    symbols ahead; ``sym_in_ready`` never falls, occupancy below 5120
+backpressure        random ``eq_out_ready``; nothing lost, reordered or changed while
+                    held
+cfgchange           wrong header mode with no lock, right mode written out of lock,
+                    then PN420 16QAM to PN945 64QAM written at body symbol 2000
+sync_loss           one symbol dropped; missed frames are not output, the block
+                    re-acquires after ``max_miss`` misses
+main_reset          two main resets in mid-body, configuration kept, two ring writes
+                    during reset with the later one in force, first-cycle access
+ring_reset          ring reset in mid-traffic, edges one and two ignored, the third
+                    taken, readback after the next snapshot
+short_echo          PN945 64QAM with an echo of 0.35 at 20 symbols; first body
+                    symbols of each frame
+case_pn420_qam16    bit-exact against the model, random ``eq_out_ready``
+case_pn945_qam64    bit-exact against the model
+case_pn595_qam32    bit-exact against the model
+==================  ==================================================================
+
+Every run checks the power-up configuration ``0x0301CF2E`` over the ring and
+ends with a status readback. Outside the case runs the testbench compares
+each decision with the transmitted symbol and checks that the decision
+follows from the output value.
+
+Known gaps
+----------
+
+These are weaknesses of the testbench and of the tests as they stand, found
+by their authors or by reasoning:
+
+* Bit-exact values of ``eq_out_i`` and ``eq_out_q`` are checked only in the
+  three case runs. Elsewhere an error in the output value that does not flip
+  a decision goes unseen.
+* No run targets output saturation, the 32QAM corner rule (the committed
+  cases no longer reach a corner), ``avg_shift`` 0, ``max_miss`` 0, extreme
+  thresholds or step sizes, 64QAM on PN420, a configuration arriving in the
+  exact cycle a header starts, or two ring updates while tracking.
+* ``main_reset`` and ``sync_loss`` re-acquire from wherever the search
+  lands. A peak below lag ``P`` (about one search in fifty) would skip a
+  frame by design and fail the run, so a timing change in the controller can
+  fail these runs without a fault.
+* The occupancy in ``linerate`` is only bounded (945 to 5119); the RTL
+  reaches 3,137 there against the specification's estimate of 2,369 for a
+  steady PN945 stream.
+* ``scan_out`` is not checked by the testbench; the scan shift simulation
+  covers the chains.
+* The last ten decisions of the last PN595 frame in ``linerate`` are not
+  checked: the channel changes there, and the next header's chips that reach
+  them through the new pre-echo are outside what the frame's own estimate
+  can cancel.
+* An echo below about 0.19 of the main path is never seeded at lags above
+  the clean range (PN420 above 93, PN945 above 227, every PN595 lag), and is
+  left to the adaptation. At 64QAM an echo of 0.15 there gives decision
+  errors in every body in the model.
+* The acquisition search samples the stream. At the line rate a trial covers
+  512 positions while about 990 symbols arrive, so lock took about five
+  PN945 frames in a full-design simulation.
