@@ -433,6 +433,75 @@ the FFF and FBF lanes' rotating registers and the ring's shadow register.
 IHP has no enable flip-flop, so a gate per register group replaces a
 multiplexer per bit.
 
+Floorplan
+---------
+
+The outline follows from the synthesized area. With flip-flops counted at
+the area of their scan twins, the standard cells take 2,199,617 um2 and the
+eleven macros 1,248,671 um2 at 240 feedback taps. At 62% starting
+utilization the core is 5.56 mm2, and a 1.6:1 core is then 2,983.2 x
+1,867.3 um (whole sites and rows). With the margins for the supply ring of
+the grid the die is 3,043.7 x 1,912.7 um, 5.82 mm2, inside the 7 mm2 slot of
+the chip. The plan's first outline of 4.84 mm2 assumed 12,700 flip-flops;
+the design has about 22,000, because every tap, decision and sample of the
+equalizer lanes is a register with a reset pin.
+
+The seven 512x64 macros (784.48 x 191.34 um) stand in a north row (R0) and a
+south row (MX) along the core edges, pins toward the logic band. Three banks
+and the 300 um feedthrough gap take 2,653 um of a row, and the remaining
+330 um go two thirds between ``u_fb_bank1``/``u_fb_bank3`` and the replica
+banks and one third east of the replica banks.
+
+==========================  ==================  ==================
+x from the core's west edge  north row (R0)      south row (MX)
+==========================  ==================  ==================
+0 to 784                    ``u_fb_bank0``      ``u_fb_bank2``
+784 to 1,084                feedthrough gap     feedthrough gap
+1,084 to 1,869              ``u_fb_bank1``      ``u_fb_bank3``
+2,089 to 2,873              ``u_rep_bank0``     ``u_rep_bank1``
+==========================  ==================  ==================
+
+``u_fb_bank4`` stands on the west edge above ``u_fb_bank2``, facing it
+across an 80 um channel that opens only to the east and carries both banks'
+wires. The four 256x32 estimate banks stand in two facing pairs on the west
+edge, one pair above ``u_fb_bank4`` and one under the north row. Channels
+under pin edges are 40 um. The capture flip-flops of each SRAM are fenced
+into the four rows under its pin edge, so the read wire stays a few microns
+long, and soft blockages keep logic out of the narrow channels between
+macros. The logic band holds, west to east, the input, ring and controller,
+the correlator beside the estimate banks, the gap column, then the
+convolution, seeding, FFF and FBF with the slicer, and the output stage on
+the east edge.
+
+Pins follow the chip's neighbours: clocks, resets, the symbol input, the
+ring and scan on the west edge around its middle, ``eq_out`` on the east
+edge, ``ft_in`` on the north edge and ``ft_out`` on the south edge, both
+inside the feedthrough gap. Signals route on Metal1 to Metal5.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the west edge. A trunk of large buffers on
+the upper layers takes it to the centre of the logic band, and the tree fans
+out from there with at most eight loads a buffer (the kit's fanout limit).
+Clock gates sit high in their branch. Each SRAM's clock pin hangs on the
+same leaf buffer as its capture flip-flops, so the read path shares all but
+the last stage of its clock (review finding R4). The insertion delay is at
+most 3.0 ns at the slow corner, the chip's budget.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. Metal5 straps run east to west in pairs
+between rails, 2.0 um wide, one pair every 16 rows (60.5 um), and cross the
+SRAMs' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). TopMetal1 straps run north
+to south, 4.0 um wide at a pitch of 100.8 um, and are the block's supply
+pins. The rails reach TopMetal1 through via stacks where they cross it.
+TopMetal2 is left to the chip, whose straps drop onto ours. The static drop
+is held to 3% per rail at the typical corner with the workload's activity,
+fed where the chip's TopMetal2 straps cross our TopMetal1 straps; the
+integration notes give the assumed pitch of those straps.
+
 Memories
 --------
 
