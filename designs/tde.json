@@ -74,6 +74,7 @@
       "+test=main_reset",
       "+test=ring_reset",
       "+test=short_echo",
+      "+test=far_echo",
       "+test=case_pn420_qam16",
       "+test=case_pn945_qam64",
       "+test=case_pn595_qam32"

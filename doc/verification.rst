@@ -15,10 +15,10 @@ Reference model
 exact integer arithmetic: PN generators, transmitter, channel, frame sync,
 correlation with averaging, threshold, replica, body samples, seeding, the
 equalizer with its delayed LMS and the slicer. ``model/check_model.py``
-runs 38 channel, sync and configuration scenarios and fails on any wrong
-decision where none is expected. ``model/gen_cases.py`` writes the three
-bit-exact cases in ``tests/cases`` and ``--check`` compares them with the
-committed files.
+runs 35 channel, sync, configuration and testbench scenarios and fails on
+any wrong decision where none is expected. ``model/gen_cases.py`` writes
+the three bit-exact cases in ``tests/cases`` and ``--check`` compares them
+with the committed files.
 
 Writing the model found five faults in the first specification, each with a
 failing scenario. The specification now carries the fixes:
@@ -55,8 +55,15 @@ main_reset          two main resets in mid-body, configuration kept, two ring wr
                     during reset with the later one in force, first-cycle access
 ring_reset          ring reset in mid-traffic, edges one and two ignored, the third
                     taken, readback after the next snapshot
-short_echo          PN945 64QAM with an echo of 0.35 at 20 symbols; first body
-                    symbols of each frame
+short_echo          PN945 64QAM with echoes of 0.35 at 20 symbols and 0.5+0.5j at
+                    90 (feedback lane 5, both tap components against level 7);
+                    first body symbols of each frame
+far_echo            PN945 4QAM with an echo of 0.25 at 300 symbols, cancelled from
+                    the body start through estimate taps 256 and up; frame 2 at 0.35
+                    gain is dropped and frame 3 comes out; then PN420 32QAM with no
+                    adaptation, where the echo left in both estimate sets must read
+                    zero, with loud symbols that saturate the output and points
+                    pushed into the 32QAM corners
 case_pn420_qam16    bit-exact against the model, random ``eq_out_ready``
 case_pn945_qam64    bit-exact against the model
 case_pn595_qam32    bit-exact against the model
@@ -65,7 +72,20 @@ case_pn595_qam32    bit-exact against the model
 Every run checks the power-up configuration ``0x0301CF2E`` over the ring and
 ends with a status readback. Outside the case runs the testbench compares
 each decision with the transmitted symbol and checks that the decision
-follows from the output value.
+follows from the output value. A 32QAM output with both components at level
+5 or beyond and one of them saturated is left out of the second check,
+because the corner rule compares magnitudes that the 12-bit output no longer
+carries.
+
+The shaped 32QAM symbols of ``far_echo`` start at body symbol 512, after the
+lags that the frame's own correlation reads. One in 32 points with one
+component at level 5 sends that component at level 40, and its output must
+be exactly 2047 or -2048. One in four of the others with a level-3 component
+sends it at 4.5, which must decide as 3 under the corner rule. The run fails
+if it sees no saturated output or no corner.
+
+The channels of ``short_echo`` and ``far_echo`` are scenarios of
+``check_model.py`` (testbench group), with no wrong decision in any body.
 
 Known gaps
 ----------
@@ -76,10 +96,11 @@ by their authors or by reasoning:
 * Bit-exact values of ``eq_out_i`` and ``eq_out_q`` are checked only in the
   three case runs. Elsewhere an error in the output value that does not flip
   a decision goes unseen.
-* No run targets output saturation, the 32QAM corner rule (the committed
-  cases no longer reach a corner), ``avg_shift`` 0, ``max_miss`` 0, extreme
-  thresholds or step sizes, 64QAM on PN420, a configuration arriving in the
-  exact cycle a header starts, or two ring updates while tracking.
+* No run targets ``avg_shift`` 0, ``max_miss`` 0, extreme thresholds or
+  step sizes other than 0, 64QAM on PN420, a configuration arriving in the
+  exact cycle a header starts, or two ring updates while tracking. Output
+  saturation and the corner rule are reached only in ``far_echo``, with
+  adaptation off.
 * ``main_reset`` and ``sync_loss`` re-acquire from wherever the search
   lands. A peak below lag ``P`` (about one search in fifty) would skip a
   frame by design and fail the run, so a timing change in the controller can
@@ -100,3 +121,15 @@ by their authors or by reasoning:
 * The acquisition search samples the stream. At the line rate a trial covers
   512 positions while about 990 symbols arrive, so lock took about five
   PN945 frames in a full-design simulation.
+* Two mutants of the sign-off draw survive, because no port can show them:
+
+  - ``u_rst_main`` stage 1 stuck at 1 releases the main domain one ``clk``
+    edge early. No port shows main-domain state until the configuration
+    reload has crossed from the ring, and that crossing is timed by
+    ``ring_clk``, for which the interface gives only "about 10 cycles". In
+    both releases of ``main_reset`` ``sym_in_ready`` rises on the same edge
+    with and without the mutant.
+  - ``u_est_bank1`` with its read enable stuck at 1 only adds a
+    write-through read to every write. A bank is written only while its set
+    is idle and read only while it is active, so a read always reloads the
+    macro output before any user takes it.

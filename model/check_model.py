@@ -31,6 +31,8 @@ class Scenario:
     changes: tuple = ()          # (frame, offset into frame, fields)
     then_frames: tuple = None    # (mode, constellation, frames) appended
     mse_below: float = None      # dB, judged instead of the error count
+    segments: tuple = ()         # (first frame, paths), each replacing paths from that header on
+    shaped_from: int = None      # 32QAM bodies pushed toward corners and driven loud from here on
 
     @property
     def seed(self):
@@ -95,7 +97,16 @@ def bench_scenarios():
         Scenario("bench PN420 16QAM, echo 240 at 0.3", 0, 1, ((0, 1.0), (240, 0.3)), frames=4, skip=0),
         Scenario("bench PN595 32QAM, single path", 1, 2, frames=4, skip=0, frames_lost=1),
         Scenario("bench PN945 4QAM, pre-echo 5 at 0.5", 2, 0, ((-5, 0.5), (0, 1.0)), frames=4, skip=0),
-        Scenario("bench PN945 64QAM, echo 20 at 0.35", 2, 3, ((0, 1.0), (20, 0.35)), frames=4, skip=0),
+        Scenario("bench PN945 64QAM, echoes 20 at 0.35 and 90 at 0.5+0.5j", 2, 3,
+                 ((0, 1.0), (20, 0.35), (90, 0.5 + 0.5j)), frames=4, skip=0),
+        # frame 2 arrives at 0.35 and must miss, then PN420 follows with no far echo and no adaptation
+        Scenario("bench PN945 4QAM, echo 300, weak frame, then PN420 32QAM shaped", 2, 0, frames=4, skip=0,
+                 segments=((0, ((0, 1.0), (300, -0.15 + 0.2j))),
+                           (2, ((0, 0.35), (300, 0.35 * (-0.15 + 0.2j)))),
+                           (3, ((0, 1.0), (300, -0.15 + 0.2j))),
+                           (4, ((0, 0.8 * cmath.exp(0.25j * cmath.pi)),))),
+                 changes=((3, 2000, (("header_mode", 0), ("constellation", 2), ("mu_ff", 0), ("mu_fb", 0))),),
+                 then_frames=(0, 2, 2), frames_lost=1, shaped_from=512),
         Scenario("bench PN420 16QAM, paths 0, 3", 0, 1, ((0, 1.0), (3, 0.25)), frames=4, skip=0),
     ]
 
@@ -105,6 +116,54 @@ GROUPS = (("channels", channel_scenarios), ("sync and configuration", sync_scena
 
 
 # STREAM
+def segment_channel(tx, segments):
+    """Each sent symbol passes through the paths of the segment it was sent in."""
+    length = len(tx.i)
+    edges = [0] + [tx.header_starts[frame] for frame, _ in segments[1:]] + [length]
+    acc_i = np.zeros(length, dtype=np.int64)
+    acc_q = np.zeros(length, dtype=np.int64)
+    for (start, stop), (_, paths) in zip(zip(edges, edges[1:]), segments):
+        for delay, gain in paths:
+            gain = complex(gain)
+            gain_i = int(round(gain.real * (1 << tde.CHANNEL_FRACTION)))
+            gain_q = int(round(gain.imag * (1 << tde.CHANNEL_FRACTION)))
+            low, high = max(start, -delay), min(stop, length - delay)
+            sent_i, sent_q = tx.i[low:high], tx.q[low:high]
+            acc_i[low + delay:high + delay] += gain_i * sent_i - gain_q * sent_q
+            acc_q[low + delay:high + delay] += gain_i * sent_q + gain_q * sent_i
+    half = 1 << (tde.CHANNEL_FRACTION - 1)
+    return (tde.sat_array((acc_i + half) >> tde.CHANNEL_FRACTION, 12),
+            tde.sat_array((acc_q + half) >> tde.CHANNEL_FRACTION, 12))
+
+
+# Outer 32QAM points keep their decision under the corner rule when the level-3 component is
+# sent at 4.5, and under output saturation when the level-5 component is sent at 40.
+CORNER_PUSH = 288
+LOUD = 2560
+
+
+def shape_bodies(tx, frames, first_index, seed):
+    rng = np.random.default_rng(seed)
+    for frame in frames:
+        stop = tx.header_starts[frame + 1] if frame + 1 < len(tx.header_starts) else len(tx.i)
+        start = stop - tde.NB
+        for index in range(first_index, tde.NB):
+            level_i, level_q = (int(level) for level in tx.bodies[frame][index])
+            outer_i, outer_q = abs(level_i) == 5, abs(level_q) == 5
+            if outer_i == outer_q:
+                continue
+            if rng.integers(32) == 0:
+                if outer_i:
+                    tx.i[start + index] = LOUD * (1 if level_i > 0 else -1)
+                else:
+                    tx.q[start + index] = LOUD * (1 if level_q > 0 else -1)
+            elif rng.integers(4) == 0:
+                if abs(level_q) == 3:
+                    tx.q[start + index] = CORNER_PUSH * (1 if level_q > 0 else -1)
+                elif abs(level_i) == 3:
+                    tx.i[start + index] = CORNER_PUSH * (1 if level_i > 0 else -1)
+
+
 def build_stream(scenario):
     constellations = [scenario.constellation] * scenario.frames
     for frame, _, fields in scenario.changes:
@@ -116,11 +175,18 @@ def build_stream(scenario):
         tx = tde.transmit(scenario.mode, constellations, scenario.seed, scenario.lead)
         mode, constellation, frames = scenario.then_frames
         tx = tde.concatenate(tx, tde.transmit(mode, [constellation] * (frames + 1), scenario.seed + 1))
+        sent = constellations + [constellation] * (frames + 1)
     else:
-        tx = tde.transmit(scenario.mode, constellations + [constellations[-1]], scenario.seed,
-                          scenario.lead)
+        sent = constellations + [constellations[-1]]
+        tx = tde.transmit(scenario.mode, sent, scenario.seed, scenario.lead)
+    if scenario.shaped_from is not None:
+        shape_bodies(tx, [frame for frame, code in enumerate(sent) if code == 2], scenario.shaped_from,
+                     scenario.seed + 3)
     power = tde.body_power(constellations[-1])
-    r_i, r_q = tde.channel(tx.i, tx.q, scenario.paths, scenario.snr_db, power, scenario.seed + 7)
+    if scenario.segments:
+        r_i, r_q = segment_channel(tx, scenario.segments)
+    else:
+        r_i, r_q = tde.channel(tx.i, tx.q, scenario.paths, scenario.snr_db, power, scenario.seed + 7)
 
     end = tx.header_starts[-1] + 40
     r_i, r_q = r_i[:end], r_q[:end]
@@ -176,7 +242,8 @@ def evaluate(scenario):
     receiver.run(r_i, r_q, events)
     result = Result(scenario, frames_in=frame_count)
 
-    true_lags = {tde.LAG_P + delay for delay, _ in scenario.paths}
+    paths = [path for _, segment in scenario.segments for path in segment] or scenario.paths
+    true_lags = {tde.LAG_P + delay for delay, _ in paths}
     false_locks = set()
     for record in receiver.frames:
         if record.read_before_stream:
