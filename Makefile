@@ -35,6 +35,7 @@ DONT_USE_SKY130 := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130
 export DESIGN_TOP := tde
 export BUILD_DIR ?= build/tde
 export SDC_FUNC := constraints/tde_func.sdc
+export SDC_SHIFT := constraints/tde_shift.sdc
 export NETLIST := $(BUILD_DIR)/synth/tde.v
 SKY130_DIR ?= build/tde_sky130
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -46,8 +47,9 @@ FLOW_COMMON := flow/common.tcl
 # A stamp holds the digest of its inputs and a note of its settings, and is rewritten only when they change.
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all synth synth-sky130 floorplan scan grid place picture check-floorplan check-kit early early-sky130 ci FORCE
-all: place
+.PHONY: all synth synth-sky130 floorplan scan grid place cts route gds picture check-floorplan check-kit \
+  check-insertion check-current early early-sky130 ci signoff FORCE
+all: gds
 
 # KIT
 $(KIT_DIR)/$(WIDE_SRAM)_%.lib: $(PLATFORM_DIR)/lib/$(WIDE_SRAM)_%.lib
@@ -122,14 +124,35 @@ $(BUILD_DIR)/stamps/place: FORCE
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/stamps/place
 	$(call run_layout,place)
 
+cts: $(BUILD_DIR)/5_cts.odb
+$(BUILD_DIR)/stamps/cts: FORCE
+	@$(call stamp,$(BUILD_DIR)/4_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/cts.tcl,$(FAST_LIB_FILES))
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/stamps/cts
+	$(call run_layout,cts)
+
+route: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/stamps/route: FORCE
+	@$(call stamp,$(BUILD_DIR)/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/route.tcl,$(RCX_RULES))
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/route
+	$(call run_layout,route)
+
+# GDS
+# The SRAMs' layouts come from the same place as their LEF views.
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(call ihp_view,gds,$(WIDE_SRAM).gds) $(call ihp_view,gds,$(NARROW_SRAM).gds)
+gds: $(BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
+	GDS_DEF=$(BUILD_DIR)/6_final.def GDS_OUT=$@ GDS_MAP=$(PLATFORM_DIR)/sg13g2.map GDS_FILES="$(GDS_FILES)" \
+	  klayout -zz -r flow/gds.py > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/gds.log; false; }
+	@tail -1 $(BUILD_DIR)/logs/gds.log
+
 # PICTURE
 # The picture is drawn large, since the drawing leaves out cells that come out under a pixel, and then shrunk to a small palette.
 picture: runs/tde_layout.png
-runs/tde_layout.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
+runs/tde_layout.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 	@mkdir -p runs $(BUILD_DIR)/pictures
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/4_place.def PICTURE_PNG=$(BUILD_DIR)/pictures/place.png PICTURE_WIDTH=1000 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/pictures/final.png PICTURE_WIDTH=1000 \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/picture.log; false; }
-	magick $(BUILD_DIR)/pictures/place.png -resize 720x -colors 24 -strip $@
+	magick $(BUILD_DIR)/pictures/final.png -resize 720x -colors 24 -strip $@
 
 # CHECKS
 check-kit: $(NETLIST)
@@ -143,19 +166,50 @@ check-floorplan: $(BUILD_DIR)/2_scan.odb $(BUILD_DIR)/4_place.odb
 	@$(call check_floorplan,start,$(BUILD_DIR)/2_scan.def)
 	@$(call check_floorplan,placed,$(BUILD_DIR)/4_place.def)
 
+# check_insertion STAGE DEF: insertion delay of clk at the slow corner
+check_insertion = CHECK_DEF=$(2) openroad -exit -no_splash scripts/clock_insertion.tcl > $(BUILD_DIR)/logs/clock_insertion_$(1).log 2>&1; \
+  status=$$?; grep -E '^(ok|FAIL)' $(BUILD_DIR)/logs/clock_insertion_$(1).log; exit $$status
+
+check-insertion: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/6_final.odb
+	@($(call check_insertion,cts,$(BUILD_DIR)/5_cts.def)) || scripts/pending.sh clock_insertion
+	@($(call check_insertion,route,$(BUILD_DIR)/6_final.def)) || scripts/pending.sh clock_insertion
+
+# Current density of both supply nets against the technology LEF, from the currents of the last whole sign-off run.
+SIGNOFF_OUT := build/signoff/tde
+SRAM_LEFS := $(call ihp_view,lef,$(WIDE_SRAM).lef) $(call ihp_view,lef,$(NARROW_SRAM).lef)
+check-current:
+	@(scripts/check_current_density.py $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SRAM_LEFS) $(BUILD_DIR)/6_final.def \
+	  $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv) || scripts/pending.sh current_density
+
 early: $(BUILD_DIR)/4_place.odb
 	signoff run signoff/tde.toml --early $(BUILD_DIR)/4_place.def
 
 early-sky130: $(SKY130_DIR)/synth/tde.v
 	signoff run signoff/tde_sky130.toml --early $(SKY130_DIR)/synth/tde.v
 
-ci: synth synth-sky130 place check-floorplan early early-sky130
-	signoff run signoff/tde.toml --only lock,design,bench
+# CI takes the flow through detailed routing. Sign-off's own checks then judge the routed layout's constraints, macros,
+# supplies, routing and slack against signoff/pending, without the hour of a whole run.
+ci: synth synth-sky130 place check-floorplan early early-sky130 route check-insertion verify
+	signoff run signoff/tde.toml --only lock,design,bench,coverage,mutants --out build/signoff/tde.function
+	signoff run signoff/tde.toml --only sdc,constrained,placement,macros,grid,routing,slack --out build/signoff/tde.ci
+
+# Every check runs even after one fails, and the target fails if any did.
+signoff: gds
+	status=0; \
+	$(MAKE) check-insertion || status=1; \
+	signoff run signoff/tde.toml || status=1; \
+	$(MAKE) check-current || status=1; \
+	$(MAKE) signoff-sky130 || status=1; \
+	exit $$status
 
 # STAMP TARGETS
 $(BUILD_DIR)/stamps/floorplan: | $(NETLIST)
 $(BUILD_DIR)/stamps/scan: | $(BUILD_DIR)/1_floorplan.odb
 $(BUILD_DIR)/stamps/grid: | $(BUILD_DIR)/2_scan.odb
 $(BUILD_DIR)/stamps/place: | $(BUILD_DIR)/3_grid.odb
+$(BUILD_DIR)/stamps/cts: | $(BUILD_DIR)/4_place.odb
+$(BUILD_DIR)/stamps/route: | $(BUILD_DIR)/5_cts.odb
 
 FORCE:
+
+include tools/verify.mk

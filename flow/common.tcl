@@ -23,6 +23,21 @@ proc load_stage {name} {
   read_constraints
 }
 
+# Stages from the clock tree on time both modes at both corners, as sign-off does.
+proc load_scenes {name} {
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+    read_liberty $lib
+  }
+  read_db $::env(BUILD_DIR)/$name.odb
+  read_sdc -mode func $::env(SDC_FUNC)
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
 proc save_stage {name} {
   write_db $::env(BUILD_DIR)/$name.odb
   write_def $::env(BUILD_DIR)/$name.def

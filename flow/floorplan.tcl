@@ -13,6 +13,9 @@ set aspect 1.6
 set row_height 3.78
 set site_width 0.48
 set margin_x 20.16                ;# 42 sites
+# The SRAMs against the west core edge stop vertical wires on Metal2 to Metal4 along most of its height, so the die
+# margin on that side is the only way north and south past them and is twice as wide.
+set margin_west 40.32             ;# 84 sites
 set margin_y 22.68                ;# 6 rows
 
 # Flops are counted at the area of their scan twins, so that the core is at the target utilization once the scan swap is done.
@@ -52,8 +55,8 @@ set core_height [expr {$rows * $row_height}]
 puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
-initialize_floorplan -site CoreSite -rows $rows -sites $sites -core_space [list $margin_y $margin_y $margin_x $margin_x]
-set x0 $margin_x
+initialize_floorplan -site CoreSite -rows $rows -sites $sites -core_space [list $margin_y $margin_y $margin_west $margin_x]
+set x0 $margin_west
 set y0 $margin_y
 set x1 [expr {$x0 + $core_width}]
 set y1 [expr {$y0 + $core_height}]

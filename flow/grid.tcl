@@ -14,18 +14,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The TopMetal1 straps are the block's supply pins, and the chip's TopMetal2 straps drop onto them. TopMetal2 stays empty.
-# The rails rise to TopMetal1 in via stacks. Core Metal5 straps next to those stacks stop the grid builder, and joining them to the rails makes via bars across the whole core on Metal2 to Metal4, so Metal5 straps are kept to the SRAMs.
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 100.8 -offset 25.2
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# SRAM GRID
-# The SRAMs' supply pins (VDD!, VDDARRAY!, VSS!) run upright on Metal4, and Metal5 straps cross every macro to reach them.
+# Each Metal5 strap lies midway between two rails, so the stacks from the rails up to TopMetal1 pass beside it. A strap
+# centred on a rail collides with that rail's stack where it meets TopMetal1, and the grid builder then leaves the rails
+# of the macro gaps unconnected.
+set row_height 3.78
+set metal5_width 2.0
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -spacing [expr {$row_height - $metal5_width}] \
+  -pitch [expr {16 * $row_height}] -offset [expr {$row_height / 2}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 100.8 -offset 25.2
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# SRAM PINS
+# The SRAMs' supply pins (VDD!, VDDARRAY!, VSS!) run upright on Metal4 over the whole macro, and the core's Metal5 straps cross them.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 20.16 -offset 5.04
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 check_power_grid -net VDD

@@ -15,6 +15,37 @@ foreach macro [get_cells -hierarchical *u_macro] {
   set_dont_touch [get_nets -of_objects [get_pins [get_full_name $macro]/A_DOUT*]]
 }
 
+# SRAM TIES
+# Each constant SRAM input (byte mask, BIST port, A_DLY) gets a tie cell of its own, which is fixed in the fence rows with
+# the capture flops. Left to repair, the ties land outside the fenced channels and their wires crowd the channel mouths.
+proc tie_macro_pins {macro bank} {
+  set block [ord::get_db_block]
+  set ties {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    set name "${bank}_tie[llength $ties]"
+    set tie [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    set tie_net [odb::dbNet_create $block "${name}_net"]
+    [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+    $iterm disconnect
+    $iterm connect $tie_net
+    set pin [$iterm getBBox]
+    lappend ties [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $tie]
+  }
+  # Repair would otherwise put ties of its own on these pins, outside the fence.
+  set_dont_touch [lmap item $ties {get_cells [[lindex $item 1] getName]}]
+  set_dont_touch [lmap item $ties {get_nets "[[lindex $item 1] getName]_net"}]
+  return $ties
+}
+
 # CAPTURE FLOPS
 # Each capture flop is fixed in the fence rows right under its SRAM read pin, nearest row first, so that the read wire is a few microns long.
 foreach group [$block getGroups] {
@@ -43,9 +74,12 @@ foreach group [$block getGroups] {
       }
     }
   }
-  foreach item [lsort -integer -index 0 $flops] {
+  set ties [tie_macro_pins $macro [string range [$group getName] 8 end]]
+  set tie_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  foreach item [lsort -integer -index 0 [concat $flops $ties]] {
     lassign $item pin_x flop
     set width [[$flop getMaster] getWidth]
+    set reach [expr {[string match sg13g2_tie* [[$flop getMaster] getName]] ? $tie_reach : $width}]
     set placed 0
     for {set index 0} {$index < [llength $rows]} {incr index} {
       set row [lindex $rows $index]
@@ -53,7 +87,7 @@ foreach group [$block getGroups] {
       set site [[$row getSite] getWidth]
       set x [expr {[$box xMin] + round(double($pin_x - $width / 2 - [$box xMin]) / $site) * $site}]
       set x [expr {max($x, [lindex $free $index])}]
-      if {$x - ($pin_x - $width / 2) > $width || $x + $width > [$box xMax]} continue
+      if {$x - ($pin_x - $width / 2) > $reach || $x + $width > [$box xMax]} continue
       $flop setOrient [$row getOrient]
       $flop setLocation $x [$box yMin]
       $flop setPlacementStatus FIRM
@@ -74,7 +108,7 @@ foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
   set taken {}
-  foreach item $flops {
+  foreach item [concat $flops $ties] {
     set box [[lindex $item 1] getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
@@ -89,6 +123,34 @@ foreach group [$block getGroups] {
         odb::dbBlockage_create $block $start [$box yMin] $left [$box yMax]
       }
       set start [expr {max($start, $right)}]
+    }
+  }
+}
+
+# CHANNEL MOUTHS
+# Where two SRAMs face each other, all of both banks' wires leave the channel at its open end and turn along the upper
+# macro's far edge. The logic they feed is drawn to that corner, so the cell density beside it is held to half.
+set mouth_width 80.0
+set mouth_margin 20.0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set core [$block getCoreArea]
+foreach lower $macros {
+  if {[$lower getOrient] ne "MX"} continue
+  lassign [macro_box $lower] left bottom right top
+  foreach upper $macros {
+    if {[$upper getOrient] ne "R0"} continue
+    lassign [macro_box $upper] upper_left upper_bottom upper_right upper_top
+    if {$upper_bottom < $top || $upper_bottom - $top > 100.0 || $upper_left >= $right || $left >= $upper_right} continue
+    set mouth_left [expr {max($right, $upper_right) + $mouth_margin}]
+    if {$mouth_left + $mouth_width < [microns [$core xMax]]} {
+      create_blockage -max_density 50 -region [list $mouth_left [expr {$top - $mouth_margin}] \
+        [expr {$mouth_left + $mouth_width}] [expr {$upper_top + $mouth_margin}]]
+      puts [format "PLACE channel mouth at x %.0f, y %.0f to %.0f held to half density" $mouth_left $top $upper_bottom]
     }
   }
 }
@@ -156,7 +218,7 @@ set last_ring [lindex $ring_order end]
 lassign [$last_ring getLocation] x y
 set lockup [add_cell sg13g2_dllrq_1 scan_lockup $x $y]
 set tie [add_cell sg13g2_tiehi scan_lockup_tie $x $y]
-set tie_net [odb::dbNet_create $block scan_lockup_tie]
+set tie_net [odb::dbNet_create $block scan_lockup_tie_net]
 [$tie findITerm L_HI] connect $tie_net
 [$lockup findITerm RESET_B] connect $tie_net
 [$lockup findITerm D] connect [q_net $last_ring]
@@ -213,6 +275,24 @@ foreach members $heads {
   puts "SCAN chain $chain: [llength $members] cells"
   incr chain
 }
+
+# SCAN INPUT BUFFERS
+# The scan inputs drove nothing when the ports were buffered, so each gets its buffer now, beside its pin. Setup repair
+# would take out the one in front of a ring flop, which leaves the port without a buffer.
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port_net [port_net "scan_in\[$chain\]"]
+  set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+  set buffer [add_cell sg13g2_buf_2 "scan_in_buffer$chain" [expr {[$box xMax] + 5000}] [$box yMin]]
+  set buffered [odb::dbNet_create $block "scan_in_net$chain"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffered
+  set_dont_touch [get_cells "scan_in_buffer$chain"]
+}
+
 # UNUSED TIES
 foreach inst [$block getInsts] {
   if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue

@@ -118,15 +118,25 @@ if {$capture < 80.0} {
 }
 
 # KEEP-OUTS
-# Within 40 um of a pin edge stand only capture flops and the buffers of repair, and no cell within the row halo of any side.
+# Within 40 um of a pin edge stand only capture flops, the ties of the SRAM's own constant inputs and the buffers of
+# repair, and no cell within the row halo of any side.
 set channel 40.0
 set halo 5.0
 set captures {}
+set ties {}
 foreach macro $macros {
   foreach iterm [$macro getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      dict set captures [[$load getInst] getName] 1
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      foreach load [[$iterm getNet] getITerms] {
+        dict set captures [[$load getInst] getName] 1
+      }
+    } elseif {[$iterm isInputSignal]} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          dict set ties [[$driver getInst] getName] 1
+        }
+      }
     }
   }
 }
@@ -157,7 +167,7 @@ foreach inst [$block getInsts] {
       set inside [expr {$bottom < $macro_top + $channel && $top > $macro_top}]
     }
     if {!$inside} continue
-    if {[dict exists $captures [$inst getName]]} {
+    if {[dict exists $captures [$inst getName]] || [dict exists $ties [$inst getName]]} {
       incr captured
       break
     } elseif {![string match sg13g2_buf_* [$master getName]]} {
@@ -169,7 +179,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$intruders == 0} {
-  pass "pin channels hold only capture flops ($captured) and buffers, halos nothing"
+  pass "pin channels hold only capture flops and SRAM ties ($captured) and buffers, halos nothing"
 } else {
   fail "$intruders cells in pin channels or halos"
 }
