@@ -440,9 +440,12 @@ The outline follows from the synthesized area. With flip-flops counted at
 the area of their scan twins, the standard cells take 2,199,617 um2 and the
 eleven macros 1,248,671 um2 at 240 feedback taps. At 62% starting
 utilization the core is 5.56 mm2, and a 1.6:1 core is then 2,983.2 x
-1,867.3 um (whole sites and rows). With the margins for the supply ring of
-the grid the die is 3,043.7 x 1,912.7 um, 5.82 mm2, inside the 7 mm2 slot of
-the chip. The plan's first outline of 4.84 mm2 assumed 12,700 flip-flops;
+1,867.3 um (whole sites and rows). With margins of 22.68 um north and
+south, 20.16 um east and 40.32 um west the die is 3,043.7 x 1,912.7 um,
+5.82 mm2, inside the 7 mm2 slot of the chip. The west margin is wider
+because the SRAMs against the west core edge block vertical wires on Metal2
+to Metal4 along most of its height, and the margin is the only way past
+them on that side. The plan's first outline of 4.84 mm2 assumed 12,700 flip-flops;
 the design has about 22,000, because every tap, decision and sample of the
 equalizer lanes is a register with a reset pin.
 
@@ -452,14 +455,14 @@ and the 300 um feedthrough gap take 2,653 um of a row, and the remaining
 330 um go two thirds between ``u_fb_bank1``/``u_fb_bank3`` and the replica
 banks and one third east of the replica banks.
 
-==========================  ==================  ==================
-x from the core's west edge  north row (R0)      south row (MX)
-==========================  ==================  ==================
-0 to 784                    ``u_fb_bank0``      ``u_fb_bank2``
-784 to 1,084                feedthrough gap     feedthrough gap
-1,084 to 1,869              ``u_fb_bank1``      ``u_fb_bank3``
-2,089 to 2,873              ``u_rep_bank0``     ``u_rep_bank1``
-==========================  ==================  ==================
+============================  ==================  ==================
+x from the core's west edge   north row (R0)      south row (MX)
+============================  ==================  ==================
+0 to 784                      ``u_fb_bank0``      ``u_fb_bank2``
+784 to 1,084                  feedthrough gap     feedthrough gap
+1,084 to 1,869                ``u_fb_bank1``      ``u_fb_bank3``
+2,089 to 2,873                ``u_rep_bank0``     ``u_rep_bank1``
+============================  ==================  ==================
 
 ``u_fb_bank4`` stands on the west edge above ``u_fb_bank2``, facing it
 across an 80 um channel that opens only to the east and carries both banks'
@@ -468,7 +471,11 @@ edge, one pair above ``u_fb_bank4`` and one under the north row. Channels
 under pin edges are 40 um. The capture flip-flops of each SRAM are fenced
 into the four rows under its pin edge, so the read wire stays a few microns
 long, and soft blockages keep logic out of the narrow channels between
-macros. The logic band holds, west to east, the input, ring and controller,
+macros. Each constant SRAM input (byte mask, BIST port, ``A_DLY``) has a
+tie cell of its own in the same fence, which keeps about 1,970 tie wires
+out of the channels. Where two SRAMs face each other, the cell density
+beside the channel's open end is held to half, since both banks' wires
+leave the channel there. The logic band holds, west to east, the input, ring and controller,
 the correlator beside the estimate banks, the gap column, then the
 convolution, seeding, FFF and FBF with the slicer, and the output stage on
 the east edge.
@@ -481,26 +488,69 @@ inside the feedthrough gap. Signals route on Metal1 to Metal5.
 Clock tree
 ----------
 
-``clk`` enters at the middle of the west edge. A trunk of large buffers on
-the upper layers takes it to the centre of the logic band, and the tree fans
-out from there with at most eight loads a buffer (the kit's fanout limit).
-Clock gates sit high in their branch. Each SRAM's clock pin hangs on the
-same leaf buffer as its capture flip-flops, so the read path shares all but
-the last stage of its clock (review finding R4). The insertion delay is at
-most 3.0 ns at the slow corner, the chip's budget.
+``clk`` enters at the middle of the west edge. Seven 16x buffers, at most
+300 um apart, take it along that row to the centre of the core (x = 1,532
+um), and the tree fans out from there. No register is then more than half
+the core's width and height from the root of the tree. The trunk is routed
+at twice the width and spacing, and every clock net that reaches no
+register routes on Metal4 and Metal5. Each trunk stage takes about 0.14 ns
+and the tree below it six or seven levels of about 0.17 ns, so the latest
+register sees its clock about 2.2 ns after the pin, inside the chip's
+budget of 3.0 ns at the slow corner.
+
+The tree below the trunk has at most eight loads a buffer (the kit's fanout
+limit, which binds clock nets too). It balances the branches of the 34
+clock gates against the rest, so a gate with a deep branch stands near the
+top of the tree. ``ring_clk`` has a tree of its own from its pin beside
+``clk``.
+
+Each SRAM's clock pin and its capture flip-flops hang below one leaf
+buffer, eight sinks at most to each last-stage buffer, so the read path
+shares all of its clock but the last stage (review finding R4). A replica
+bank has 65 sinks, one more than a leaf can reach at a fanout of eight, so
+its last-stage buffers are split over two leaves under one root buffer.
+
+==================  =============  ==================  ========================================
+bank                capture flops  last-stage buffers  clock shared by macro and capture flop
+==================  =============  ==================  ========================================
+``u_fb_bank0..4``   48             7 on one leaf       all but the last stage
+``u_est_bank0..3``  32             5 on one leaf       all but the last stage
+``u_rep_bank0..1``  64             9 on two leaves     all but the last two stages for the 25
+                                                       flip-flops on the macro's other leaf
+==================  =============  ==================  ========================================
 
 Power grid
 ----------
 
-Metal1 rails follow the rows. Metal5 straps run east to west in pairs
-between rails, 2.0 um wide, one pair every 16 rows (60.5 um), and cross the
-SRAMs' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). TopMetal1 straps run north
-to south, 4.0 um wide at a pitch of 100.8 um, and are the block's supply
-pins. The rails reach TopMetal1 through via stacks where they cross it.
-TopMetal2 is left to the chip, whose straps drop onto ours. The static drop
-is held to 3% per rail at the typical corner with the workload's activity,
-fed where the chip's TopMetal2 straps cross our TopMetal1 straps; the
-integration notes give the assumed pitch of those straps.
+Metal1 rails (0.44 um) follow the rows. TopMetal1 straps run north to south,
+4.0 um wide, one of each net every 100.8 um, and are the block's supply
+pins. The rails reach TopMetal1 through via stacks where they cross a strap
+of their net. Metal5 straps run east to west in pairs, 2.0 um wide, one pair
+every 16 rows (60.48 um), each midway between two rails so that the stacks
+pass beside it. They join TopMetal1 where they cross it and cross the
+SRAMs' Metal4 supply pins (VDD!, VDDARRAY!, VSS!), which they feed. TopMetal2
+is left to the chip, whose straps drop onto ours at a pitch that the
+integration notes give.
+
+The static drop is held to 3% per rail (36 mV at 1.2 V) at the typical
+corner with the workload's activity. At 0.17 W (sign-off's power of the
+workload) the block draws 143 mA a rail, 0.19 uA for each micron of rail.
+
+=====================================================  ==============================  =======
+part                                                   what sets its drop              drop
+=====================================================  ==============================  =======
+rail between two stacks of its net, 100.8 um           0.31 ohm/um, fed at both ends   0.07 mV
+via stack, two cuts on Via1 to Via4 (20 ohm a cut)     42 ohm, 19 uA                   0.8 mV
+and on TopVia1 (4 ohm a cut)
+TopMetal1 strap between two chip straps, 200 um        5.3 mohm/um, 2.6 uA/um          0.07 mV
+=====================================================  ==============================  =======
+
+The mean drop is about 1 mV, and dense flip-flops and clock buffers draw
+several times the mean locally, so the grid keeps a wide margin. The stacks
+have two cuts a layer because each carries about 19 uA against 0.8 mA for
+two cuts. That keeps a stack 0.6 um wide, so it takes two Metal2 and Metal4
+tracks under each strap rather than nine. The current density of every
+segment of the grid stays below the technology LEF's DC limits.
 
 Memories
 --------
