@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run of the IHP flow on the full design at 130 MHz. Slacks
+are at the slow corner for setup and over all corners for hold, in
+nanoseconds. Overflow is the global route's count of tracks over capacity,
+and DRC counts the router's violations (and, in a whole sign-off run, the
+kit deck's markers). The records named in the last column give the
+failing paths or report lines, the cause and the fix.
+
+==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
+run                                 stage         WNS       TNS      hold      overflow    DRC        area               record
+==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
+placement of the first synthesis    placed        +0.37     0        open                             3.62 mm2, 64%
+tree on named nets                  clock tree    +0.06     0        +0.10                            3.74 mm2, 66%      ``clock_tree.rst``
+tree built below the trunk          clock tree    +0.24     0        +0.10                            3.68 mm2, 65%      ``clock_tree.rst``
+first global route                  global        -1.12     -3.36    -0.57     20,781                 3.68 mm2, 65%      ``routing_congestion.rst``
+ties under their pins               routed                                     1,705       0                             ``routing_congestion.rst``
+first routed flow                   routed        +0.066    0        +0.007    0           0          3.61 mm2, 65%      ``slack_electrical.rst``
+repair on extracted wires           routed        +0.171    0        +0.100    0           0          3.61 mm2, 65%      ``slack_electrical.rst``
+pin channels opened                 routed        +0.077    0        +0.086    0           0          65%                ``slack_electrical.rst``
+first whole sign-off                GDS           +0.193    0        +0.035    0           0 and 0    2.38 mm2, 65.1%    ``signoff_first.rst``
+==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
+
+Notes on the table:
+
+* The first three rows are on the layout tool's placement estimates with the
+  flow's single functional mode (first row, ideal clocks, hold not yet
+  repaired) or both modes (clock tree rows). The global route row is on
+  global-route estimates. From the first routed flow on, the figures are
+  sign-off's, extracted at maximum RC, both modes at three corners.
+* Area is the cell area over the core as the layout tool reports it
+  (cells and macros, before fill) until the last row, which gives
+  sign-off's cell area without macros and its utilization with them.
+* The row with ties under their pins was routed only to see that the
+  detailed router closes such a layout; it was not timed.
+* The tree on named nets met timing after repair but reached 3.43 ns of
+  insertion delay, over the 3.0 ns budget.
+
+The whole flow from the RTL to the GDS takes about 5 minutes on 8 threads,
+and the whole sign-off run 28 minutes. ``runs/tde_layout.png`` shows the
+signed-off layout.
