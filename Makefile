@@ -48,8 +48,8 @@ FLOW_COMMON := flow/common.tcl
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all synth synth-sky130 floorplan scan grid place cts route gds picture check-floorplan check-kit \
-  check-insertion check-current early early-sky130 ci signoff FORCE
-all: gds
+  check-insertion check-current early early-sky130 ci signoff views FORCE
+all: views
 
 # KIT
 $(KIT_DIR)/$(WIDE_SRAM)_%.lib: $(PLATFORM_DIR)/lib/$(WIDE_SRAM)_%.lib
@@ -144,6 +144,16 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
 	GDS_DEF=$(BUILD_DIR)/6_final.def GDS_OUT=$@ GDS_MAP=$(PLATFORM_DIR)/sg13g2.map GDS_FILES="$(GDS_FILES)" \
 	  klayout -zz -r flow/gds.py > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/gds.log; false; }
 	@tail -1 $(BUILD_DIR)/logs/gds.log
+
+# HAND-OFF VIEWS
+# Netlist, abstract, constraints, parasitics, GDS and one timing model a corner, each corner in a session of its own.
+TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call ihp_view,lib,$(WIDE_SRAM)_typ_1p20V_25C.lib) \
+  $(call ihp_view,lib,$(NARROW_SRAM)_typ_1p20V_25C.lib)
+views: $(BUILD_DIR)/views/tde_fast_1p32V_m40C.lib
+$(BUILD_DIR)/views/tde_fast_1p32V_m40C.lib: $(BUILD_DIR)/6_final.gds flow/views.tcl $(SDC_FUNC)
+	VIEW_CORNER=slow_1p08V_125C VIEW_LIB_FILES="$(SLOW_LIB_FILES)" $(call run_layout_log,views,views_slow)
+	VIEW_CORNER=typ_1p20V_25C VIEW_LIB_FILES="$(TYP_LIB_FILES)" $(call run_layout_log,views,views_typ)
+	VIEW_CORNER=fast_1p32V_m40C VIEW_LIB_FILES="$(FAST_LIB_FILES)" $(call run_layout_log,views,views_fast)
 
 # PICTURE
 # The picture is drawn large, since the drawing leaves out cells that come out under a pixel, and then shrunk to a small palette.
