@@ -104,7 +104,8 @@ extra_rules = false
 # POWER
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps of the same net. The chip's straps are
 # taken as horizontal, each net every 200 um, VDD centred 50 um and VSS 150 um above a multiple of 200 um from the
-# block's lower edge.
+# block's lower edge. The two lists below are written by scripts/power_sources.py from the die width and the strap
+# extent, and must be written again when the outline changes.
 [power]
 sources.VDD = [
   ["TopMetal1", 65.52, 50.0], ["TopMetal1", 65.52, 250.0], ["TopMetal1", 65.52, 450.0], ["TopMetal1", 65.52, 650.0], ["TopMetal1", 65.52, 850.0],
