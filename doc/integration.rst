@@ -11,15 +11,27 @@ few microns when it changes.
 Views
 -----
 
-======================  =======================================  ===================
-view                    file                                     made by
-======================  =======================================  ===================
-layout                  ``build/tde/6_final.gds``                ``make gds``
-routed database         ``build/tde/6_final.odb`` and ``.def``   ``make route``
-extracted parasitics    ``build/tde/6_final.spef`` (nominal RC)  ``make route``
-======================  =======================================  ===================
+``make views`` writes the hand-off views into ``build/tde/views`` from the
+routed database. Each timing model is written in a session with only its
+own corner loaded, from the functional constraints without the ports'
+driving cell, which the model would otherwise count into every arc.
 
-The abstract (LEF) and the timing models of the block are not built yet.
+=============================  ==============================================
+file                           view
+=============================  ==============================================
+``tde.gds``                    layout, merged with the SRAM layouts
+``tde.lef``                    abstract, with every layer in use blocked
+``tde.v``                      routed netlist
+``tde.spef``                   parasitics at nominal RC
+``tde.sdc``                    functional constraints as read by the timer
+``tde_slow_1p08V_125C.lib``    timing model, slow corner
+``tde_typ_1p20V_25C.lib``      timing model, typical corner
+``tde_fast_1p32V_m40C.lib``    timing model, fast corner
+=============================  ==============================================
+
+The timing models leave out path exceptions with ``-through`` or ``-to``,
+so they can be tighter than the block. The routed database itself is
+``build/tde/6_final.odb`` (and ``.def``), made by ``make route``.
 
 Pins
 ----

@@ -57,13 +57,13 @@ Each header mode uses one m-sequence ``a``. A generator of degree ``N`` starts
 with ``a[0] = 1`` and ``a[1..N-1] = 0`` and continues with
 ``a[n+N] = a[n] xor a[n+t1] xor ...`` over the taps of its polynomial.
 
-=========  ====  ===================  =======  ======  ========  ===========  ======  ======
-mode code  name  polynomial           period   Lh      L (corr)  ref offset   W       frame
-=========  ====  ===================  =======  ======  ========  ===========  ======  ======
-0          PN420 x^8+x^6+x^5+x+1      255      420     255       82           255     4200
-1          PN595 x^10+x^3+1           1023     595     511       0            512     4375
-2          PN945 x^9+x^4+1            511      945     511       217          511     4725
-=========  ====  ===================  =======  ======  ========  ===========  ======  ======
+=========  =====  ===================  =======  ======  ========  ===========  ======  ======
+mode code  name   polynomial           period   Lh      L (corr)  ref offset   W       frame
+=========  =====  ===================  =======  ======  ========  ===========  ======  ======
+0          PN420  x^8+x^6+x^5+x+1      255      420     255       82           255     4200
+1          PN595  x^10+x^3+1           1023     595     511       0            512     4375
+2          PN945  x^9+x^4+1            511      945     511       217          511     4725
+=========  =====  ===================  =======  ======  ========  ===========  ======  ======
 
 Code 3 behaves exactly as code 2. Header chip ``i`` (0 to Lh-1) is
 ``a[(start + i) mod period]`` with ``start`` = period minus the reference

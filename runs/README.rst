@@ -40,3 +40,10 @@ Notes on the table:
 The whole flow from the RTL to the GDS takes about 5 minutes on 8 threads,
 and the whole sign-off run 28 minutes. ``runs/tde_layout.png`` shows the
 signed-off layout.
+
+CI from an empty build folder (with the sky130 netlist already built) took
+30 minutes and passed: synthesis and the flow to the routed layout 7
+minutes, the floorplan and early checks 4, the insertion delay check 3,
+the project's own verification 5, sign-off's function checks 5 and its
+layout checks of the routed layout 10. The routed layout came out the same
+as in the whole sign-off run, with the same slacks.
