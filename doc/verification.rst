@@ -2,8 +2,8 @@ Verification
 ============
 
 The design is checked at three levels: a bit-accurate reference model of
-the specification, unit benches kept by the RTL authors in their build
-folders, and the self-checking top-level testbench (``tb/tde_tb.sv``),
+the specification, unit benches run on each unit during design (outside
+the repository), and the self-checking top-level testbench (``tb/tde_tb.sv``),
 which was written from the specification and the interface page without
 reading the RTL. The testbench is the one that the sign-off command runs on
 the RTL and the netlists.
@@ -91,7 +91,7 @@ Known gaps
 ----------
 
 These are weaknesses of the testbench and of the tests as they stand, found
-by their authors or by reasoning:
+while writing them or by reasoning:
 
 * Bit-exact values of ``eq_out_i`` and ``eq_out_q`` are checked only in the
   three case runs. Elsewhere an error in the output value that does not flip
