@@ -43,6 +43,23 @@ proc save_stage {name} {
   write_def $::env(BUILD_DIR)/$name.def
 }
 
+# TIMING REPORTS
+# Worst paths of each scene and the slack of every SRAM read, for the stages from the clock tree on.
+proc report_scenes {} {
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    puts "SCENE $scene"
+    report_checks -scenes $scene -path_delay max -format end -group_path_count 3
+    report_checks -scenes $scene -path_delay min -format end -group_path_count 3
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  foreach macro [get_cells -hierarchical *u_macro] {
+    set path [lindex [find_timing_paths -from [get_pins [get_full_name $macro]/A_CLK] -path_delay max] 0]
+    puts [format "READ %-28s %7.3f ns" [get_full_name $macro] [get_property $path slack]]
+  }
+}
+
 # GEOMETRY
 proc microns {dbu} {
   expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}

@@ -92,17 +92,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_DIR)/6_final.spef
 read_spef $::env(BUILD_DIR)/6_final.spef
 report_clock_latency -clock clk -scenes func_slow
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts "SCENE $scene"
-  report_checks -scenes $scene -path_delay max -format end -group_path_count 3
-  report_checks -scenes $scene -path_delay min -format end -group_path_count 3
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-foreach macro [get_cells -hierarchical *u_macro] {
-  set path [lindex [find_timing_paths -from [get_pins [get_full_name $macro]/A_CLK] -path_delay max] 0]
-  puts [format "READ %-28s %7.3f ns" [get_full_name $macro] [get_property $path slack]]
-}
+report_scenes
 report_wire_length -summary
 report_design_area
