@@ -48,7 +48,7 @@ the project's own verification 5, sign-off's function checks 5 and its
 layout checks of the routed layout 10. The routed layout came out the same
 as in the whole sign-off run, with the same slacks.
 
-A rehearsal of CI on a fresh clone of commit 44c7b5c, with an empty home
-folder and no build folder at all (``bash .ci/run``), passed in 30 minutes
-50 seconds and reproduced the sign-off figures of the whole run (setup
+Rehearsals of CI on fresh clones of commits 44c7b5c and 917fffd, with an
+empty home folder and no build folder at all (``bash .ci/run``), passed in
+30 minutes 50 seconds and 28 minutes 34 seconds and reproduced the sign-off figures of the whole run (setup
 +0.193 ns, hold +0.035 ns, die 5,821,586 um2).
