@@ -20,7 +20,7 @@ space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
 design_value = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))$(2); print(" ".join(value) if isinstance(value, list) else value)' $(1))
 
-.PHONY: verify check-kit-layout scan-shift xprop equiv equiv-sky130 bench-sky130 signoff-sky130
+.PHONY: verify check-kit-layout scan-shift xprop equiv equiv-sky130 bench-sky130
 verify: check-kit check-kit-layout scan-shift xprop equiv equiv-sky130 bench-sky130
 
 # LAYOUT NETLIST
@@ -116,9 +116,3 @@ bench-sky130: $(SKY130_DIR)/synth/tde.v
 	  passed=$$(find $(SKY130_BENCH_DIR) -name '*.pass' | wc -l); \
 	  echo "$$passed of $$runs runs passed on the sky130 netlist"; [ $$runs -gt 0 ] && [ $$passed -eq $$runs ] ) \
 	  || scripts/pending.sh bench_sky130
-
-# Sign-off of the reference runs only the checks that need no layout.
-SKY130_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants,size
-
-signoff-sky130: $(SKY130_DIR)/synth/tde.v
-	signoff run signoff/tde_sky130.toml --only $(SKY130_SIGNOFF_CHECKS) --out build/signoff/sky130_ref
