@@ -475,28 +475,71 @@ macros. Each constant SRAM input (byte mask, BIST port, ``A_DLY``) has a
 tie cell of its own in the same fence, which keeps about 1,970 tie wires
 out of the channels. Where two SRAMs face each other, the cell density
 beside the channel's open end is held to half, since both banks' wires
-leave the channel there. The logic band holds, west to east, the input, ring and controller,
-the correlator beside the estimate banks, the gap column, then the
-convolution, seeding, FFF and FBF with the slicer, and the output stage on
-the east edge.
+leave the channel there. Global placement puts the correlator,
+the controller and the ring beside the estimate banks in the west, the
+seeding unit and the FFF on both sides of the gap column, the canceller
+beside the replica banks in the north-east and the FBF over the rest of
+the east half. The slicer and the output stage sit together at the centre
+of the FBF, which keeps the decision's fan-out to the lanes short, and the
+port buffers take ``eq_out`` to the east edge. The placement picture
+(``runs/tde_placement.png``) shows each unit in a colour of its own.
 
 Pins follow the chip's neighbours: clocks, resets, the symbol input, the
 ring and scan on the west edge around its middle, ``eq_out`` on the east
 edge, ``ft_in`` on the north edge and ``ft_out`` on the south edge, both
 inside the feedthrough gap. Signals route on Metal1 to Metal5.
 
+Spare cells
+-----------
+
+The layout carries spare gates so that a late functional fix can be made
+in the metal layers alone. They are added by the placement stage, not the
+RTL, and take no part in the function, so equivalence and the RTL check see
+the same logic as before.
+
+A cluster holds one inverter (``sg13g2_inv_2``), NAND2, NOR2, AND-OR
+(``sg13g2_a21o_1``), 2-input multiplexer, buffer (``sg13g2_buf_2``) and
+flip-flop with reset (``sg13g2_dfrbp_1``), plus one tie-low cell that drives
+every input, the flip-flop's clock and reset included. The outputs stay
+open. A cluster is 32.2 um of one row and 122 um2. Its cells are named
+``spare_NNN_inv``, ``_nand2``, ``_nor2``, ``_ao21``, ``_mux2``, ``_buf``,
+``_dff`` and ``_tie``, with the tie net ``spare_NNN_low``.
+
+The clusters stand at the centres of 100 um bins over the core:
+
+* every other bin in both directions, a 200 um grid, over the whole logic
+  band, so that no cell is more than 141 um from a cluster;
+* every bin in which more than half of the flip-flops belong to the
+  feedback filter (with the slicer) or the controller, a 100 um grid, so
+  that a fix there finds a cluster within 71 um. These units hold the
+  decision loop and the frame schedule, where a late fix is most likely.
+
+A bin takes a cluster only when cells cover a quarter of it after global
+placement, which keeps clusters out of the macros and the narrow channels
+between them. On the frozen netlist this gives 269 clusters, 174 of them on
+the dense grid, or 2,152 cells and 32,700 um2 (0.6% of the core). The
+utilization at the start of placement rises from 63.9% to 64.5%, and the
+outline is unchanged. The gates are marked don't-touch so that repair
+leaves them alone. The flip-flops are not, because the clock tree builder
+stops on a register that may not be touched, and they stay off the scan
+chains.
+
 Clock tree
 ----------
 
-``clk`` enters at the middle of the west edge. Seven 16x buffers, at most
-300 um apart, take it along that row to the centre of the core (x = 1,532
-um), and the tree fans out from there. No register is then more than half
-the core's width and height from the root of the tree. The trunk is routed
-at twice the width and spacing, and every clock net that reaches no
-register routes on Metal4 and Metal5. Each trunk stage takes about 0.14 ns
-and the tree below it six or seven levels of about 0.17 ns, so the latest
-register sees its clock about 2.2 ns after the pin, inside the chip's
-budget of 3.0 ns at the slow corner.
+``clk`` enters at the middle of the west edge. A 16x buffer beside the pin
+drives the trunk along that row to a second 16x buffer at the centre of the
+core (x = 1,532 um), and the tree fans out from there. No register is then
+more than half the core's width and height from the root of the tree. The
+trunk is routed at twice the width and spacing, and every clock net that
+reaches no register routes on Metal4 and Metal5. A chain of six buffers at
+300 um had been used first, but each stage cost about 0.13 ns and the wire
+needs none of them. The tree below the trunk has four buffer levels to a
+leaf, and a clock gate and up to four more levels behind it, so the
+registers behind the correlator's lane gates are the latest. At the slow
+corner with maximum RC the latest register sees its clock 1.95 ns after the
+pin and the mean is 1.84 ns, inside the chip's budget of 3.0 ns
+(``make check-insertion``).
 
 The tree below the trunk has at most eight loads a buffer (the kit's fanout
 limit, which binds clock nets too). It balances the branches of the 34

@@ -157,9 +157,10 @@ foreach blockage [$block getBlockages] {
 }
 
 # TRUNK
-# clk enters at the middle of the west edge. A chain of large buffers takes it along that row to the centre of the core,
-# where the tree fans out, so no register is more than half the core's width and height away from the root of the tree.
-set trunk_step 300.0
+# clk enters at the middle of the west edge. Large buffers take it along that row to the centre of the core, where the
+# tree fans out, so no register is more than half the core's width and height away from the root of the tree. One 16x
+# buffer drives the whole run on the double-width trunk wire, since every extra stage added 0.13 ns of insertion delay.
+set trunk_step 1600.0
 set core [$block getCoreArea]
 set band_centre [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]

@@ -309,6 +309,107 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# SPARE CELLS
+# Clusters of spare gates for metal-only fixes stand on a 200 um grid over the logic band, and on a 100 um grid where
+# most registers belong to the feedback filter (with the slicer) or the controller. A fine bin holds a cluster when
+# cells cover a quarter of it, which keeps clusters out of macros and the channels between them.
+set spare_pitch 200.0
+set spare_bin [expr {$spare_pitch / 2}]
+set spare_cells {
+  inv   sg13g2_inv_2
+  nand2 sg13g2_nand2_1
+  nor2  sg13g2_nor2_1
+  ao21  sg13g2_a21o_1
+  mux2  sg13g2_mux2_1
+  buf   sg13g2_buf_2
+  dff   sg13g2_dfrbp_1
+}
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set columns [expr {int(ceil([microns [$core dx]] / $spare_bin))}]
+set bin_rows [expr {int(ceil([microns [$core dy]] / $spare_bin))}]
+set covered [dict create]
+set registers [dict create]
+set preferred [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  lassign [$inst getLocation] x y
+  set bin "[expr {int(([microns $x] - $core_left) / $spare_bin)}],[expr {int(([microns $y] - $core_bottom) / $spare_bin)}]"
+  dict incr covered $bin [expr {[$master getWidth] * [$master getHeight]}]
+  if {[string match *df* [$master getName]]} {
+    dict incr registers $bin
+    if {[regexp {^(u_fbf|u_ctrl)\.} [$inst getName]]} {
+      dict incr preferred $bin
+    }
+  }
+}
+set bin_area [expr {pow($spare_bin * [$block getDbUnitsPerMicron], 2)}]
+set rows_by_y [dict create]
+foreach row [$block getRows] {
+  dict set rows_by_y [[$row getBBox] yMin] $row
+}
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set low_master [[ord::get_db] findMaster sg13g2_tielo]
+set clusters 0
+set dense 0
+for {set column 0} {$column < $columns} {incr column} {
+  for {set bin_row 0} {$bin_row < $bin_rows} {incr bin_row} {
+    set bin "$column,$bin_row"
+    if {![dict exists $covered $bin] || [dict get $covered $bin] < 0.25 * $bin_area} continue
+    set coarse [expr {$column % 2 == 0 && $bin_row % 2 == 0}]
+    set favoured [expr {[dict exists $preferred $bin] && 2 * [dict get $preferred $bin] > [dict get $registers $bin]}]
+    if {!$coarse && !$favoured} continue
+
+    # One tie cell drives every input of the cluster, and the outputs stay open until a fix needs them.
+    set name [format spare_%03d $clusters]
+    set x [expr {[$core xMin] + round(($column + 0.5) * $spare_bin * [$block getDbUnitsPerMicron])}]
+    set y [expr {[$core yMin] + round(($bin_row + 0.5) * $spare_bin * [$block getDbUnitsPerMicron])}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+    if {![dict exists $rows_by_y $y]} continue
+    set row [dict get $rows_by_y $y]
+    set tie [odb::dbInst_create $block $low_master ${name}_tie]
+    set low [odb::dbNet_create $block ${name}_low]
+    [$tie findITerm L_LO] connect $low
+    set members [list $tie]
+    foreach {kind master} $spare_cells {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$kind]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+      lappend members $inst
+    }
+    set width 0
+    foreach inst $members {
+      incr width [[$inst getMaster] getWidth]
+    }
+    set x [expr {$x - $width / 2}]
+    foreach inst $members {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr x [[$inst getMaster] getWidth]
+    }
+
+    # The flop stays free, since the tree builder stops on a register that may not be touched.
+    set_dont_touch [get_nets ${name}_low]
+    foreach inst $members {
+      if {![string match *_dff [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+      }
+    }
+    incr clusters
+    if {!$coarse} {
+      incr dense
+    }
+  }
+}
+puts "SPARE $clusters clusters of [expr {[llength $spare_cells] / 2}] cells and a tie, $dense of them on the dense grid"
 global_connect
 
 # REPAIR AND LEGALIZATION
