@@ -48,7 +48,7 @@ FLOW_COMMON := flow/common.tcl
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all synth synth-sky130 floorplan scan grid place cts route gds picture check-floorplan check-kit \
-  check-insertion check-current early early-sky130 ci signoff views FORCE
+  check-insertion check-current early early-sky130 ci signoff signoff-tde signoff-sky130 views FORCE
 all: views
 
 # KIT
@@ -147,42 +147,115 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
 
 # HAND-OFF VIEWS
 # Netlist, abstract, constraints, parasitics, GDS and one timing model a corner, each corner in a session of its own.
-TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call ihp_view,lib,$(WIDE_SRAM)_typ_1p20V_25C.lib) \
+VIEWS_DIR := $(BUILD_DIR)/views
+TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_DIR)/$(WIDE_SRAM)_typ_1p20V_25C.lib \
   $(call ihp_view,lib,$(NARROW_SRAM)_typ_1p20V_25C.lib)
-views: $(BUILD_DIR)/views/tde_fast_1p32V_m40C.lib
-$(BUILD_DIR)/views/tde_fast_1p32V_m40C.lib: $(BUILD_DIR)/6_final.gds flow/views.tcl $(SDC_FUNC)
-	VIEW_CORNER=slow_1p08V_125C VIEW_LIB_FILES="$(SLOW_LIB_FILES)" $(call run_layout_log,views,views_slow)
-	VIEW_CORNER=typ_1p20V_25C VIEW_LIB_FILES="$(TYP_LIB_FILES)" $(call run_layout_log,views,views_typ)
-	VIEW_CORNER=fast_1p32V_m40C VIEW_LIB_FILES="$(FAST_LIB_FILES)" $(call run_layout_log,views,views_fast)
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_FILES := $(VIEWS_DIR)/tde.odb $(VIEWS_DIR)/tde.def $(VIEWS_DIR)/tde.gds $(VIEWS_DIR)/tde.lef $(VIEWS_DIR)/tde.v \
+  $(VIEW_CORNERS:%=$(VIEWS_DIR)/tde_%.lib) $(VIEWS_DIR)/tde_min.spef $(VIEWS_DIR)/tde_nom.spef $(VIEWS_DIR)/tde_max.spef \
+  $(VIEWS_DIR)/tde_func.sdc $(VIEWS_DIR)/tde_shift.sdc $(VIEWS_DIR)/tde_sky130.v
+VIEW_INPUTS := $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/tde_model.sdc $(SDC_SHIFT) flow/views.tcl $(FLOW_COMMON)
+
+# view_session CORNER LIBS RC CAP_SCALE: the timing model of one corner and the parasitics of its RC corner
+view_session = VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" VIEW_RC=$(3) VIEW_CAP_SCALE=$(4) $(call run_layout_log,views,views_$(1))
+
+.PHONY: check-views
+views: $(VIEW_FILES)
+
+# The models are written without the ports' driving cell, which would otherwise be counted into every arc.
+$(VIEWS_DIR)/tde_model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# Sign-off times the slow corner at max RC and the fast corner at min RC. It scales the capacitance of the flow's
+# extraction by 1.12 and 0.88, the spread of the kit's min and max rule sets about their nominal one.
+$(VIEWS_DIR)/tde_slow_1p08V_125C.lib $(VIEWS_DIR)/tde_max.spef $(VIEWS_DIR)/tde.lef $(VIEWS_DIR)/tde.v \
+  $(VIEWS_DIR)/tde_func.sdc $(VIEWS_DIR)/tde_shift.sdc &: $(VIEW_INPUTS) | $(KIT_LIBS)
+	$(call view_session,slow_1p08V_125C,$(SLOW_LIB_FILES),max,1.12)
+$(VIEWS_DIR)/tde_typ_1p20V_25C.lib $(VIEWS_DIR)/tde_nom.spef &: $(VIEW_INPUTS) | $(KIT_DIR)/$(WIDE_SRAM)_typ_1p20V_25C.lib
+	$(call view_session,typ_1p20V_25C,$(TYP_LIB_FILES),nom,1)
+$(VIEWS_DIR)/tde_fast_1p32V_m40C.lib $(VIEWS_DIR)/tde_min.spef &: $(VIEW_INPUTS) | $(KIT_LIBS)
+	$(call view_session,fast_1p32V_m40C,$(FAST_LIB_FILES),min,0.88)
+
+$(VIEWS_DIR)/tde.odb $(VIEWS_DIR)/tde.def &: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/tde.odb
+	cp $(BUILD_DIR)/6_final.def $(VIEWS_DIR)/tde.def
+$(VIEWS_DIR)/tde.gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/tde_sky130.v: $(SKY130_DIR)/synth/tde.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# READ-BACK CHECK
+# The routed layout is timed again at each corner from its views' parasitics, and the abstract and the timing models
+# are held against it.
+CHECK_VIEWS_DIR := $(BUILD_DIR)/check_views
+# check_views_timing CORNER LIBS RC: the routed layout's own port timing at one corner
+check_views_timing = CHECK_CORNER=$(1) CHECK_LIB_FILES="$(2)" CHECK_SPEF=$(VIEWS_DIR)/tde_$(3).spef \
+  CHECK_SDC=$(VIEWS_DIR)/tde_model.sdc CHECK_OUT=$(CHECK_VIEWS_DIR)/timing_$(1).txt $(call run_check_log,check_views,check_views_$(1))
+
+check-views: views
+	@rm -rf $(CHECK_VIEWS_DIR) && mkdir -p $(CHECK_VIEWS_DIR)
+	@$(call check_views_timing,slow_1p08V_125C,$(SLOW_LIB_FILES),max)
+	@$(call check_views_timing,typ_1p20V_25C,$(TYP_LIB_FILES),nom)
+	@$(call check_views_timing,fast_1p32V_m40C,$(FAST_LIB_FILES),min)
+	@scripts/check_views.py --views $(VIEWS_DIR) --def $(BUILD_DIR)/6_final.def --timing $(CHECK_VIEWS_DIR) \
+	  --sdc $(VIEWS_DIR)/tde_model.sdc --corners $(VIEW_CORNERS)
 
 # PICTURE
-# The picture is drawn large, since the drawing leaves out cells that come out under a pixel, and then shrunk to a small palette.
-picture: runs/tde_layout.png
+# The layout picture is drawn large, since the drawing leaves out cells that come out under a pixel, and then shrunk to a small palette.
+picture: runs/tde_layout.png runs/tde_placement.png runs/tde_clock_tree.png
 runs/tde_layout.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 	@mkdir -p runs $(BUILD_DIR)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/pictures/final.png PICTURE_WIDTH=1000 \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/picture.log; false; }
 	magick $(BUILD_DIR)/pictures/final.png -resize 720x -colors 24 -strip $@
 
+# draw_picture SCRIPT NAME: one picture of the routed layout, drawn by KLayout at its final width and antialiased, then
+# mapped onto the few colours that the script drew with
+draw_picture = mkdir -p runs $(BUILD_DIR)/pictures && \
+  { PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/pictures/$(2).png PICTURE_WIDTH=900 \
+    klayout -zz -r flow/$(1) > $(BUILD_DIR)/pictures/$(2).log 2>&1 || { tail -20 $(BUILD_DIR)/pictures/$(2).log; false; }; } && \
+  tail -1 $(BUILD_DIR)/pictures/$(2).log && \
+  magick $(BUILD_DIR)/pictures/$(2).png +dither -remap $(BUILD_DIR)/pictures/$(2).ppm -strip -define png:include-chunk=tEXt \
+    -set comment "Generated by make picture with flow/$(1)" $@
+
+runs/tde_placement.png: $(BUILD_DIR)/6_final.odb $(wildcard $(BUILD_DIR)/6_final.def) flow/picture_place.py flow/picture_def.py
+	@$(call draw_picture,picture_place.py,placement)
+
+runs/tde_clock_tree.png: $(BUILD_DIR)/6_final.odb $(wildcard $(BUILD_DIR)/6_final.def) flow/picture_clock.py flow/picture_def.py
+	@$(call draw_picture,picture_clock.py,clock_tree)
+
 # CHECKS
 check-kit: $(NETLIST)
 	scripts/check_kit_cells.sh $(NETLIST) sky130_
 
-# check_floorplan STAGE DEF: the floorplan and scan targets, held against one database
-check_floorplan = CHECK_STAGE=$(1) CHECK_DEF=$(2) openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan_$(1).log 2>&1; \
-  status=$$?; grep -E '^(ok|FAIL|CHECK)' $(BUILD_DIR)/logs/check_floorplan_$(1).log; exit $$status
+# check_floorplan STAGE DATABASE: the floorplan and scan targets, held against one database
+check_floorplan = CHECK_STAGE=$(1) CHECK_DB=$(2) $(call run_check,check_floorplan,$(BUILD_DIR)/logs/check_floorplan_$(1).log)
 
 check-floorplan: $(BUILD_DIR)/2_scan.odb $(BUILD_DIR)/4_place.odb
-	@$(call check_floorplan,start,$(BUILD_DIR)/2_scan.def)
-	@$(call check_floorplan,placed,$(BUILD_DIR)/4_place.def)
+	@$(call check_floorplan,start,$(BUILD_DIR)/2_scan.odb)
+	@$(call check_floorplan,placed,$(BUILD_DIR)/4_place.odb)
 
-# check_insertion STAGE DEF: insertion delay of clk at the slow corner
-check_insertion = CHECK_DEF=$(2) openroad -exit -no_splash scripts/clock_insertion.tcl > $(BUILD_DIR)/logs/clock_insertion_$(1).log 2>&1; \
-  status=$$?; grep -E '^(ok|FAIL)' $(BUILD_DIR)/logs/clock_insertion_$(1).log; exit $$status
+# The insertion delay is timed at the slow corner on the hand-off parasitics at maximum RC, extracted as sign-off
+# extracts its slow corner. The kit's min, nom and max rule sets read 2.3 to 2.9 times that capacitance. The tree met
+# the budget at its max set as well (runs/own_checks.rst), but the block is signed off on the flow's rules.
+# check_insertion DATABASE SPEF: insertion delay of clk at the slow corner on the routed layout
+check_insertion = CHECK_DB=$(1) CHECK_SPEF=$(2) $(call run_check,clock_insertion,$(BUILD_DIR)/logs/clock_insertion.log)
 
-check-insertion: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/6_final.odb
-	@($(call check_insertion,cts,$(BUILD_DIR)/5_cts.def)) || scripts/pending.sh clock_insertion
-	@($(call check_insertion,route,$(BUILD_DIR)/6_final.def)) || scripts/pending.sh clock_insertion
+check-insertion: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/tde_max.spef
+	@($(call check_insertion,$<,$(VIEWS_DIR)/tde_max.spef)) || scripts/pending.sh clock_insertion
+
+# Setup and hold of the sky130 reference netlist at its slow corner. It is never laid out, so clocks are ideal and nets
+# have no wires.
+.PHONY: timing-sky130
+SKY130_SDC ?= constraints/tde_sky130.sdc
+timing-sky130: $(SKY130_DIR)/synth/tde.v
+	@mkdir -p $(SKY130_DIR)/logs
+	@TIMING_NETLIST=$< TIMING_SDC=$(SKY130_SDC) TIMING_LIB_FILES="$(SKY130_LIB_FILES)" \
+	  $(call run_check,timing_sky130,$(SKY130_DIR)/logs/timing.log)
 
 # Current density of both supply nets against the technology LEF, from the currents of the last whole sign-off run.
 SIGNOFF_OUT := build/signoff/tde
@@ -203,14 +276,30 @@ ci: synth synth-sky130 place check-floorplan early early-sky130 route check-inse
 	signoff run signoff/tde.toml --only lock,design,bench,coverage,mutants --out build/signoff/tde.function
 	signoff run signoff/tde.toml --only sdc,constrained,placement,macros,grid,routing,slack --out build/signoff/tde.ci
 
-# Every check runs even after one fails, and the target fails if any did.
-signoff: gds
-	status=0; \
-	$(MAKE) check-insertion || status=1; \
-	signoff run signoff/tde.toml || status=1; \
-	$(MAKE) check-current || status=1; \
-	$(MAKE) signoff-sky130 || status=1; \
-	exit $$status
+# SIGN-OFF
+# The sign-off command judges both levels in whole runs, and the project's own checks cover what it does not measure.
+# Every check runs even after one fails, each prints one verdict line, and the target fails if any failed. The current
+# density check reads the currents of the sign-off run just made, so it runs after it.
+OWN_CHECKS := check-floorplan check-insertion check-kit check-kit-layout scan-shift xprop equiv equiv-sky130 \
+  bench-sky130 timing-sky130 check-views
+SIGNOFF_LOGS := build/signoff/checks
+
+signoff-tde: gds
+	signoff run signoff/tde.toml
+
+signoff-sky130: $(SKY130_DIR)/synth/tde.v
+	signoff run signoff/tde_sky130.toml
+
+signoff: gds views
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); failed=0; \
+	for check in $(OWN_CHECKS) signoff-tde check-current signoff-sky130; do \
+	  log=$(SIGNOFF_LOGS)/$$check.log; \
+	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  if grep -q '^pending: ' $$log; then verdict="$$verdict (pending)"; fi; \
+	  summary=$$(grep -v -E '^(make|[[:space:]]*$$)' $$log | tail -1); \
+	  printf '%-16s %-15s %s\n' $$check "$$verdict" "$$summary"; \
+	done; \
+	echo "$$failed failed, logs in $(SIGNOFF_LOGS)"; [ $$failed -eq 0 ]
 
 # STAMP TARGETS
 $(BUILD_DIR)/stamps/floorplan: | $(NETLIST)

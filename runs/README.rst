@@ -39,7 +39,9 @@ Notes on the table:
 
 The whole flow from the RTL to the GDS takes about 5 minutes on 8 threads,
 and the whole sign-off run 28 minutes. ``runs/tde_layout.png`` shows the
-signed-off layout.
+signed-off layout. ``make picture`` draws it from the routed layout, with
+``runs/tde_placement.png`` (cells by unit, macros and the feedthrough gap)
+and ``runs/tde_clock_tree.png`` (both clock trees as routed).
 
 CI from an empty build folder (with the sky130 netlist already built) took
 30 minutes and passed: synthesis and the flow to the routed layout 7

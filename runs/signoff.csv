@@ -13,3 +13,5 @@ tde,setup_slack_ns,0.192613
 tde,synth_cells,109195
 tde,timed_endpoints,92086
 tde,wire_length_um,7.21007e+06
+tde_sky130,bench_cycles_per_symbol,16
+tde_sky130,synth_cells,89947

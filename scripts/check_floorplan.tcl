@@ -8,10 +8,15 @@ proc pass {message} {
   puts "ok   $message"
 }
 
-foreach lef $::env(LEF_FILES) {
-  read_lef $lef
+# LAYOUT
+if {[info exists ::env(CHECK_DB)]} {
+  read_db $::env(CHECK_DB)
+} else {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
 }
-read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 proc um {value} {
@@ -33,8 +38,9 @@ if {abs($aspect - 1.6) > 0.02} {
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
-set plain_flops 0
+set plain_flops {}
 set scan_flops 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -44,10 +50,12 @@ foreach inst [$block getInsts] {
   } elseif {[$master getType] eq "CORE"} {
     set cell_area [expr {$cell_area + $area}]
   }
-  if {[string match sg13g2_dfrb* [$master getName]]} {
-    incr plain_flops
-  }
-  if {[string match sg13g2_sdfrb* [$master getName]]} {
+  # Spare cells stay out of the chains, with their inputs tied and their outputs open.
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  } elseif {[string match sg13g2_dfrb* [$master getName]]} {
+    lappend plain_flops [$inst getName]
+  } elseif {[string match sg13g2_sdfrb* [$master getName]]} {
     incr scan_flops
   }
 }
@@ -276,10 +284,10 @@ if {$wrong == 0} {
 }
 
 # SCAN
-if {$plain_flops > 0 || $scan_flops == 0} {
-  fail "$scan_flops scan flops and $plain_flops plain flops"
+if {[llength $plain_flops] > 0 || $scan_flops == 0} {
+  fail "$scan_flops scan flops and [llength $plain_flops] plain flops besides $spares spare cells, such as [lrange $plain_flops 0 2]"
 } else {
-  pass "$scan_flops flops, all scan flops"
+  pass "$scan_flops flops, all scan flops, and $spares spare cells set apart"
 }
 # Repair may have put buffers into a chain, so the next scan input is searched for behind buffers.
 proc next_scan_input {net} {

@@ -20,10 +20,17 @@ pin_pattern = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\(\s*([^()]*?)\s*\)")
 stages = {}
 buffers = {}
 flops = 0
+spare_cells = 0
+spare_flops = 0
 with open(arguments.netlist) as netlist:
     text = netlist.read()
 for cell, name, connections in instance_pattern.findall(text):
     pins = dict(pin_pattern.findall(connections))
+    # Spare cells have their inputs tied and belong to no chain.
+    if name.lstrip("\\").startswith("spare_"):
+        spare_cells += 1
+        spare_flops += fnmatch.fnmatchcase(cell, arguments.flops)
+        continue
     if fnmatch.fnmatchcase(cell, arguments.flops):
         flops += 1
         if "SCD" in pins and "Q" in pins:
@@ -95,6 +102,7 @@ for chain in range(arguments.chains):
 
 total = sum(length for length in traced.values() if length)
 print(f"{'total':>5}  {total:>6}  of {flops} flip-flops in the netlist")
+print(f"spare cells left out: {spare_cells}, {spare_flops} of them flip-flops")
 if flops == 0:
     failures.append(f"no cell of {arguments.flops} in {arguments.netlist}")
 elif total != flops or len(members) != flops:
