@@ -48,7 +48,7 @@ FLOW_COMMON := flow/common.tcl
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: all synth synth-sky130 floorplan scan grid place cts route gds picture check-floorplan check-kit \
-  check-insertion check-current early early-sky130 ci signoff signoff-tde signoff-sky130 views FORCE
+  check-insertion check-current early early-sky130 ci signoff signoff-tde signoff-sky130 release views FORCE
 all: views
 
 # KIT
@@ -289,6 +289,10 @@ signoff-tde: gds
 
 signoff-sky130: $(SKY130_DIR)/synth/tde.v
 	signoff run signoff/tde_sky130.toml
+
+# The release bars of the IHP block, where nothing may be open.
+release: gds
+	signoff run signoff/tde.toml --release --out build/signoff/tde_release
 
 signoff: gds views
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); failed=0; \

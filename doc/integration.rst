@@ -5,51 +5,109 @@ The block is delivered as a routed layout of 3,043.68 x 1,912.68 um with
 its lower-left corner at the origin. Signals use Metal1 to Metal5, the
 supply grid ends on TopMetal1, and TopMetal2 is left empty for the chip.
 The outline follows the synthesized area (see the specification's
-floorplan), so the figures below hold for the current netlist and move a
-few microns when it changes.
-
-Views
------
-
-``make views`` writes the hand-off views into ``build/tde/views`` from the
-routed database. Each timing model is written in a session with only its
-own corner loaded, from the functional constraints without the ports'
-driving cell, which the model would otherwise count into every arc.
-
-=============================  ==============================================
-file                           view
-=============================  ==============================================
-``tde.gds``                    layout, merged with the SRAM layouts
-``tde.lef``                    abstract, with every layer in use blocked
-``tde.v``                      routed netlist
-``tde.spef``                   parasitics at nominal RC
-``tde.sdc``                    functional constraints as read by the timer
-``tde_slow_1p08V_125C.lib``    timing model, slow corner
-``tde_typ_1p20V_25C.lib``      timing model, typical corner
-``tde_fast_1p32V_m40C.lib``    timing model, fast corner
-=============================  ==============================================
-
-The timing models leave out path exceptions with ``-through`` or ``-to``,
-so they can be tighter than the block. The routed database itself is
-``build/tde/6_final.odb`` (and ``.def``), made by ``make route``.
+floorplan). Figures below come from the release run named in the README
+(``runs/release.rst``) unless a line names another.
 
 Pins
 ----
 
-Signal pins sit on the die edge as the interface specification lists them,
-on Metal2 (``ft_in``, ``ft_out``) and Metal3 (all others). ``clk`` and
-``ring_clk`` are at the middle of the west edge.
+Every signal pin sits on the die edge. The budgets are the interface
+specification's and count from the mean clock arrival at the block's
+registers at the slow corner. Inputs are timed from a ``sg13g2_buf_2``
+driver and outputs into 20 fF.
 
-=========  ==========  ==========  ==========================================
-net        layer       width       centre lines (x from the block's west edge)
-=========  ==========  ==========  ==========================================
-``VDD``    TopMetal1   4.0 um      65.52 + 100.8 k um, k = 0 to 29
-``VSS``    TopMetal1   4.0 um      115.92 + 100.8 k um, k = 0 to 28
-=========  ==========  ==========  ==========================================
+==================================================  ====  =========  ==================  ===========================
+pins                                                edge  layer      position (um)       budget
+==================================================  ====  =========  ==================  ===========================
+``sym_in_valid``, ``sym_in_i``, ``sym_in_q``        W     Metal3     y 1,158 to 1,194    input 3.1 ns
+``sym_in_ready``                                    W     Metal3     y 1,197             output 3.1 ns
+``clk``, ``ring_clk``                               W     Metal3     y 952, 961          clocks
+``rst_n``, ``ring_rst_n``                           W     Metal3     y 1,351, 1,350      asynchronous assert
+``ring_sdi``, ``ring_shift``, ``ring_update``,      W     Metal3     y 1,352 to 1,355    40% of the ring period
+``ring_sdo``
+``scan_en``, ``scan_mode``, ``scan_in``             W     Metal3     y 791 to 1,349      20 ns in shift mode
+``scan_out``                                        W     Metal3     y 922 to 973        20 ns in shift mode
+``eq_out_valid``, ``_i``, ``_q``, ``_dec``,         E     Metal3     y 968 to 1,014      output 3.5 ns
+``_first``
+``eq_out_ready``                                    E     Metal3     y 982               input 3.5 ns
+``ft_in``                                           N     Metal2     x 831 to 1,118      input 4.2 ns
+``ft_out``                                          S     Metal2     x 831 to 1,118      output 3.8 ns
+==================================================  ====  =========  ==================  ===========================
 
-The supply straps run north to south from y = 22.46 to 1,890.22 um. They
-are the block's only supply pins, and every cell and SRAM reaches them
-through the block's own grid.
+The supply pins are TopMetal1 straps, 4.0 um wide, running north to south
+from y = 22.46 to 1,890.22 um.
+
+=========  ==========  ==========================================
+net        layer       centre lines (x from the block's west edge)
+=========  ==========  ==========================================
+``VDD``    TopMetal1   65.52 + 100.8 k um, k = 0 to 29
+``VSS``    TopMetal1   115.92 + 100.8 k um, k = 0 to 28
+=========  ==========  ==========================================
+
+Clocks
+------
+
+``clk`` (130 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each other
+in functional mode. In shift mode both come from one 20 MHz tester source.
+Port budgets count from the mean arrival of each clock at the block's
+registers, so the chip balances its own tree to that mean.
+
+=======================================  ===========  ===========  ===========
+``clk`` from the pin                     slow         typical      fast
+=======================================  ===========  ===========  ===========
+mean arrival at the registers            1.83 ns      1.20 ns      0.83 ns
+=======================================  ===========  ===========  ===========
+
+At the slow corner with maximum RC the latest of the 21,141 ``clk`` sinks
+(the SRAM clock pins included) sees its clock 1.95 ns after the pin and
+the earliest 1.64 ns, against the chip's budget of 3.0 ns
+(``make check-insertion``). ``ring_clk`` arrives 0.97 ns after its pin at
+the slow corner.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously.
+Each leaves through a two-stage synchronizer of its own domain. They may be
+released in either order, and either may be asserted alone in traffic (the
+specification's section on resets gives what each domain does).
+
+* At power-up, hold both resets low for at least two cycles of each clock
+  with both clocks running. The held configuration then takes its
+  defaults, so the block starts in PN945, 64QAM.
+* After ``rst_n`` is released, ``sym_in_ready`` stays 0 until the main
+  domain has reloaded the held configuration from the ring domain, a few
+  ``ring_clk`` cycles. The synchronizer must not offer symbols earlier
+  than the ready handshake allows.
+* In shift mode ``scan_mode`` bypasses both synchronizers, and the tester
+  holds both resets high while it shifts.
+
+Feedthrough
+-----------
+
+The 300-bit bus from the deinterleaver to the SDRAM controller enters on
+the north edge and leaves on the south edge, both inside the 300 um gap
+between the SRAM rows (x = 831 to 1,118 um). It passes two register stages
+on ``clk``, so ``ft_out`` is ``ft_in`` two cycles later, and both stages
+are on the scan chains. The chip takes 4.2 ns of the period before ``ft_in``
+and 3.8 ns after ``ft_out``. At the slow corner with maximum RC the worst
+``ft_out`` path keeps 1.36 ns of slack in the whole sign-off run, and the
+worst path from ``ft_in`` to the first stage 1.09 ns in the layout tool's
+timing of the same layout on the hand-off parasitics. Hold from ``ft_in``
+keeps 0.50 ns at the slow corner in the same timing. No other chip wiring
+crosses the block.
+
+Spare cells
+-----------
+
+The layout carries 269 clusters of spare gates, 2,152 cells in all, for
+metal-only fixes (see the specification's section on spare cells). Each
+cluster has an inverter, NAND2, NOR2, AND-OR, 2-input multiplexer, buffer
+and reset flip-flop, named ``spare_NNN_inv`` and so on, with every input
+on the tie net ``spare_NNN_low`` and the outputs open. They stand on a
+200 um grid over the logic band and a 100 um grid over the feedback
+filter and the controller. A fix reconnects them with new wires and cuts
+on Metal2 to Metal5 and their vias.
 
 Chip supply straps
 ------------------
@@ -69,12 +127,72 @@ exactly these points (``signoff/tde.toml``).
   TopMetal2 straps comes on top and must fit the chip's budget.
 * No chip wiring may run on TopMetal1 or below over the block.
 
-Clocks
-------
+Views
+-----
 
-The main clock's insertion delay from the ``clk`` pin to the registers is
-at most 3.0 ns at the slow corner, the chip's budget. Port budgets count
-from the mean clock arrival at the registers, as the interface
-specification states. The chip must balance its own tree to that mean, and
-the sign-off figure ``clock_latency_ns`` gives it for each run (see
-``runs/README.rst``).
+``make views`` writes the hand-off views into ``build/tde/views`` from the
+routed database. Each timing model is written in a session with only its
+own corner loaded, from the functional constraints without the ports'
+driving cell, which the model would otherwise count into every arc. The
+parasitics are extracted as sign-off extracts them: the flow's rules, with
+the capacitance scaled by 1.12 for maximum RC and 0.88 for minimum RC in
+the file's ``*C_UNIT`` line.
+
+================================  =====================================================
+file                              view
+================================  =====================================================
+``tde.odb``, ``tde.def``          routed database and its DEF
+``tde.gds``                       layout, merged with the SRAM layouts
+``tde.lef``                       abstract: pins on their edges and layers, Metal1 to
+                                  Metal5 and TopMetal1 blocked over the whole die
+``tde.v``                         routed netlist
+``tde_slow_1p08V_125C.lib``       timing model, slow corner, maximum RC
+``tde_typ_1p20V_25C.lib``         timing model, typical corner, nominal RC
+``tde_fast_1p32V_m40C.lib``       timing model, fast corner, minimum RC
+``tde_max.spef``                  parasitics at maximum RC
+``tde_nom.spef``                  parasitics at nominal RC
+``tde_min.spef``                  parasitics at minimum RC
+``tde_func.sdc``, ``tde_shift.sdc``  constraints of each mode as the timer reads them
+``tde_model.sdc``                 the functional constraints that the models come from
+``tde_sky130.v``                  sky130 reference netlist, synthesized at 10 ns
+================================  =====================================================
+
+``make check-views`` reads the views back: the abstract's pins equal the
+layout's in name, edge, layer and shape, and every clock-to-output, setup
+and hold arc of each model lies within 1% (or 5 ps) of the routed layout's
+own timing at that corner. The models carry no clock uncertainty and no
+derate on their delay arcs, and leave out the two reset inputs, which the
+block bounds only by ``set_max_delay``. The mode SDCs name internal
+register pins for the port budgets, so they serve with the netlist and
+SPEF, not with the models.
+
+Rebuilding
+----------
+
+From a clean checkout with the installed tools, ``make views`` builds
+everything above: synthesis of both kits, the layout flow to the GDS and
+the views, in about 8 minutes on 8 threads. ``make signoff`` then runs the
+sign-off command on both levels and every check of our own, in about an
+hour and a half.
+
+Not checked
+-----------
+
+* The kit's extra DRC rules and its density rules were not run, and the
+  layout carries no metal fill. The chip's fill must respect the block's
+  timing margins.
+* Scan capture timing: shift mode is timed with ``scan_en`` at 1, and the
+  functional mode with it at 0. Capture cycles at speed are not a mode of
+  their own.
+* Equivalence covers functional mode only. The scan chains are checked by
+  a zero-delay shift simulation.
+* The spare cells are not exercised by any test. Their connectivity (all
+  inputs tied, outputs open) is read from the layout.
+* The views are read back by our own check only. The sign-off command
+  judges no view of a block that is not used as a hardened macro here.
+* The kit's own min, nom and max extraction rules give 2.3 to 2.9 times
+  the capacitance of the flow's rules, on which the block is timed and
+  signed off. At the kit's max set the clock tree still meets the
+  insertion budget (2.93 ns latest), but the slow corner's setup WNS of
+  one layout timed there was -7.05 ns. Which set is right for this kit
+  was not settled.

@@ -20,6 +20,11 @@ first routed flow                   routed        +0.066    0        +0.007    0
 repair on extracted wires           routed        +0.171    0        +0.100    0           0          3.61 mm2, 65%      ``slack_electrical.rst``
 pin channels opened                 routed        +0.077    0        +0.086    0           0          65%                ``slack_electrical.rst``
 first whole sign-off                GDS           +0.193    0        +0.035    0           0 and 0    2.38 mm2, 65.1%    ``signoff_first.rst``
+spare cells, six-buffer trunk       routed        +0.25     0        +0.10     0           0          3.64 mm2, 65%      ``spare_cells.rst``
+trunk of four buffers               routed        +0.25     0        +0.14     0           0                             ``own_checks.rst``
+trunk of three buffers              routed        +0.15     0        +0.14     0           0                             ``own_checks.rst``
+trunk of two buffers                routed        +0.249    0        +0.109    0           0                             ``own_checks.rst``
+release layout, whole sign-off      GDS           +0.249    0        +0.109    0           0 and 0    2.39 mm2, 65.4%    ``release.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:
@@ -36,6 +41,11 @@ Notes on the table:
   detailed router closes such a layout; it was not timed.
 * The tree on named nets met timing after repair but reached 3.43 ns of
   insertion delay, over the 3.0 ns budget.
+* The rows on spare cells and on the four- and three-buffer trunks give
+  the flow's own figures after routing, on four threads. The two-buffer row gives
+  sign-off's slack check (``--only clocks,electrical,slack``) on that
+  layout, and the release row the whole run of the same flow on eight
+  threads.
 
 The whole flow from the RTL to the GDS takes about 5 minutes on 8 threads,
 and the whole sign-off run 28 minutes. ``runs/tde_layout.png`` shows the

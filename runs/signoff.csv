@@ -1,17 +1,17 @@
 name,figure,value
 tde,bench_cycles_per_symbol,16
-tde,cell_area_um2,2.37767e+06
+tde,cell_area_um2,2.3949e+06
 tde,core_area_um2,5.57059e+06
 tde,die_area_um2,5.82159e+06
 tde,excepted_endpoints,4914
 tde,exceptions,14
-tde,hold_slack_ns,0.035116
+tde,hold_slack_ns,0.109471
 tde,max_delays_ns,32.692
 tde,period_ns,7.692
-tde,power_mw,171.591
-tde,setup_slack_ns,0.192613
+tde,power_mw,169.023
+tde,setup_slack_ns,0.248799
 tde,synth_cells,109195
 tde,timed_endpoints,92086
-tde,wire_length_um,7.21007e+06
+tde,wire_length_um,7.20764e+06
 tde_sky130,bench_cycles_per_symbol,16
 tde_sky130,synth_cells,89947
