@@ -70,3 +70,24 @@ check                       result
 ``bench-sky130``,
 ``equiv-sky130``
 ==========================  ==============================================================
+
+Release run
+-----------
+
+``make release`` (``signoff run signoff/tde.toml --release``) judged the
+same layout with nothing allowed open. It took 53 minutes, with a second
+whole run beside it for part of the time, and passed with the recorded
+figures::
+
+  PASS  slack        39 of 39 items passed, 673 s
+  PASS  lvs          11 of 11 items passed, 2876 s
+  PASS  drc          3 of 3 items passed, 3196 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+          note: density was not checked
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS tde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its report marks the run as a release with no check left out. The kit's
+extra DRC rules and its density rules are the only parts of the decks that
+it does not run.
