@@ -300,6 +300,7 @@ signoff: gds views
 	  log=$(SIGNOFF_LOGS)/$$check.log; \
 	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  if grep -q '^pending: ' $$log; then verdict="$$verdict (pending)"; fi; \
+	  if grep -q '^SIGNOFF [A-Z]* ' $$log; then verdict=$$(grep '^SIGNOFF [A-Z]* ' $$log | tail -1 | cut -d ' ' -f 2); fi; \
 	  summary=$$(grep -v -E '^(make|[[:space:]]*$$)' $$log | tail -1); \
 	  printf '%-16s %-15s %s\n' $$check "$$verdict" "$$summary"; \
 	done; \

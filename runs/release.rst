@@ -91,3 +91,34 @@ figures::
 Its report marks the run as a release with no check left out. The kit's
 extra DRC rules and its density rules are the only parts of the decks that
 it does not run.
+
+make signoff from a fresh clone
+-------------------------------
+
+``make signoff`` ran as one command on a fresh clone of commit 77a198e
+with an empty home folder and no build folder. It rebuilt both kits, the
+layout (the routed DEF came out byte for byte as in the runs above), the
+GDS and the views, and printed one line a check (the two equivalence lines
+are shortened here)::
+
+  check-floorplan  PASS            CHECK FLOORPLAN PASSED
+  check-insertion  PASS            ok   clk insertion 1.95 ns latest, 1.84 mean, 1.64 earliest over 21141 sinks (11 SRAM) ...
+  check-kit        PASS            check_kit_cells: no sky130_ cells in build/tde/synth/tde.v
+  check-kit-layout PASS            check_kit_cells: no sky130_ cells in build/verify/netlist/tde.v
+  scan-shift       PASS            SCAN SHIFT PASSED
+  xprop            PASS            XPROP PASS
+  equiv            PASS            Verdict: EQUIVALENT (exit 0): ...
+  equiv-sky130     PASS            Verdict: EQUIVALENT (exit 0): ...
+  bench-sky130     PASS            12 of 12 runs passed on the sky130 netlist
+  timing-sky130    PASS            TIMING SKY130 PASSED
+  check-views      PASS            ok   views: 146 items agree across 3 corners
+  signoff-tde      PASS            SIGNOFF PASS tde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  check-current    PASS            CURRENT DENSITY PASSED
+  signoff-sky130   PASS            SIGNOFF OPEN tde_sky130 (not signed off): 7 passed; open: gatesim, equiv, rtl, ...
+  0 failed, logs in build/signoff/checks
+
+It took 97 minutes, 11 of them paused while the release run needed the
+memory. The whole run of ``tde`` gave the recorded figures, so its record
+check passed. The reference's run is OPEN, with exactly the checks that
+``signoff/pending`` lists. Since then the verdict column shows a sign-off
+run's own verdict (OPEN here), in place of the exit status.
