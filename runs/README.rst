@@ -64,3 +64,9 @@ Rehearsals of CI on fresh clones of commits 44c7b5c and 917fffd, with an
 empty home folder and no build folder at all (``bash .ci/run``), passed in
 30 minutes 50 seconds and 28 minutes 34 seconds and reproduced the sign-off figures of the whole run (setup
 +0.193 ns, hold +0.035 ns, die 5,821,586 um2).
+
+A rehearsal of CI on a fresh clone of b7d962f, the release layout's flow,
+passed in 40 minutes 36 seconds, with the reference's whole sign-off run
+beside it for its first ten minutes. Its slack check gave the release
+run's figures (setup +0.249 ns, hold +0.109 ns). The insertion check now
+writes the slow corner's view first, which adds about a minute.
