@@ -220,14 +220,7 @@ bottom_margin = margin + 14 + rows * 19 + 4 + 14
 height = round(die.height() / scale) + margin + bottom_margin
 
 # DRAWING
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-font", "0")
-view.set_config("apply-text-trans", "false")
-view.max_hier()
-view.clear_layers()
+view = picture_def.new_view(layout)
 palette = []
 
 

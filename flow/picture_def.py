@@ -194,6 +194,19 @@ def read_nets(design, source, keep_wires):
         design.nets[net.name] = net
 
 
+def new_view(layout):
+    import pya
+    view = pya.LayoutView()
+    view.show_layout(layout, False)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-font", "0")
+    view.set_config("apply-text-trans", "false")
+    view.max_hier()
+    view.clear_layers()
+    return view
+
+
 def write_palette(path, colours):
     """A plain PPM strip of the picture's own colours, for ImageMagick to remap the antialiased drawing onto."""
     colours = sorted({colour & 0xffffff for colour in colours} | {0x000000, 0xffffff, 0x404040, 0x808080, 0xc0c0c0})

@@ -1,12 +1,4 @@
-set failures 0
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
-proc pass {message} {
-  puts "ok   $message"
-}
+source scripts/verdicts.tcl
 
 # LAYOUT
 if {[info exists ::env(CHECK_DB)]} {
@@ -368,8 +360,4 @@ if {$top_metal2 > 0} {
   pass "TopMetal2 empty"
 }
 
-if {$failures > 0} {
-  puts "CHECK FLOORPLAN FAILED: $failures"
-  exit 1
-}
-puts "CHECK FLOORPLAN PASSED"
+finish "CHECK FLOORPLAN"

@@ -1,20 +1,4 @@
-set failures 0
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
-}
-proc pass {message} {
-  puts "ok   $message"
-}
-proc finish {} {
-  global failures
-  if {$failures > 0} {
-    puts "TIMING SKY130 FAILED: $failures"
-    exit 1
-  }
-  puts "TIMING SKY130 PASSED"
-}
+source scripts/verdicts.tcl
 
 # VIEWS
 foreach lib $::env(TIMING_LIB_FILES) {
@@ -35,7 +19,7 @@ dict for {reference insts} $references {
 }
 if {[llength $missing] > 0} {
   fail "cells missing from the Liberty files: [join $missing {, }]"
-  finish
+  finish "TIMING SKY130"
 }
 read_sdc $::env(TIMING_SDC)
 
@@ -76,7 +60,7 @@ foreach side {max min} {
 }
 if {[dict size $endpoints] == 0} {
   fail "no timed endpoint"
-  finish
+  finish "TIMING SKY130"
 }
 
 # SLACK
@@ -157,7 +141,7 @@ if {[string match *unconstrained* $report]} {
 
 if {$worst_setup eq "" || $worst_hold eq ""} {
   fail "no setup or no hold check on any clock"
-  finish
+  finish "TIMING SKY130"
 }
 set line [format "sky130 reference at ss_100C_1v60, ideal clocks and no wires (not placed): setup %+.3f ns, hold %+.3f ns" \
   $worst_setup $worst_hold]
@@ -166,4 +150,4 @@ if {$failures > 0} {
 } else {
   puts "ok   $line"
 }
-finish
+finish "TIMING SKY130"
