@@ -138,24 +138,24 @@ parasitics are extracted as sign-off extracts them: the flow's rules, with
 the capacitance scaled by 1.12 for maximum RC and 0.88 for minimum RC in
 the file's ``*C_UNIT`` line.
 
-================================  =====================================================
-file                              view
-================================  =====================================================
-``tde.odb``, ``tde.def``          routed database and its DEF
-``tde.gds``                       layout, merged with the SRAM layouts
-``tde.lef``                       abstract: pins on their edges and layers, Metal1 to
-                                  Metal5 and TopMetal1 blocked over the whole die
-``tde.v``                         routed netlist
-``tde_slow_1p08V_125C.lib``       timing model, slow corner, maximum RC
-``tde_typ_1p20V_25C.lib``         timing model, typical corner, nominal RC
-``tde_fast_1p32V_m40C.lib``       timing model, fast corner, minimum RC
-``tde_max.spef``                  parasitics at maximum RC
-``tde_nom.spef``                  parasitics at nominal RC
-``tde_min.spef``                  parasitics at minimum RC
-``tde_func.sdc``, ``tde_shift.sdc``  constraints of each mode as the timer reads them
-``tde_model.sdc``                 the functional constraints that the models come from
-``tde_sky130.v``                  sky130 reference netlist, synthesized at 10 ns
-================================  =====================================================
+====================================  =====================================================
+file                                  view
+====================================  =====================================================
+``tde.odb``, ``tde.def``              routed database and its DEF
+``tde.gds``                           layout, merged with the SRAM layouts
+``tde.lef``                           abstract: pins on their edges and layers, Metal1 to
+                                      Metal5 and TopMetal1 blocked over the whole die
+``tde.v``                             routed netlist
+``tde_slow_1p08V_125C.lib``           timing model, slow corner, maximum RC
+``tde_typ_1p20V_25C.lib``             timing model, typical corner, nominal RC
+``tde_fast_1p32V_m40C.lib``           timing model, fast corner, minimum RC
+``tde_max.spef``                      parasitics at maximum RC
+``tde_nom.spef``                      parasitics at nominal RC
+``tde_min.spef``                      parasitics at minimum RC
+``tde_func.sdc``, ``tde_shift.sdc``   constraints of each mode as the timer reads them
+``tde_model.sdc``                     the functional constraints that the models come from
+``tde_sky130.v``                      sky130 reference netlist, synthesized at 10 ns
+====================================  =====================================================
 
 ``make check-views`` reads the views back: the abstract's pins equal the
 layout's in name, edge, layer and shape, and every clock-to-output, setup

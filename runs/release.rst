@@ -63,10 +63,10 @@ check                       result
 ``check-views``             146 items within 1% or 5 ps over three corners
 ``scan-shift``              12 chains of 1,778 to 1,781 flip-flops, 2,152 spare cells set
                             apart
-``xprop``, ``equiv``        pass, eqcheck exit 0
+``xprop``, ``equiv``        pass, proved equal to the RTL
 ``check-kit``,              no sky130 cell
 ``check-kit-layout``
-``timing-sky130``,          +0.834 ns setup, 12 of 12 runs, eqcheck exit 0
+``timing-sky130``,          +0.834 ns setup, 12 of 12 runs, proved equal to the RTL
 ``bench-sky130``,
 ``equiv-sky130``
 ==========================  ==============================================================
