@@ -147,12 +147,7 @@ def style_of(name, levels, ring):
 # Text and cell markers keep their size in pixels, so they are laid out in pixels at the picture's scale.
 width = int(os.environ.get("PICTURE_WIDTH", "900"))
 margin = 10
-die = pya.Box(*design.die)
-scale = die.width() / (width - 2 * margin)
-
-layout = pya.Layout()
-layout.dbu = 1.0 / design.dbu
-top = layout.create_cell("tde")
+layout, top, die, scale = picture_def.new_layout(design, width, margin)
 layers = {name: layout.layer(index + 1, 0) for index, (name, _, _, _) in enumerate(styles)}
 cell_layers = {name: layout.layer(index + 1, 1) for index, (name, _, _, _) in enumerate(styles)}
 macro_layer = layout.layer(100, 0)

@@ -194,6 +194,16 @@ def read_nets(design, source, keep_wires):
         design.nets[net.name] = net
 
 
+def new_layout(design, width, margin):
+    import pya
+    die = pya.Box(*design.die)
+    scale = die.width() / (width - 2 * margin)
+    layout = pya.Layout()
+    layout.dbu = 1.0 / design.dbu
+    top = layout.create_cell("tde")
+    return layout, top, die, scale
+
+
 def new_view(layout):
     import pya
     view = pya.LayoutView()

@@ -119,12 +119,7 @@ if empty or lost > 0.01 * len(infer):
 width = int(os.environ.get("PICTURE_WIDTH", "900"))
 margin = 10
 top_margin = 24
-die = pya.Box(*design.die)
-scale = die.width() / (width - 2 * margin)
-
-layout = pya.Layout()
-layout.dbu = 1.0 / design.dbu
-top = layout.create_cell("tde")
+layout, top, die, scale = picture_def.new_layout(design, width, margin)
 layers = {}
 colours = {}
 for _, category, colour in UNITS:
