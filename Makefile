@@ -38,6 +38,8 @@ export SDC_FUNC := constraints/tde_func.sdc
 export SDC_SHIFT := constraints/tde_shift.sdc
 export NETLIST := $(BUILD_DIR)/synth/tde.v
 SKY130_DIR ?= build/tde_sky130
+LEVEL := $(if $(ECO_BUILD),tde_eco1,$(if $(COMPACT_BUILD),tde_compact,tde))
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # RELEASE 1.1 ECO
@@ -48,14 +50,20 @@ ECO_RELEASE_DIR := build/tde
 ECO_DIR := build/tde_eco1
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCHES := $(wildcard eco/eco1/*.patch)
-ifdef ECO_BUILD
+# RELEASE 2.0
+# Release 2.0 lays out the release 1.1 source afresh in the smaller outline of level tde_compact, with the same flow and
+# rules in build/tde_compact. Each level's outline, macro rows and placement settings are in flow/levels.
+COMPACT_DIR := build/tde_compact
+LEVEL_SETTINGS ?= flow/levels/tde.tcl
+export LEVEL_SETTINGS
+ifneq ($(ECO_BUILD)$(COMPACT_BUILD),)
 RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(call design_files,designs/tde.json))
 SKY130_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(call design_files,designs/tde_sky130.json))
 SKY130_DESIGN := $(ECO_SOURCE)/designs/tde_sky130.json
 endif
 RTL_FILES ?= $(call design_files,designs/tde.json)
 SKY130_RTL_FILES ?= $(call design_files,designs/tde_sky130.json)
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl $(LEVEL_SETTINGS)
 
 # STAMPS
 # A stamp holds the digest of its inputs and a note of its settings, and is rewritten only when they change.
@@ -265,6 +273,11 @@ ifndef ECO_BUILD
 check-floorplan: $(BUILD_DIR)/2_scan.odb $(BUILD_DIR)/4_place.odb
 	@$(call check_floorplan,start,$(BUILD_DIR)/2_scan.odb)
 	@$(call check_floorplan,placed,$(BUILD_DIR)/4_place.odb)
+
+# Release 1.0 opened the pin channels to repair after the clock tree, so only release 2.0 is held to them when routed.
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(BUILD_DIR)/6_final.odb
+	@$(call check_floorplan,routed,$<)
 else
 # The ECO places nothing, so its placed design is that of release 1.0, and sign-off's frozen check holds the ECO's
 # placement to it.
@@ -299,7 +312,7 @@ check-current:
 	  $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv) || scripts/pending.sh current_density
 
 early: $(BUILD_DIR)/4_place.odb
-	signoff run signoff/tde.toml --early $(BUILD_DIR)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.def --out build/signoff/$(LEVEL).early
 
 early-sky130: $(SKY130_DIR)/synth/tde.v
 	signoff run signoff/tde_sky130.toml --early $(SKY130_DIR)/synth/tde.v
@@ -308,11 +321,12 @@ early-sky130: $(SKY130_DIR)/synth/tde.v
 # supplies, routing and slack against signoff/pending, without the hour of a whole run. The parts that do not wait on
 # each other run side by side, each at a pinned thread count: the IHP layout, the checks of its placed design while the
 # tree and routing run, the function runs of both releases, the sky130 reference and the ECO's synthesis. The ECO's
-# layout stage and its checks follow the routed layout of release 1.0.
-CI_JOBS := 4
-.PHONY: ci-function ci-reference ci-layout ci-eco eco-netlist
+# layout stage and its checks follow the routed layout of release 1.0. Release 2.0's layout runs beside release 1.0's,
+# with the same checks of its placed and routed design.
+CI_JOBS := 5
+.PHONY: ci-function ci-reference ci-layout ci-eco eco-netlist ci-compact
 ci:
-	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-function ci-reference ci-layout ci-eco
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-function ci-reference ci-layout ci-eco ci-compact
 
 ci-function: eco-source xprop
 	signoff run signoff/tde.toml --only lock,design,bench,coverage,mutants --out build/signoff/tde.function
@@ -325,7 +339,7 @@ ci-layout: check-floorplan early check-insertion check-kit check-kit-layout scan
 # The sign-off checks of the routed layout are the longest part, so they start as soon as it is routed.
 .PHONY: ci-signoff-layout
 ci-signoff-layout: route
-	signoff run signoff/tde.toml --only sdc,constrained,placement,macros,grid,routing,slack --out build/signoff/tde.ci
+	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,placement,macros,grid,routing,slack --out build/signoff/$(LEVEL).ci
 
 eco-netlist: eco-source
 	$(ECO_MAKE) synth
@@ -333,19 +347,25 @@ eco-netlist: eco-source
 ci-eco: route eco-netlist
 	$(ECO_MAKE) route check-kit-layout equiv
 
+ci-compact: eco-source
+	$(COMPACT_MAKE) -j2 --output-sync=target ci-layout check-floorplan-routed
+
 # SIGN-OFF
-# The sign-off command judges both releases and the reference in whole runs, and the project's own checks cover what it
-# does not measure, on both layouts. The own checks and the reference run side by side first, and the two whole runs of
-# the IHP block and their current density checks follow one at a time: release 1.0's plain, release 1.1's with the
-# release bars, against the record of its first whole run. Every step runs even after one fails, each prints one verdict
-# line, and the target fails if any failed. A step named eco1-CHECK is CHECK on the release 1.1 ECO.
+# The sign-off command judges the three releases and the reference in whole runs, and the project's own checks cover
+# what it does not measure, on every layout. The own checks and the reference run side by side first, and the whole
+# runs of the IHP block and their current density checks follow one at a time: release 1.0's plain, releases 1.1 and
+# 2.0 with the release bars, against the records of their first whole runs. Every step runs even after one fails, each
+# prints one verdict line, and the target fails if any failed. A step named eco1-CHECK is CHECK on the release 1.1 ECO,
+# and compact-CHECK is CHECK on release 2.0. Release 2.0's sky130 reference is release 1.1's, so its checks run once.
 OWN_CHECKS := check-floorplan check-insertion check-kit check-kit-layout scan-shift xprop equiv equiv-sky130 \
   bench-sky130 timing-sky130 check-views
 ECO_CHECKS := $(OWN_CHECKS)
-LIGHT_STEPS := $(OWN_CHECKS) eco-bench-release $(addprefix eco1-,$(ECO_CHECKS)) signoff-sky130
-HEAVY_STEPS := signoff-tde check-current release-eco eco1-check-current
+COMPACT_CHECKS := check-floorplan check-floorplan-routed check-insertion check-kit check-kit-layout scan-shift xprop \
+  equiv check-views
+LIGHT_STEPS := $(OWN_CHECKS) eco-bench-release $(addprefix eco1-,$(ECO_CHECKS)) $(addprefix compact-,$(COMPACT_CHECKS)) \
+  signoff-sky130
+HEAVY_STEPS := signoff-tde check-current release-eco eco1-check-current release-compact compact-check-current
 SIGNOFF_LOGS := build/signoff/checks
-SIGNOFF_CONFIG := $(if $(ECO_BUILD),signoff/tde_eco1.toml,signoff/tde.toml)
 
 signoff-tde: gds
 	signoff run $(SIGNOFF_CONFIG)
@@ -360,12 +380,13 @@ release: gds
 # signoff-step-STEP: one step of make signoff, with its log and its verdict
 .PHONY: signoff-step-%
 signoff-step-%:
-	@if $(if $(filter eco1-%,$*),$(ECO_MAKE) $(patsubst eco1-%,%,$*),$(MAKE) --no-print-directory $*) \
+	@if $(if $(filter eco1-%,$*),$(ECO_MAKE) $(patsubst eco1-%,%,$*),$(if $(filter compact-%,$*),$(COMPACT_MAKE) \
+	  $(patsubst compact-%,%,$*),$(MAKE) --no-print-directory $*)) \
 	  > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo PASS; else echo FAIL; fi > $(SIGNOFF_LOGS)/$*.verdict
 
-signoff: gds views eco
+signoff: gds views eco compact
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory layout-netlist && $(ECO_MAKE) layout-netlist
+	@$(MAKE) --no-print-directory layout-netlist && $(ECO_MAKE) layout-netlist && $(COMPACT_MAKE) layout-netlist
 	@$(MAKE) --no-print-directory -j3 $(addprefix signoff-step-,$(LIGHT_STEPS))
 	@$(MAKE) --no-print-directory $(addprefix signoff-step-,$(HEAVY_STEPS))
 	@failed=0; \
@@ -427,9 +448,29 @@ signoff-eco: eco
 release-eco: eco
 	signoff run signoff/tde_eco1.toml --release --out build/signoff/tde_eco1_release
 
+# RELEASE 2.0 TARGETS
+# The whole run of release 2.0 writes its record to runs/signoff.csv, and its release run is held to that record.
+COMPACT_MAKE = $(MAKE) --no-print-directory COMPACT_BUILD=1 BUILD_DIR=$(COMPACT_DIR) SKY130_DIR=$(ECO_DIR)_sky130 \
+  VERIFY_DIR=build/verify_compact SIGNOFF_OUT=build/signoff/tde_compact_release LEVEL_SETTINGS=flow/levels/tde_compact.tcl
+.PHONY: compact compact-place compact-checks signoff-compact release-compact
+compact-place: eco-source
+	$(COMPACT_MAKE) place
+
+compact: eco-source
+	$(COMPACT_MAKE) gds views
+
+compact-checks: compact
+	$(COMPACT_MAKE) -k $(COMPACT_CHECKS)
+
+signoff-compact: compact
+	signoff run signoff/tde_compact.toml --record --out build/signoff/tde_compact
+
+release-compact: compact
+	signoff run signoff/tde_compact.toml --release --out build/signoff/tde_compact_release
+
 # STAMP TARGETS
 $(BUILD_DIR)/stamps/floorplan: | $(NETLIST)
-ifdef ECO_BUILD
+ifneq ($(ECO_BUILD)$(COMPACT_BUILD),)
 $(BUILD_DIR)/stamps/synth: | $(ECO_SOURCE)/designs/tde.json
 $(SKY130_DIR)/stamps/synth: | $(ECO_SOURCE)/designs/tde.json
 endif

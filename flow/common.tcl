@@ -1,3 +1,7 @@
+# LEVEL
+# The outline, macro rows and placement density of the level being built
+source $::env(LEVEL_SETTINGS)
+
 # VIEWS AND STAGES
 proc read_views {} {
   foreach lef $::env(LEF_FILES) {

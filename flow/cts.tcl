@@ -148,11 +148,14 @@ foreach macro [$block getInsts] {
 }
 
 # PIN CHANNELS
-# The hard blockages kept logic out of the SRAM pin channels during global placement. They give way now, so that repair
-# can put its buffers next to the SRAM pins rather than behind the facing macro.
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
-    odb::dbBlockage_destroy $blockage
+# The hard blockages kept logic out of the SRAM pin channels during global placement. Where the level opens them now,
+# repair can put its buffers next to the SRAM pins rather than behind the facing macro, but later repairs move other
+# cells into the channels too.
+if {$open_pin_channels} {
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+      odb::dbBlockage_destroy $blockage
+    }
   }
 }
 

@@ -8,7 +8,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # CORE SIZE
-set utilization 0.62
 set aspect 1.6
 set row_height 3.78
 set site_width 0.48
@@ -33,7 +32,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_width [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect)}]
+if {[info exists die_area_max]} {
+  # The largest 1.6:1 core in whole rows and sites whose die stays inside the slot
+  set rows [expr {int(sqrt($die_area_max / $aspect) / $row_height)}]
+  while {1} {
+    set sites [expr {int($rows * $row_height * $aspect / $site_width)}]
+    set die_area [expr {($sites * $site_width + $margin_west + $margin_x) * ($rows * $row_height + 2 * $margin_y)}]
+    if {$die_area <= $die_area_max} break
+    incr rows -1
+  }
+} else {
+  set core_width [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect)}]
+}
 
 # A macro row holds three 512x64 banks and the feedthrough gap, with at least a halo between neighbours.
 set pin_channel 40.0
@@ -44,12 +54,18 @@ set wide [[find_macro {u_fb_bank0\.u_macro$}] getMaster]
 set wide_width [microns [$wide getWidth]]
 set wide_height [microns [$wide getHeight]]
 set row_width [expr {3 * $wide_width + $feedthrough_gap + 3 * $macro_halo}]
-if {$core_width < $row_width} {
-  puts [format "FLOORPLAN core widened from %.1f to %.1f um for the macro rows" $core_width $row_width]
-  set core_width $row_width
+if {[info exists die_area_max]} {
+  if {$sites * $site_width < $row_width} {
+    error "a die of $die_area_max um2 is too narrow for the macro rows"
+  }
+} else {
+  if {$core_width < $row_width} {
+    puts [format "FLOORPLAN core widened from %.1f to %.1f um for the macro rows" $core_width $row_width]
+    set core_width $row_width
+  }
+  set sites [expr {int(ceil($core_width / $site_width))}]
+  set rows [expr {int(ceil($sites * $site_width / $aspect / $row_height))}]
 }
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($sites * $site_width / $aspect / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
@@ -88,19 +104,21 @@ proc put {pattern x y orientation} {
   return $inst
 }
 
-# The 512x64 rows run along the north and south core edges with their pins toward the logic band.
-# Spare width goes two thirds between u_fb_bank1 and the replica bank and one third east of the replica bank.
+# The 512x64 rows run along the north and south core edges with their pins toward the logic band. Each row holds a
+# bank west of the feedthrough gap and two east of it, in the order that the level gives. Spare width goes two thirds
+# between the two east banks and one third east of the last.
 set north_y [below_rows [expr {$y1 - $wide_height}]]
 set gap_x0 [expr {$x0 + $wide_width}]
 set gap_x1 [on_sites [expr {$gap_x0 + $feedthrough_gap}]]
 set spare [expr {$x1 - $gap_x1 - 2 * $wide_width}]
-set replica_x [on_sites [expr {$gap_x1 + $wide_width + 2 * $spare / 3}]]
-put {u_fb_bank0\.u_macro$} $x0 $north_y R0
-put {u_fb_bank1\.u_macro$} $gap_x1 $north_y R0
-put {u_rep_bank0\.u_macro$} $replica_x $north_y R0
-put {u_fb_bank2\.u_macro$} $x0 $y0 MX
-put {u_fb_bank3\.u_macro$} $gap_x1 $y0 MX
-put {u_rep_bank1\.u_macro$} $replica_x $y0 MX
+set east_x [on_sites [expr {$gap_x1 + $wide_width + 2 * $spare / 3}]]
+foreach {row banks} $macro_rows {
+  set y [expr {$row eq "north" ? $north_y : $y0}]
+  set orientation [expr {$row eq "north" ? "R0" : "MX"}]
+  foreach bank $banks x [list $x0 $gap_x1 $east_x] {
+    put "$bank\\.u_macro\$" $x $y $orientation
+  }
+}
 
 # u_fb_bank4 faces u_fb_bank2 across a channel that opens only to the east, so it carries both banks' wires.
 set bank4_y [on_rows [expr {$y0 + $wide_height + $capture_channel}]]

@@ -157,7 +157,7 @@ foreach lower $macros {
 
 # GLOBAL PLACEMENT
 buffer_ports
-global_placement -timing_driven -routability_driven -density 0.65
+global_placement -timing_driven -routability_driven -density $placement_density
 
 # SCAN CHAINS
 # Flops are ordered in a serpentine over vertical bands and cut into equal chains. Chain 11 starts with the ring_clk flops, then a lockup latch.

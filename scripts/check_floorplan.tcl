@@ -1,4 +1,5 @@
 source scripts/verdicts.tcl
+source $::env(LEVEL_SETTINGS)
 
 # LAYOUT
 if {[info exists ::env(CHECK_DB)]} {
@@ -51,11 +52,25 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$::env(CHECK_STAGE) eq "start" && abs($utilization - 62.0) > 2.0} {
-  fail [format "utilization %.1f%% at the start of placement, wanted 62 +- 2" $utilization]
+# A level gives either its starting utilization or the largest die of its slot.
+set utilization_pct [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {[info exists die_area_max]} {
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set taller [expr {([um [$die dx]] + $row_height * 1.6) * ([um [$die dy]] + $row_height)}]
+  if {$die_area > $die_area_max} {
+    fail [format "die %.0f um2, over the slot of %.0f um2" $die_area $die_area_max]
+  } elseif {$taller <= $die_area_max} {
+    fail [format "die %.0f um2 leaves a row of the slot of %.0f um2 unused" $die_area $die_area_max]
+  } else {
+    pass [format "die %.0f um2 within the slot of %.0f um2, utilization %.1f%% (%s)" $die_area $die_area_max \
+      $utilization_pct $::env(CHECK_STAGE)]
+  }
+} elseif {$::env(CHECK_STAGE) eq "start" && abs($utilization_pct - 100 * $utilization) > 2.0} {
+  fail [format "utilization %.1f%% at the start of placement, wanted %.0f +- 2" $utilization_pct [expr {100 * $utilization}]]
 } else {
-  pass [format "utilization %.1f%% (%s)" $utilization $::env(CHECK_STAGE)]
+  pass [format "utilization %.1f%% (%s)" $utilization_pct $::env(CHECK_STAGE)]
 }
 
 # MACROS
@@ -87,23 +102,24 @@ if {[dict size $box] != 11} {
 set core_left [um [$core xMin]]
 set core_bottom [um [$core yMin]]
 set core_top [um [$core yMax]]
-foreach bank {u_fb_bank0 u_fb_bank1 u_rep_bank0} {
+lassign [dict get $macro_rows north] west_bank gap_bank
+foreach bank [dict get $macro_rows north] {
   if {abs([lindex [dict get $box $bank] 3] - $core_top) > 4} {
     fail "$bank is not against the north core edge"
   }
 }
-foreach bank {u_fb_bank2 u_fb_bank3 u_rep_bank1} {
+foreach bank [dict get $macro_rows south] {
   if {abs([lindex [dict get $box $bank] 1] - $core_bottom) > 4} {
     fail "$bank is not against the south core edge"
   }
 }
-foreach bank {u_fb_bank0 u_fb_bank2 u_fb_bank4} {
+foreach bank [list $west_bank [lindex [dict get $macro_rows south] 0] u_fb_bank4] {
   if {abs([lindex [dict get $box $bank] 0] - $core_left) > 1} {
     fail "$bank is not against the west core edge"
   }
 }
-set gap_left [lindex [dict get $box u_fb_bank0] 2]
-set gap_right [lindex [dict get $box u_fb_bank1] 0]
+set gap_left [lindex [dict get $box $west_bank] 2]
+set gap_right [lindex [dict get $box $gap_bank] 0]
 set gap [expr {$gap_right - $gap_left}]
 if {$gap < 300.0} {
   fail [format "feedthrough gap %.1f um, wanted 300" $gap]
