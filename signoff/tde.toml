@@ -1,4 +1,4 @@
-include = ["signoff/tde.limits.toml", "signoff/tde.common.toml"]
+include = ["signoff/tde.limits.toml", "signoff/tde.common.toml", "signoff/tde.power.toml"]
 design = "designs/tde.json"
 
 [files]

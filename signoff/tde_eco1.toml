@@ -1,4 +1,4 @@
-include = ["signoff/tde.limits.toml", "signoff/tde.common.toml"]
+include = ["signoff/tde.limits.toml", "signoff/tde.common.toml", "signoff/tde.power.toml"]
 design = "$design_file"
 
 # The patched copy of the RTL and testbench. The record of the patched testbench on the release 1.0 RTL runs with
