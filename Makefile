@@ -240,17 +240,22 @@ check-views: views
 
 # PICTURE
 # The layout picture is drawn large, since the drawing leaves out cells that come out under a pixel, and then shrunk to a small palette.
-picture: runs/tde_layout.png runs/tde_placement.png runs/tde_clock_tree.png
+# The pictures are release 2.0's. Its placed design is drawn too, as the floorplan was judged on it.
+.PHONY: pictures
+picture: eco-source
+	$(COMPACT_MAKE) pictures
+
+pictures: runs/tde_layout.png runs/tde_placement.png runs/tde_clock_tree.png runs/tde_compact_placed.png
 runs/tde_layout.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 	@mkdir -p runs $(BUILD_DIR)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/pictures/final.png PICTURE_WIDTH=1000 \
 	  openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/picture.log; false; }
 	magick $(BUILD_DIR)/pictures/final.png -resize 720x -colors 24 -strip $@
 
-# draw_picture SCRIPT NAME: one picture of the routed layout, drawn by KLayout at its final width and antialiased, then
-# mapped onto the few colours that the script drew with
+# draw_picture SCRIPT NAME [DEF]: one picture of the routed layout or of DEF, drawn by KLayout at its final width and
+# antialiased, then mapped onto the few colours that the script drew with
 draw_picture = mkdir -p runs $(BUILD_DIR)/pictures && \
-  { PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/pictures/$(2).png PICTURE_WIDTH=900 \
+  { PICTURE_DEF=$(or $(3),$(BUILD_DIR)/6_final.def) PICTURE_PNG=$(BUILD_DIR)/pictures/$(2).png PICTURE_WIDTH=900 \
     klayout -zz -r flow/$(1) > $(BUILD_DIR)/pictures/$(2).log 2>&1 || { tail -20 $(BUILD_DIR)/pictures/$(2).log; false; }; } && \
   tail -1 $(BUILD_DIR)/pictures/$(2).log && \
   magick $(BUILD_DIR)/pictures/$(2).png +dither -remap $(BUILD_DIR)/pictures/$(2).ppm -strip -define png:include-chunk=tEXt \
@@ -261,6 +266,15 @@ runs/tde_placement.png: $(BUILD_DIR)/6_final.odb $(wildcard $(BUILD_DIR)/6_final
 
 runs/tde_clock_tree.png: $(BUILD_DIR)/6_final.odb $(wildcard $(BUILD_DIR)/6_final.def) flow/picture_clock.py flow/picture_def.py
 	@$(call draw_picture,picture_clock.py,clock_tree)
+
+runs/tde_compact_placed.png: $(BUILD_DIR)/4_place.odb $(wildcard $(BUILD_DIR)/4_place.def) flow/picture_place.py flow/picture_def.py
+	@$(call draw_picture,picture_place.py,placed,$(BUILD_DIR)/4_place.def)
+
+# DENSITY
+# Standard-cell density of the routed layout west of the feedthrough gap, in the gap column and east of it
+.PHONY: density
+density: $(BUILD_DIR)/6_final.odb
+	@scripts/region_density.py $(BUILD_DIR)/6_final.def
 
 # CHECKS
 check-kit: $(NETLIST)

@@ -180,3 +180,73 @@ counts 2 and 7, a sync check in the cycle of a configuration load, a
 header-mode change in lock hold, ``max_miss`` 1 to 7 against release 1.0,
 and that ``miss_count`` and the configuration reach the sync-loss registers
 only through the one ``!sync_lost`` net.
+
+Release 2.0 floorplan review
+----------------------------
+
+The floorplan of release 2.0 (the specification's section of that name)
+was read by a reviewer who had no part in it and got only the requirements
+and the specification. The reviewer worked area and pin counts, the
+channels, routing supply, the read and feedthrough paths, the drop and the
+repair room through it with the kit's abstracts and the slow Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - The plan said that 68% density after routing leaves 0.7 mm2 for the clock tree, repair and hold cells. 68% of the 3.50 mm2 left by the macros holds 2.38 mm2, so only 0.18 mm2 remains beyond the synthesized 2.20 mm2, and the closed pin channels take more of the room.
+     - The plan gives 0.21 mm2 of room at 69%, about what release 1.0 added (0.20 mm2), and about 72% on the room outside the closed channels. The outline was confirmed by a trial layout through global and detailed routing.
+     - trial layout (``runs/compact.rst``): 68.7% routed, no global-route overflow, setup and hold met; whole sign-off of ``tde_compact``
+   * - C2
+     - medium
+     - The density table counted the hard-blocked pin channels as room (west 0.70 mm2 where 0.58 mm2 can be placed) and its regions held 2.30 mm2 of the 2.44 mm2 of routed cells.
+     - Each room is net of macros, halos and closed channels, and the units add up to the routed area.
+     - region densities of the trial layout and of release 2.0 (``runs/compact.rst``)
+   * - C3
+     - medium
+     - 72.6% starting utilization departs from the requirements' 62%. At 62% the slot holds the cells of about 128 feedback taps, inside the accepted 96 to 320.
+     - None in the layout: release 2.0 keeps the release 1.1 function (240 taps), and its locked limits give the 5.0 mm2 die, not a utilization. The plan says so.
+     - floorplan check of ``tde_compact`` (die within the slot); sign-off goals of ``tde_compact``
+   * - C4
+     - medium
+     - The specification's constant table gave ``FB_TAPS`` = 256 while the design and its area are at 240 taps, so the outline's basis was unclear. At 256 taps the start would be 74.3%.
+     - The table gives 240, and the plan names it.
+     - ``runs/sizing.rst``; sign-off ``size`` of ``tde_compact``
+   * - C5
+     - low
+     - The read distances left out the vertical leg between the rows (up to 655 um), the correlator's reads of ``u_fb_bank1``/``u_fb_bank3`` (about 3.3 mm) and the symbol input's writes to the east banks.
+     - The plan gives both legs and lists those paths. All still fit in a cycle.
+     - whole sign-off of ``tde_compact`` (slack)
+   * - C6
+     - low
+     - Repair buffers for SRAM inputs cannot stand within 40 um of the pin in the channels that open at one end only (up to 781 um in the ``u_fb_bank4``/``u_fb_bank2`` channel, 413 um in the estimate pairs).
+     - The plan limits the claim to open channels and states the unbuffered wire of the closed ones.
+     - whole sign-off of ``tde_compact`` (electrical, slack); ``make check-floorplan-routed`` on release 2.0
+   * - C7
+     - low
+     - The 512x64 macro has 348 signal pins, not 349, and 207 tied pins, not 206.
+     - Counts corrected. The wires that leave a bank are unchanged.
+     - the macro's LEF
+   * - C8
+     - low
+     - The drop and current scaling used the core (17%), but the logic's room shrinks by 23%, so the expected figures are 0.42% and 30%.
+     - Figures corrected.
+     - whole sign-off of ``tde_compact`` (ir); ``make check-current`` on release 2.0
+
+Checked without a fault: the outline arithmetic (457 rows would exceed the
+slot), the macro rows' widths, about 60 west ports against 1,002 Metal3
+tracks in the 421 um window, ``eq_out`` in its 300 um window, the 300
+feedthrough pins inside the new gap, the corridor's tracks (the feedthrough
+takes 24%), the feedthrough budgets after a 1.95 ns launch, about 0.4 ns a
+millimetre of buffered wire, the channel under ``u_fb_bank0`` (76 wires
+against 190 tracks), the capture and estimate channels, the Metal5 reserve
+and about 450 long wires across the FBF band against 5,700 tracks. The
+0.34 ns read into the capture register was not checked, since the SRAM
+Liberty was not among the files read.

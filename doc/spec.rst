@@ -31,7 +31,7 @@ name                           value    meaning
 ``P``                          10       lag at which the main path is placed
 ``C``                          10       FFF cursor tap (future samples in the FFF)
 ``NB``                         3780     body symbols per frame
-``FB_TAPS``                    256      feedback span, 96 to 320, a multiple of 16
+``FB_TAPS``                    240      feedback span, 96 to 320, a multiple of 16
 ``SYNC_MIN``                   2048     least peak (L1 norm) of a tracked header
 ``ACQ_MIN``                    3072     least peak (L1 norm) that acquisition accepts
 ``FB_DEPTH``                   5120     frame-buffer symbols
@@ -510,6 +510,211 @@ Pins follow the chip's neighbours: clocks, resets, the symbol input, the
 ring and scan on the west edge around its middle, ``eq_out`` on the east
 edge, ``ft_in`` on the north edge and ``ft_out`` on the south edge, both
 inside the feedthrough gap. Signals route on Metal1 to Metal5.
+
+Floorplan of release 2.0
+------------------------
+
+Release 2.0 lays out the release 1.1 logic (release 1.0 with lock hold,
+``FB_TAPS`` = 240) in the chip's smaller slot. The slot keeps the 1.6:1
+shape and the sides of release 1.0 and takes a die of at most 5,000,000 um2.
+Release 1.0's standard cells cover only about 55% of the room that its
+macros leave, so the area comes out of the logic band, not out of the
+macros. The floorplan below is laid out again from the data flow, not
+scaled from release 1.0.
+
+Outline
+~~~~~~~
+
+Synthesis of the release 1.1 source gives 2,201,406 um2 of standard cells
+(flip-flops at the area of their scan twins) and the same 1,248,671 um2 of
+macros. The margins are release 1.0's (22.68 um north and south, 20.16 um
+east, 40.32 um west, for the same reasons). The largest 1.6:1 core in whole
+rows and sites whose die fits the slot has 456 rows and 5,745 sites. One
+more row would give a die of 5,007,011 um2.
+
+=======================================  ===========================
+item                                     release 2.0
+=======================================  ===========================
+core                                     2,757.60 x 1,723.68 um
+die                                      2,818.08 x 1,769.04 um
+die area                                 4,985,296 um2
+starting utilization (cells and macros)  72.6%
+cells over the room macros leave         62.8% at the start
+expected density after routing           about 69%
+=======================================  ===========================
+
+The requirements ask for 62% starting utilization for die cost. At this
+synthesized area that gives release 1.0's 5.82 mm2, and the slot of 5.0 mm2
+needs 72.6%. At 62% the slot would take the cells of only about 128
+feedback taps. Release 2.0 keeps the release 1.1 function, so it keeps 240
+taps and the higher utilization, and is held to every other target of
+release 1.0.
+
+The room after the macros is 3.50 mm2. At 69% it holds 2.41 mm2 of cells,
+which leaves 0.21 mm2 beyond the synthesized cells for the clock tree,
+repair and hold cells and the spare clusters. Release 1.0 added 0.20 mm2 of
+those (2.39 mm2 routed against 2.20 mm2 synthesized), so the room is about
+what release 1.0 used and no more. The pin channels stay closed to the end
+(below) and take about 0.15 mm2 of the room beyond their fence cells, so
+the rest of the logic sits at about 72% once routed.
+
+Macros
+~~~~~~
+
+The header replica and the frame buffer are read together at the
+canceller's subtraction, which sits in the feedthrough gap ahead of the
+FFF. In release 1.0 the replica banks stood at the east ends of the rows,
+1.0 to 1.8 mm from that point, and the canceller spread from the gap to
+the east edge between its two write ports. In release 2.0 each replica bank
+stands right beside the gap, east of it, and the two frame-buffer banks that
+lose their place go to the east ends of the rows.
+
+============================  ==================  ==================
+x from the core's west edge   north row (R0)      south row (MX)
+============================  ==================  ==================
+0 to 784                      ``u_fb_bank0``      ``u_fb_bank2``
+784 to 1,085                  feedthrough gap     feedthrough gap
+1,085 to 1,869                ``u_rep_bank0``     ``u_rep_bank1``
+1,939 to 2,723                ``u_fb_bank1``      ``u_fb_bank3``
+============================  ==================  ==================
+
+The rows leave 104 um of the core's width over. Two thirds of it goes
+between the replica bank and ``u_fb_bank1``/``u_fb_bank3`` (69 um, a soft
+blockage like the other channels between macros) and one third east of
+them. ``u_fb_bank4`` and the two estimate pairs stand on the west edge as in
+release 1.0, which keeps the correlator beside the estimate banks and the
+frame buffer's input side at the west edge where the symbols enter. The
+west column, from the south core edge:
+
+========================================  ====================  ======
+west column                               y in the core (um)    facing
+========================================  ====================  ======
+``u_fb_bank2`` (MX)                       0 to 191              north
+capture channel                           191 to 272
+``u_fb_bank4`` (R0)                       272 to 464            south
+``u_est_bank0`` (MX), ``u_est_bank1``     476 to 595, 639 to    pair
+(R0)                                      758
+west pin window (die y 790 to 1,211)      768 to 1,188
+``u_est_bank2`` (MX), ``u_est_bank3``     1,198 to 1,317,       pair
+(R0)                                      1,361 to 1,480
+``u_fb_bank0`` (R0)                       1,531 to 1,722        south
+========================================  ====================  ======
+
+The move trades read distances. The replica words (64 bits from each bank)
+now leave their capture fences 0 to 784 um east of the gap, where they were
+1,000 to 1,800 um, and the canceller's convolution writes into banks beside
+it. The frame buffer's reads from ``u_fb_bank1`` and ``u_fb_bank3`` (48
+bits each) now start 850 to 1,640 um east of the gap. The two rows' fences
+are 1,311 um apart, so the subtraction and the bank multiplexer's register
+near the middle of the column are up to 655 um from a row, and the longest
+read is about 1.4 mm for a replica word and 2.3 mm for a frame-buffer word.
+The correlator reads headers from every frame-buffer bank, about 3.3 mm
+from ``u_fb_bank1``/``u_fb_bank3``, and the symbol input writes all five
+banks from the west edge. Each of these paths runs from a register to a
+register, or from a register to SRAM inputs, with a whole cycle between
+(7.46 ns less the repair margin). At about 0.4 ns for each millimetre of
+buffered Metal3 wire at the slow corner the longest costs about 1.3 ns, so
+none of them sets the clock. The SRAM read into its capture register stays
+the fenced 0.34 ns path of release 1.0.
+
+Channels
+~~~~~~~~
+
+The channel widths follow from the wires that each SRAM sends along its pin
+edge. A 512x64 bank has 348 signal pins. The read data (64) ends on capture
+flip-flops in the fence rows, and the byte mask, BIST and ``A_DLY`` pins
+(207) on tie cells in the same rows, so their wires never leave the fence.
+The rest are write data (64), address (9), three enables and the capture
+flip-flops' outputs (48 or 64), about 140 wires. A 40 um channel holds 95
+horizontal tracks each on Metal3 and Metal5. A bank whose channel is open
+to the logic band sends its wires straight up into the band on Metal2 and
+Metal4, so 40 um is enough. The ``u_fb_bank4``/``u_fb_bank2`` channel opens
+only to the east and carries about 280 wires out at its mouth, so it stays
+80 um (380 tracks, less up to 26 under the Metal5 straps). An estimate pair
+carries about 150 wires (32 data in, 8 address, 3 enables and 32 capture
+outputs a bank) out of a 40 um channel of 190 tracks.
+
+Release 1.0 opened the pin channels after the clock tree so that repair
+could put buffers beside the SRAM pins, and later repairs then moved 362
+other cells into them (mostly inverters and hold delay cells). Release 2.0
+keeps the hard blockages of the channels until the end, so the routed
+layout holds only capture flip-flops, the SRAM ties and the clock buffers
+placed in the fence rows there. A repair buffer for an SRAM input then
+stands outside the channel. Where the channel opens to the band that is at
+most 40 um from the pin. In the channels that open at one end only (the
+``u_fb_bank4``/``u_fb_bank2`` channel and the estimate pairs) it stands at
+the mouth, up to 781 um from the pin, and the capture flip-flops there
+drive up to about 0.1 pF of wire unbuffered (about 0.75 ns from the clock
+at the slow corner), which their paths and the slew limits take.
+
+Feedthrough
+~~~~~~~~~~~
+
+``ft_in`` and ``ft_out`` keep release 1.0's x positions on the die (830.88
+to 1,117.92 um, one pin every 0.96 um on Metal2), so only their y positions
+change for the chip. Stage one stands in the north part of the gap column
+and stage two in the south part, with a whole cycle between them over about
+1.3 mm of the column. The pin-to-stage paths keep their budgets (3.26 ns
+from ``ft_in``, 3.66 ns to ``ft_out``) over about 200 to 400 um. The gap
+column is 300 um wide and gives 627 vertical tracks on each of Metal2 and
+Metal4, about 24 of them under the TopMetal1 straps. The 300 feedthrough
+wires take a quarter of them, and the rest serves the subtraction, the
+bank multiplexer register and the FFF cells that spread into the column.
+
+Pins
+~~~~
+
+The edges are release 1.0's. Clocks enter at the middle of the west edge
+(y = 884.52 um), the symbol input, resets, ring and scan ports lie on the
+west edge between the estimate pairs (y = 790 to 1,211 um), ``eq_out``
+lies on the east edge within 150 um of the middle, and the feedthrough lies
+in the gap as above. Pins are on Metal2 (north and south) and Metal3
+(west and east).
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.0's pitches (TopMetal1 straps every 100.8 um,
+Metal5 pairs every 16 rows). Release 1.0 signed off at 0.34% static drop
+on the worse rail against 3%, and at 24.3% of the technology LEF's DC
+current limit. The logic draws the current, and its room shrinks from
+4.32 to 3.50 mm2, so at the same power the current of each strap and via
+stack rises by about 23%. That gives about 0.42% drop and 30% of the
+current limit, both far inside. A wider Metal5 pitch would free about 4.5%
+of that layer's tracks, and it is held in reserve for congestion over the
+feedback lanes should global routing need it.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare clusters follow release 1.0's rule (a 200 um grid over the logic
+band and a 100 um grid where the FBF or the controller hold most flops), so
+the density of spare gates is release 1.0's. The smaller band gives about
+230 clusters.
+
+Density by region
+~~~~~~~~~~~~~~~~~
+
+The room of each region is net of macros, halos and the closed pin
+channels, and the units' areas are taken from release 1.0's routed layout,
+so that the regions hold all of its 2.41 mm2 of cells.
+
+===================================  ========  =========================================  ========
+region (x from the die's west edge)  room      units placed there                         expected
+===================================  ========  =========================================  ========
+west, 0 to 825 um                    0.64 mm2  correlator, controller, ring, input,       about
+                                               seeding, part of the canceller             68%
+gap column, 825 to 1,125 um          0.52 mm2  subtraction, feedthrough, seeding, part    about
+                                               of the FFF                                 68%
+east, 1,125 um to the east edge      2.21 mm2  FBF, slicer, output, most of the FFF,      about
+                                               canceller beside the replica banks         74%
+===================================  ========  =========================================  ========
+
+The FBF (1.21 mm2 of cells) fills most of the east band with the slicer and
+the output stage at its centroid, and its lanes lie within about 0.9 mm of
+the slicer, so the decision's fan-out stays inside its one cycle. The FFF
+lies between the gap column and the FBF, and the canceller beside the
+replica banks around the gap.
 
 Spare cells
 -----------
