@@ -9,13 +9,15 @@ CHIP_OFFSET = {"VDD": 50.0, "VSS": 150.0}
 
 # BLOCK STRAPS
 STRAP_PITCH = 100.8
+STRAP_WIDTH = 4.0
 STRAP_FIRST = {"VDD": 65.52, "VSS": 115.92}
+EAST_MARGIN = 20.16
 
 
 def points(net, die_width, strap_bottom, strap_top):
     columns = []
     x = STRAP_FIRST[net]
-    while x < die_width:
+    while x + STRAP_WIDTH / 2 <= die_width - EAST_MARGIN:
         columns.append(round(x, 2))
         x += STRAP_PITCH
     rows = []
@@ -36,7 +38,7 @@ def main():
 
     print("[power]")
     for net in ("VDD", "VSS"):
-        feed = points(net, args.die_width - STRAP_PITCH / 2, args.strap_bottom, args.strap_top)
+        feed = points(net, args.die_width, args.strap_bottom, args.strap_top)
         print(f"sources.{net} = [")
         for start in range(0, len(feed), 5):
             row = ", ".join(f'["TopMetal1", {x}, {y}]' for x, y in feed[start:start + 5])
