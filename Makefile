@@ -245,7 +245,8 @@ check-views: views
 picture: eco-source
 	$(COMPACT_MAKE) pictures
 
-pictures: runs/tde_layout.png runs/tde_placement.png runs/tde_clock_tree.png runs/tde_compact_placed.png
+pictures: runs/tde_layout.png runs/tde_placement.png runs/tde_clock_tree.png runs/tde_compact_placed.png \
+  runs/tde_compact_congestion.png
 runs/tde_layout.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 	@mkdir -p runs $(BUILD_DIR)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/pictures/final.png PICTURE_WIDTH=1000 \
@@ -269,6 +270,19 @@ runs/tde_clock_tree.png: $(BUILD_DIR)/6_final.odb $(wildcard $(BUILD_DIR)/6_fina
 
 runs/tde_compact_placed.png: $(BUILD_DIR)/4_place.odb $(wildcard $(BUILD_DIR)/4_place.def) flow/picture_place.py flow/picture_def.py
 	@$(call draw_picture,picture_place.py,placed,$(BUILD_DIR)/4_place.def)
+
+# CONGESTION MAP
+# The route stage's first global route, run again on the clock tree's database with its guides kept, and drawn as the
+# share of each gcell's tracks that long routes take
+CONGESTION_FILES := $(BUILD_DIR)/reports/congestion_guides.txt $(BUILD_DIR)/reports/congestion_grid.txt
+$(CONGESTION_FILES) &: $(BUILD_DIR)/5_cts.odb flow/congestion.tcl $(FLOW_COMMON)
+	@mkdir -p $(BUILD_DIR)/reports
+	$(call run_layout,congestion)
+
+runs/tde_compact_congestion.png: export CONGESTION_GUIDES = $(BUILD_DIR)/reports/congestion_guides.txt
+runs/tde_compact_congestion.png: export CONGESTION_GRID = $(BUILD_DIR)/reports/congestion_grid.txt
+runs/tde_compact_congestion.png: $(CONGESTION_FILES) flow/picture_congestion.py flow/picture_def.py
+	@$(call draw_picture,picture_congestion.py,congestion)
 
 # DENSITY
 # Standard-cell density of the routed layout west of the feedthrough gap, in the gap column and east of it

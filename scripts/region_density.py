@@ -26,6 +26,15 @@ if "\nBLOCKAGES" in text:
             continue
         blockages.append([int(match.group(index)) / dbu for index in range(2, 6)])
 
+# CELLS ADDED IN LAYOUT
+# Told apart by the names that the flow's steps give them
+KINDS = [
+    ("clock tree", re.compile(r"^(clkbuf_|clkload|clk_trunk|u_[a-z]+_bank\d+_clock_)")),
+    ("hold", re.compile(r"^hold\d")),
+    ("repair", re.compile(r"^(rebuffer|fanout|load_slew|split|wire|max_length|input|output)\d")),
+]
+counts = {name: [0, 0.0] for name, _ in KINDS}
+
 # REGIONS
 cells = []
 macros = []
@@ -35,6 +44,12 @@ for component in design.components.values():
         continue
     box = [value / dbu for value in component.box(masters, dbu)]
     (macros if master.kind.startswith("BLOCK") else cells).append(box)
+    name = picture_def.bare(component.name)
+    for kind, pattern in KINDS:
+        if pattern.match(name):
+            counts[kind][0] += 1
+            counts[kind][1] += (box[2] - box[0]) * (box[3] - box[1])
+            break
 if not macros or not cells:
     sys.exit("no macros or no cells in %s" % layout_def)
 north = max(box[3] for box in macros)
@@ -61,3 +76,5 @@ macro_area = covered(macros, core[0], core[2])
 core_area = (core[2] - core[0]) * (core[3] - core[1])
 print("DENSITY cells %.3f mm2: %.1f%% of the core less macros, %.1f%% of the room outside closed channels" % (
     total_cells / 1e6, 100 * total_cells / (core_area - macro_area), 100 * total_cells / total_room))
+for kind, _ in KINDS:
+    print("ADDED %-10s %6d cells  %.3f mm2" % (kind, counts[kind][0], counts[kind][1] / 1e6))
