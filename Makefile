@@ -287,8 +287,8 @@ runs/tde_compact_congestion.png: $(CONGESTION_FILES) flow/picture_congestion.py 
 # DENSITY
 # Standard-cell density of the routed layout west of the feedthrough gap, in the gap column and east of it
 .PHONY: density
-density: $(BUILD_DIR)/6_final.odb
-	@scripts/region_density.py $(BUILD_DIR)/6_final.def
+density: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/4_place.odb
+	@scripts/region_density.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/4_place.def
 
 # CHECKS
 check-kit: $(NETLIST)

@@ -227,7 +227,7 @@ repair room through it with the kit's abstracts and the slow Liberty.
    * - C6
      - low
      - Repair buffers for SRAM inputs cannot stand within 40 um of the pin in the channels that open at one end only (up to 781 um in the ``u_fb_bank4``/``u_fb_bank2`` channel, 413 um in the estimate pairs).
-     - The plan limits the claim to open channels and states the unbuffered wire of the closed ones.
+     - The plan limits the claim to open channels. The first routed layout then broke the SRAM pins' slew limit on 21 inputs driven by hold buffers at the mouths (``runs/compact.rst``), so every SRAM input that logic drives now has a buffer of its own in the fence rows beside its pin, and the route stage repairs slew after its last hold repair.
      - whole sign-off of ``tde_compact`` (electrical, slack); ``make check-floorplan-routed`` on release 2.0
    * - C7
      - low

@@ -638,14 +638,20 @@ Release 1.0 opened the pin channels after the clock tree so that repair
 could put buffers beside the SRAM pins, and later repairs then moved 362
 other cells into them (mostly inverters and hold delay cells). Release 2.0
 keeps the hard blockages of the channels until the end, so the routed
-layout holds only capture flip-flops, the SRAM ties and the clock buffers
-placed in the fence rows there. A repair buffer for an SRAM input then
-stands outside the channel. Where the channel opens to the band that is at
-most 40 um from the pin. In the channels that open at one end only (the
-``u_fb_bank4``/``u_fb_bank2`` channel and the estimate pairs) it stands at
-the mouth, up to 781 um from the pin, and the capture flip-flops there
-drive up to about 0.1 pF of wire unbuffered (about 0.75 ns from the clock
-at the slow corner), which their paths and the slew limits take.
+layout holds only capture flip-flops, the SRAM ties and buffers placed in
+the fence rows there. Those are the clock buffers of each SRAM's cluster
+and one ``sg13g2_buf_2`` for each SRAM input that logic drives (address,
+write data and enables), beside its pin. Repair and hold buffers then stand
+outside the channel, on the far side of that input buffer. Where the
+channel opens to the band they are at most 40 um from the pin, but in the
+channels that open at one end only (the ``u_fb_bank4``/``u_fb_bank2``
+channel and the estimate pairs) they stand at the mouth, up to 781 um
+away, and without the input buffer their wire would end on an SRAM pin
+whose slew limit is 0.6 ns. The capture flip-flops there drive up to about
+0.1 pF of wire unbuffered (about 0.75 ns from the clock at the slow
+corner), which their paths and the slew limits take. The fence blockages
+are given up only for the fill, so that the fill closes the gaps between
+the fenced cells.
 
 Feedthrough
 ~~~~~~~~~~~

@@ -147,6 +147,42 @@ foreach macro [$block getInsts] {
   puts "CTS $bank: [expr {[llength $sinks] - 1}] capture flops and the macro on $leaves leaf buffers, [llength $groups] last-stage buffers"
 }
 
+# SRAM INPUT DRIVERS
+# Where the pin channels stay closed, every SRAM input that logic drives gets a buffer of its own in the fence rows
+# beside its pin. Hold and repair buffers then stand on the far side of that buffer, and no long wire ends on an SRAM
+# pin, whose slew limit is 0.6 ns.
+if {!$open_pin_channels} {
+  set drivers 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    regexp {(u_[a-z]+_bank[0-9])\.u_macro$} [$macro getName] -> bank
+    set buffered 0
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} continue
+      set name "${bank}_input$buffered"
+      set buffer [place_in_fence sg13g2_buf_2 $name $macro [pin_x $iterm]]
+      set pin_net [odb::dbNet_create $block "${name}_net"]
+      $iterm disconnect
+      $iterm connect $pin_net
+      [$buffer findITerm X] connect $pin_net
+      [$buffer findITerm A] connect $net
+      set_dont_touch [get_cells $name]
+      set_dont_touch [get_nets "${name}_net"]
+      incr buffered
+    }
+    incr drivers $buffered
+  }
+  puts "CTS $drivers SRAM inputs driven from buffers in their fences"
+}
+
 # PIN CHANNELS
 # The hard blockages kept logic out of the SRAM pin channels during global placement. Where the level opens them now,
 # repair can put its buffers next to the SRAM pins rather than behind the facing macro, but later repairs move other

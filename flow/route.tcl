@@ -62,6 +62,12 @@ read_spef $::env(BUILD_DIR)/6_route.spef
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
+
+# Behind closed pin channels a hold buffer on an SRAM input stands at the channel's mouth, up to 780 um from the pin,
+# and its wire then breaks the SRAM's slew limit at maximum RC. Repair sizes such drivers for their wire.
+if {!$open_pin_channels} {
+  repair_design -slew_margin 30
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600 -verbose 1
@@ -69,6 +75,15 @@ puts "ROUTE [detailed_route_num_drvs] router violations"
 check_antennas -report_file $reports/antenna.rpt
 
 # FILL
+# Closed pin channels keep their blockages to the end, and fill must close the gaps between the fenced cells, or their
+# wells break the NWell spacing rule.
+if {!$open_pin_channels} {
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

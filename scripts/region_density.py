@@ -7,17 +7,17 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import picture_def  # noqa: E402
 
 # Standard-cell density of a layout by region: west of the feedthrough gap, the gap column and east of it. The room of a
-# region is its core area less macros and hard placement blockages (the closed pin channels), and filler and tap cells
-# are not counted.
-if len(sys.argv) != 2:
-    sys.exit("usage: region_density.py LAYOUT.def")
+# region is its core area less macros and the hard placement blockages of the closed pin channels, read from the
+# placed design since the routed one has given them up to fill. Filler and tap cells are not counted.
+if len(sys.argv) != 3:
+    sys.exit("usage: region_density.py LAYOUT.def PLACED.def")
 masters = picture_def.read_lef(os.environ["LEF_FILES"].split())
 layout_def = sys.argv[1]
 design = picture_def.read_def(layout_def)
 dbu = design.dbu
 
 # BLOCKAGES
-text = open(layout_def).read()
+text = open(sys.argv[2]).read()
 blockages = []
 if "\nBLOCKAGES" in text:
     section = text.split("\nBLOCKAGES")[1].split("END BLOCKAGES")[0]
