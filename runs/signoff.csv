@@ -13,6 +13,20 @@ tde,setup_slack_ns,0.248799
 tde,synth_cells,109195
 tde,timed_endpoints,92086
 tde,wire_length_um,7.20764e+06
+tde_compact,bench_cycles_per_symbol,16
+tde_compact,cell_area_um2,2.409e+06
+tde_compact,core_area_um2,4.75322e+06
+tde_compact,die_area_um2,4.9853e+06
+tde_compact,excepted_endpoints,4914
+tde_compact,exceptions,14
+tde_compact,hold_slack_ns,0.095796
+tde_compact,max_delays_ns,32.692
+tde_compact,period_ns,7.692
+tde_compact,power_mw,170.049
+tde_compact,setup_slack_ns,0.238577
+tde_compact,synth_cells,109196
+tde_compact,timed_endpoints,92086
+tde_compact,wire_length_um,7.03672e+06
 tde_eco1,bench_cycles_per_symbol,16
 tde_eco1,cell_area_um2,2.3949e+06
 tde_eco1,core_area_um2,5.57059e+06
