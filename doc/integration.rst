@@ -1,12 +1,81 @@
 Kailash-TDE integration notes
 =============================
 
-The block is delivered as a routed layout of 3,043.68 x 1,912.68 um with
-its lower-left corner at the origin. Signals use Metal1 to Metal5, the
-supply grid ends on TopMetal1, and TopMetal2 is left empty for the chip.
-The outline follows the synthesized area (see the specification's
-floorplan). Figures below come from the release run named in the README
-(``runs/release.rst``) unless a line names another.
+Release 2.0 is delivered as a routed layout of 2,818.08 x 1,769.04 um
+with its lower-left corner at the origin, described in the next section.
+Signals use Metal1 to Metal5, the supply grid ends on TopMetal1, and
+TopMetal2 is left empty for the chip. The sections after it describe
+releases 1.0 (3,043.68 x 1,912.68 um) and 1.1, whose figures come from the
+release runs named in the README (``runs/release.rst``, ``runs/eco1.rst``)
+unless a line names another.
+
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.1 (lock hold included) in a new
+layout for the chip's 5.0 mm2 slot (``runs/compact.rst``). Every view is
+new, and the chip must be floorplanned again for it: the outline, the pin
+positions and the supply straps move. The edges of each interface, the
+layers, the budgets, the clocks and resets and the feedthrough's x
+positions are release 1.0's. The views are built by ``make compact`` in
+``build/tde_compact/views``, with the same files and corners as below, and
+``make compact-checks`` reads them back (146 items within 1% or 5 ps).
+
+==================================================  ====  =========  ==================  ===========================
+pins (release 2.0)                                  edge  layer      position (um)       budget
+==================================================  ====  =========  ==================  ===========================
+``sym_in_valid``, ``sym_in_i``, ``sym_in_q``        W     Metal3     y 795 to 815,       input 3.1 ns
+                                                                     ``valid`` 1,160
+``sym_in_ready``                                    W     Metal3     y 1,166             output 3.1 ns
+``clk``, ``ring_clk``                               W     Metal3     y 880, 889          clocks
+``rst_n``, ``ring_rst_n``                           W     Metal3     y 1,206, 1,208      asynchronous assert
+``ring_sdi``, ``ring_shift``, ``ring_update``,      W     Metal3     y 1,208 to 1,211    40% of the ring period
+``ring_sdo``
+``scan_en``, ``scan_mode``, ``scan_in``             W     Metal3     y 791 to 1,207      20 ns in shift mode
+``scan_out``                                        W     Metal3     y 866 to 962        20 ns in shift mode
+``eq_out_valid``, ``_i``, ``_q``, ``_dec``,         E     Metal3     y 735 to 767        output 3.5 ns
+``_first``
+``eq_out_ready``                                    E     Metal3     y 751               input 3.5 ns
+``ft_in``                                           N     Metal2     x 831 to 1,118      input 4.2 ns
+``ft_out``                                          S     Metal2     x 831 to 1,118      output 3.8 ns
+==================================================  ====  =========  ==================  ===========================
+
+The supply pins are TopMetal1 straps, 4.0 um wide, from y = 22.46 to
+1,746.58 um, at release 1.0's pitch. One more VDD strap stands in the
+channel between ``u_rep_bank0`` and ``u_fb_bank1`` (x = 1,944.2 um, over
+that channel's height), where the grid builder adds one because the
+regular strap there falls on the macro.
+
+=========  ==========  ==========================================
+net        layer       centre lines (x from the block's west edge)
+=========  ==========  ==========================================
+``VDD``    TopMetal1   65.52 + 100.8 k um, k = 0 to 27
+``VSS``    TopMetal1   115.92 + 100.8 k um, k = 0 to 26
+=========  ==========  ==========================================
+
+On the chip straps assumed below (each net every 200 um), the block has
+252 feed points on ``VDD`` and 216 on ``VSS``
+(``signoff/tde_compact.power.toml``).
+
+=======================================  ===========  ===========  ===========
+``clk`` from the pin, release 2.0        slow         typical      fast
+=======================================  ===========  ===========  ===========
+mean arrival at the registers            1.91 ns      1.24 ns      0.84 ns
+=======================================  ===========  ===========  ===========
+
+The port budgets count from these means, as below. At the slow corner with
+maximum RC the latest ``clk`` sink sees its clock 2.10 ns after the pin and
+the earliest 1.77 ns (``make check-insertion`` on release 2.0), and
+``ring_clk`` arrives 0.99 ns after its pin. The feedthrough's two stages
+are timed within the chip's 4.2 ns and 3.8 ns in release 2.0's whole
+sign-off run, like every other port.
+
+Against release 1.1 the function, the ports, the constraints, the scan
+chains' count and balance and the reference netlist are unchanged. The
+layout is new: the replica banks stand beside the feedthrough gap and
+``u_fb_bank1``/``u_fb_bank3`` at the east ends of the rows, the SRAM pin
+channels hold no repair cells, and the spare clusters are placed again
+(230 clusters, 1,840 cells, all free).
 
 Release 1.1
 -----------
@@ -206,10 +275,11 @@ Rebuilding
 ----------
 
 From a clean checkout with the installed tools, ``make views`` builds
-everything above: synthesis of both kits, the layout flow to the GDS and
-the views, in about 8 minutes on 8 threads. ``make signoff`` then runs the
-sign-off command on both levels and every check of our own, in about an
-hour and a half.
+release 1.0 as above: synthesis of both kits, the layout flow to the GDS
+and the views, in about 8 minutes on 8 threads. ``make eco`` builds
+release 1.1 on it, and ``make compact`` builds release 2.0 from the patched
+source in about as long again. ``make signoff`` then runs the sign-off
+command on every level and every check of our own.
 
 Not checked
 -----------

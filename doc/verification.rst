@@ -109,6 +109,14 @@ patched RTL all twelve pass, coverage is 97.8% of lines and 96.1% of
 branches, and 28 of 30 mutants and 20 of 20 control mutants are caught
 (``runs/eco1.rst``).
 
+Release 2.0 is a new layout of the release 1.1 source, so it is verified
+with the release 1.1 testbench and checks, which are locked with it: the
+twelve runs on its RTL and on its synthesized and routed netlists in the
+sign-off run, the scan shift through its own 12 chains, the four-state run
+and equivalence of its routed netlist with the patched RTL
+(``runs/compact.rst``). No test changed, and this work looked for no new
+weakness of the testbench beyond the gaps below.
+
 Known gaps
 ----------
 

@@ -27,6 +27,12 @@ trunk of two buffers                routed        +0.249    0        +0.109    0
 release layout, whole sign-off      GDS           +0.249    0        +0.109    0           0 and 0    2.39 mm2, 65.4%    ``release.rst``
 release 1.1 ECO stage               routed        +0.25     0        +0.14     0           0          unchanged          ``eco1.rst``
 release 1.1, whole sign-off         GDS           +0.249    0        +0.109    0           0 and 0    2.39 mm2, 65.4%    ``eco1.rst``
+release 2.0 trial, placed           placed        -0.20     -0.39    open                             3.57 mm2, 75.2%    ``compact.rst``
+release 2.0 trial, clock tree       clock tree    +0.24     0        +0.10                            3.63 mm2, 76%      ``compact.rst``
+release 2.0 trial, global route     global                                     0                                         ``compact.rst``
+release 2.0 first routed, sign-off  GDS           +0.177    0        +0.069    0           0 and 13   2.41 mm2, 76.9%    ``compact.rst``
+release 2.0 slew repair after hold  routed        +0.24     0        +0.12     0           0                             ``compact.rst``
+release 2.0 SRAM input buffers      GDS           +0.239    0        +0.096    0           0 and 0    2.41 mm2, 77.0%    ``compact.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:
@@ -45,6 +51,14 @@ Notes on the table:
   insertion delay, over the 3.0 ns budget.
 * The ECO stage row gives the flow's own figures after the ECO, on eight
   threads; the ECO moves no cell, so its area is release 1.0's.
+* The release 2.0 rows are the layouts of level ``tde_compact``. The trial
+  rows give the flow's own figures at placement, after the tree and at the
+  first global route (the congestion map's route shows the same). The
+  first routed layout's whole sign-off failed on 21 SRAM input slews
+  (electrical) and 13 NWell spacing markers. The slew repair row gives the
+  flow's figures, and its sign-off electrical check still found one SRAM
+  input over the slew limit. The last row is the whole sign-off run of the
+  released layout (flow of 3eab8e0), SIGNOFF PASS.
 * The rows on spare cells and on the four- and three-buffer trunks give
   the flow's own figures after routing, on four threads. The two-buffer row gives
   sign-off's slack check (``--only clocks,electrical,slack``) on that

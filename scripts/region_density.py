@@ -30,6 +30,7 @@ if "\nBLOCKAGES" in text:
 # Told apart by the names that the flow's steps give them
 KINDS = [
     ("clock tree", re.compile(r"^(clkbuf_|clkload|clk_trunk|u_[a-z]+_bank\d+_clock_)")),
+    ("SRAM input", re.compile(r"^u_[a-z]+_bank\d+_input\d")),
     ("hold", re.compile(r"^hold\d")),
     ("repair", re.compile(r"^(rebuffer|fanout|load_slew|split|wire|max_length|input|output)\d")),
 ]
