@@ -38,10 +38,11 @@ so timing was nearly met and routing went ahead.
 the canceller sits around the north end of the gap beside ``u_rep_bank0``
 (it was spread to the east corners in release 1.0), the FFF fills the gap
 column and the band east of it, and the FBF fills the east band with the
-slicer and output stage at its centroid. ``runs/tde_compact_congestion.png``
-is the congestion map of the first global route: the worst gcell takes 99%
-of its horizontal and 100% of its vertical tracks, and 99 of 95,795 gcells
-are over 85%. They lie at the mouths of the closed estimate-pair channels
+slicer and output stage at its centroid. The congestion map of the
+trial's first global route (``make picture``) gave its worst gcell 99% of
+its horizontal and 100% of its vertical tracks, with 99 of 95,795 gcells
+over 85%; the map of the released layout (``runs/tde_compact_congestion.png``)
+reads 93%, 100% and 70 gcells. They lie at the mouths of the closed estimate-pair channels
 and of the ``u_fb_bank4``/``u_fb_bank2`` channel (in the gap column's south
 part), at the west die margin beside the estimate banks, and around the
 slicer, where the decision fans out to the lanes. No region is crowded as a
