@@ -220,14 +220,8 @@ palette = []
 
 
 def show(layer, colour, line_width=1, fill=None):
-    properties = pya.LayerPropertiesNode()
-    properties.source = "%d/%d" % (layout.get_info(layer).layer, layout.get_info(layer).datatype)
-    properties.fill_color = colour if fill is None else fill
-    properties.frame_color = colour
-    properties.dither_pattern = 0 if fill is None or fill != 0xffffff else 1
-    properties.width = line_width
-    view.insert_layer(view.end_layers(), properties)
-    palette.extend((properties.fill_color, properties.frame_color))
+    pattern = 0 if fill is None or fill != 0xffffff else 1
+    picture_def.show_layer(view, layout, layer, palette, colour if fill is None else fill, colour, pattern, line_width)
 
 
 # Layers are drawn in list order, so the leaf nets go first and the trunk last of the clk tree.
@@ -240,10 +234,8 @@ for name, _, colour, _ in [styles[-3]] + list(reversed(styles[1:-3])) + [styles[
 # A text layer drawn with a frame marks every text origin with a dot, so it has none.
 show(text_layer, 0x000000, line_width=0)
 
-target = pya.DBox(die.left - margin * scale, die.bottom - bottom_margin * scale, die.right + margin * scale,
-                  die.top + margin * scale).transformed(pya.DCplxTrans(layout.dbu))
-view.save_image_with_options(os.environ["PICTURE_PNG"], width, height, 0, 3, 0.28, target, False)
-picture_def.write_palette(os.path.splitext(os.environ["PICTURE_PNG"])[0] + ".ppm", palette)
+picture_def.save_picture(view, layout, (die.left - margin * scale, die.bottom - bottom_margin * scale,
+                                        die.right + margin * scale, die.top + margin * scale), width, height, palette)
 
 for macro, members in sorted(clusters.items()):
     print("cluster %s: %d nets, %d sinks" % (picture_def.bare(macro), len(members), len(sinks_below(members[0]))))

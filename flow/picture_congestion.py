@@ -238,15 +238,8 @@ view = picture_def.new_view(layout)
 palette = []
 
 
-def show(layer, fill, frame, pattern=0, line_width=1):
-    properties = pya.LayerPropertiesNode()
-    properties.source = "%d/0" % layout.get_info(layer).layer
-    properties.fill_color = fill
-    properties.frame_color = frame
-    properties.dither_pattern = pattern
-    properties.width = line_width
-    view.insert_layer(view.end_layers(), properties)
-    palette.extend((properties.fill_color, properties.frame_color))
+def show(layer, fill, frame, **style):
+    picture_def.show_layer(view, layout, layer, palette, fill, frame, **style)
 
 
 # Routes cross the macros on Metal5, so the heat map goes over their fill and under their outlines.
@@ -258,10 +251,8 @@ show(outline_layer, 0xffffff, 0x000000, pattern=1, line_width=2)
 # A text layer drawn with a frame marks every text origin with a dot, so it has none.
 show(text_layer, 0x000000, 0x000000, line_width=0)
 
-target = pya.DBox(die.left - margin * scale, die.bottom - bottom_margin * scale, die.right + margin * scale,
-                  die.top + top_margin * scale).transformed(pya.DCplxTrans(layout.dbu))
-view.save_image_with_options(os.environ["PICTURE_PNG"], width, height, 0, 3, 0.28, target, False)
-picture_def.write_palette(os.path.splitext(os.environ["PICTURE_PNG"])[0] + ".ppm", palette)
+picture_def.save_picture(view, layout, (die.left - margin * scale, die.bottom - bottom_margin * scale,
+                                        die.right + margin * scale, die.top + top_margin * scale), width, height, palette)
 
 print("congestion map: %d gcells, %d nets, worst horizontal %.0f%%, worst vertical %.0f%%, %d gcells over 85%%, "
       "%.0f s" % (cells, net_count, 100 * worst_horizontal, 100 * worst_vertical, crowded, time.time() - started))

@@ -1,3 +1,4 @@
+import os
 import re
 
 
@@ -224,3 +225,27 @@ def write_palette(path, colours):
         strip.write("P3\n%d 1\n255\n" % len(colours))
         for colour in colours:
             strip.write("%d %d %d\n" % (colour >> 16, (colour >> 8) & 0xff, colour & 0xff))
+
+
+def show_layer(view, layout, layer, palette, fill, frame, pattern=0, line_width=1, line_style=-1):
+    """Draws one layer of the picture in its colours, and notes them in the palette."""
+    import pya
+    properties = pya.LayerPropertiesNode()
+    info = layout.get_info(layer)
+    properties.source = "%d/%d" % (info.layer, info.datatype)
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = pattern
+    properties.width = line_width
+    if line_style >= 0:
+        properties.line_style = line_style
+    view.insert_layer(view.end_layers(), properties)
+    palette.extend((properties.fill_color, properties.frame_color))
+
+
+def save_picture(view, layout, box, width, height, palette):
+    """Writes the view of box (database units) to PICTURE_PNG, with its palette strip beside it."""
+    import pya
+    target = pya.DBox(*box).transformed(pya.DCplxTrans(layout.dbu))
+    view.save_image_with_options(os.environ["PICTURE_PNG"], width, height, 0, 3, 0.28, target, False)
+    write_palette(os.path.splitext(os.environ["PICTURE_PNG"])[0] + ".ppm", palette)
