@@ -112,3 +112,13 @@ synthesis 1 minute, the flow to the routed layout 7, the ECO stage half a
 minute after it, and the sign-off checks of the routed layout started at
 once and ended last. Both routed DEFs again equal the main build's byte
 for byte.
+
+A rehearsal of CI on a fresh clone of 6bfa33e, which adds release 2.0's
+layout beside release 1.0's, passed in 38 minutes (2,280 seconds) on a
+quiet machine: synthesis of both layouts 1 minute, both flows to the routed
+layout side by side 12 minutes, the ECO stage half a minute after, the
+equivalence checks of the three routed netlists by 16 minutes, and the
+sign-off command's checks of the two routed layouts, side by side, 25
+minutes, which were the tail. All three routed DEFs equal the main
+build's byte for byte. The later commits change only pictures, picture
+scripts (the pictures redrawn byte for byte) and documents.

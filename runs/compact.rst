@@ -177,6 +177,18 @@ at the south end of the gap column for the drop, a Metal1 rail in the gap
 column for the current) and did not follow the mean density. The clock arrives 0.08 ns later on
 average, well inside the 3.0 ns budget, with the trunk 113 um shorter.
 
+New rules seen failing
+----------------------
+
+The floorplan check's rules for a slot were run on release 2.0's starting
+design against two wrong slots: at 4,900,000 um2 it failed ("die 4985296
+um2, over the slot of 4900000 um2"), and at 5,100,000 um2 it failed ("die
+4985296 um2 leaves a row of the slot of 5100000 um2 unused"). Its routed
+stage fails on release 1.0's routed layout ("362 cells in pin channels or
+halos"), which is why only release 2.0 is held to it. The congestion
+picture stops with an error on a missing, empty, cut or malformed guide or
+grid file.
+
 What was not checked
 --------------------
 
