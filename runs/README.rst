@@ -33,6 +33,7 @@ release 2.0 trial, global route     global                                     0
 release 2.0 first routed, sign-off  GDS           +0.177    0        +0.069    0           0 and 13   2.41 mm2, 76.9%    ``compact.rst``
 release 2.0 slew repair after hold  routed        +0.24     0        +0.12     0           0                             ``compact.rst``
 release 2.0 SRAM input buffers      GDS           +0.239    0        +0.096    0           0 and 0    2.41 mm2, 77.0%    ``compact.rst``
+release 2.0, release run            GDS           +0.239    0        +0.096    0           0 and 0    2.41 mm2, 77.0%    ``compact.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:

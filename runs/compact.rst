@@ -126,6 +126,29 @@ netlist with the patched RTL, and the views read back (146 items within 1%
 or 5 ps over three corners). The current density check on the whole run's
 currents gave 27.2% of the DC limit at worst, on a Metal1 rail.
 
+Release run and make signoff
+----------------------------
+
+``make signoff`` as one command on the main checkout at commit fe3c28e
+(the three releases already built, so no stage ran again) took 2 hours 28
+minutes and ended with 0 failed. Its release 2.0 lines::
+
+    compact-check-floorplan PASS            CHECK FLOORPLAN PASSED
+    compact-check-floorplan-routed PASS     CHECK FLOORPLAN PASSED
+    compact-check-insertion PASS            ok   clk insertion 2.10 ns latest, 1.96 mean, 1.77 earliest over 21141 sinks
+    compact-scan-shift     PASS             SCAN SHIFT PASSED
+    compact-xprop          PASS             XPROP PASS
+    compact-equiv          PASS             Verdict: EQUIVALENT (exit 0) ...
+    compact-check-views    PASS             ok   views: 146 items agree across 3 corners
+    release-compact        PASS             SIGNOFF PASS tde_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    compact-check-current  PASS             CURRENT DENSITY PASSED
+
+The release run's record check passed 16 of 16 against the whole run's rows,
+and the current density on its currents is 27.2% of the DC limit at worst.
+In the same command release 1.0's whole run gave SIGNOFF PASS (30) and
+release 1.1's release run SIGNOFF PASS (31); the reference stayed SIGNOFF
+OPEN on its pending rows.
+
 Before and after
 ----------------
 
