@@ -56,8 +56,15 @@ if not macros or not cells:
 north = max(box[3] for box in macros)
 row = sorted(box for box in macros if abs(box[3] - north) < 1.0)
 gap_left, gap_right = max(((left[2], right[0]) for left, right in zip(row, row[1:])), key=lambda span: span[1] - span[0])
-left, bottom, right, top = (value / dbu for value in design.die)
-core = (left + 40.32, bottom + 22.68, right - 20.16, top - 22.68)
+# The core is the extent of the placement rows, which the macro halos cut but never shorten at the core's edges.
+rows = [[int(value) for value in match.groups()] for match in
+        re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", open(layout_def).read(), re.M)]
+if not rows:
+    sys.exit("no rows in %s" % layout_def)
+row_bottoms = sorted({row[1] for row in rows})
+row_height = min(upper - lower for lower, upper in zip(row_bottoms, row_bottoms[1:]))
+core = (min(row[0] for row in rows) / dbu, min(row[1] for row in rows) / dbu,
+        max(row[0] + row[2] * row[3] for row in rows) / dbu, (max(row[1] for row in rows) + row_height) / dbu)
 regions = [("west", core[0], gap_left), ("gap", gap_left, gap_right), ("east", gap_right, core[2])]
 
 
