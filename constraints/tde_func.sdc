@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name clk -period 7.692 [get_ports clk]
+# The main clock runs at 130 MHz, or at the period that a speed grade's constraints set before they read these.
+if {![info exists clk_period]} {
+  set clk_period 7.692
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -70,10 +74,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS
 # Held configuration and status words cross under a synchronized request and acknowledge, so a crossing only needs to settle within one clk period.
-set_max_delay 7.692 -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency
+set_max_delay $clk_period -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency
 # The receiving side samples the held word two synchronizer stages after the request, so the crossing has no hold requirement.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Status and readback words cross back under their own synchronized request and acknowledge, so this crossing also only needs to settle within one clk period.
-set_max_delay 7.692 -from [get_clocks clk] -to [get_clocks ring_clk] -ignore_clock_latency
+set_max_delay $clk_period -from [get_clocks clk] -to [get_clocks ring_clk] -ignore_clock_latency
 # The receiving side samples the held word two synchronizer stages after the request, so the crossing has no hold requirement.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,7 +1,8 @@
 # MODES
+# Each release names its functional constraints, since the speed grade runs the main clock faster.
 [[mode]]
 name = "func"
-sdc = ["constraints/tde_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

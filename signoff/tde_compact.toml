@@ -6,6 +6,7 @@ design = "$design_file"
 
 [vars]
 design_file = "build/tde_eco1/src/designs/tde.json"
+func_sdc = "constraints/tde_func.sdc"
 
 [files]
 synth = "build/tde_compact/synth/tde.v"

@@ -5,6 +5,7 @@ design = "$design_file"
 # -D design_file=build/tde_eco1/tb_on_release/designs/tde.json.
 [vars]
 design_file = "build/tde_eco1/src/designs/tde.json"
+func_sdc = "constraints/tde_func.sdc"
 
 [files]
 synth = "build/tde_eco1/synth/tde.v"
