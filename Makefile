@@ -38,7 +38,7 @@ export SDC_FUNC := constraints/tde_func.sdc
 export SDC_SHIFT := constraints/tde_shift.sdc
 export NETLIST := $(BUILD_DIR)/synth/tde.v
 SKY130_DIR ?= build/tde_sky130
-LEVEL := $(if $(ECO_BUILD),tde_eco1,$(if $(COMPACT_BUILD),tde_compact,tde))
+LEVEL := $(if $(ECO_BUILD),tde_eco1,$(if $(COMPACT_BUILD),tde_compact,$(if $(SPEED_BUILD),tde_140,tde)))
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -56,14 +56,21 @@ ECO_PATCHES := $(wildcard eco/eco1/*.patch)
 COMPACT_DIR := build/tde_compact
 LEVEL_SETTINGS ?= flow/levels/tde.tcl
 export LEVEL_SETTINGS
-ifneq ($(ECO_BUILD)$(COMPACT_BUILD),)
+# RELEASE 3.0
+# Release 3.0 is the 140 MHz speed grade of the release 1.1 source in release 2.0's outline and pins. It is laid out in
+# build/tde_140 with constraints/tde_140_func.sdc and its own level settings, which start from release 2.0's.
+SPEED_DIR := build/tde_140
+ifdef SPEED_BUILD
+LEVEL_BASE_SETTINGS := flow/levels/tde_compact.tcl flow/levels/tde_140_pins.txt
+endif
+ifneq ($(ECO_BUILD)$(COMPACT_BUILD)$(SPEED_BUILD),)
 RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(call design_files,designs/tde.json))
 SKY130_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(call design_files,designs/tde_sky130.json))
 SKY130_DESIGN := $(ECO_SOURCE)/designs/tde_sky130.json
 endif
 RTL_FILES ?= $(call design_files,designs/tde.json)
 SKY130_RTL_FILES ?= $(call design_files,designs/tde_sky130.json)
-FLOW_COMMON := flow/common.tcl $(LEVEL_SETTINGS)
+FLOW_COMMON := flow/common.tcl $(LEVEL_SETTINGS) $(LEVEL_BASE_SETTINGS)
 
 # STAMPS
 # A stamp holds the digest of its inputs and a note of its settings, and is rewritten only when they change.
@@ -196,10 +203,12 @@ view_session = VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" VIEW_RC=$(3) VIEW_CAP_SCAL
 .PHONY: check-views
 views: $(VIEW_FILES)
 
-# The models are written without the ports' driving cell, which would otherwise be counted into every arc.
-$(VIEWS_DIR)/tde_model.sdc: $(SDC_FUNC)
+# The models are written without the ports' driving cell, which would otherwise be counted into every arc. A speed
+# grade's constraints read the common ones, which are copied in place of that line.
+$(VIEWS_DIR)/tde_model.sdc: $(SDC_FUNC) constraints/tde_func.sdc
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	awk '/^source constraints\//{while ((getline line < $$2) > 0) print line; next} {print}' $< | grep -v '^set_driving_cell' > $@
+	! grep -q -e '^set_driving_cell' -e '^source constraints/' $@
 
 # Sign-off times the slow corner at max RC and the fast corner at min RC. It scales the capacitance of the flow's
 # extraction by 1.12 and 0.88, the spread of the kit's min and max rule sets about their nominal one.
@@ -323,6 +332,28 @@ check_insertion = CHECK_DB=$(1) CHECK_SPEF=$(2) $(call run_check,clock_insertion
 check-insertion: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/tde_max.spef
 	@($(call check_insertion,$<,$(VIEWS_DIR)/tde_max.spef)) || scripts/pending.sh clock_insertion
 
+# Placed slow-corner timing with ideal clocks, failing endpoints grouped by their registers, before and after the setup
+# repair that follows the tree. The SRAMs that the level clocks ahead get that advance as latency.
+.PHONY: placed-timing
+placed-timing: $(BUILD_DIR)/4_place.odb
+	@PLACED_DB=$< $(call run_check_log,placed_timing,placed_timing) && grep -E '^(PLACED|GROUP|ok)' $(BUILD_DIR)/logs/placed_timing.log
+
+# Slack of the SRAM reads and of the paths into the SRAMs, with the skew that the reads use, the decision loop and the
+# feedthrough: setup at the slow corner with maximum RC, hold at the fast corner with minimum RC.
+.PHONY: timing-classes
+# timing_classes CORNER LIBS RC: the classes at one corner, from the hand-off parasitics
+timing_classes = CLASS_CORNER=$(1) CLASS_LIB_FILES="$(2)" CLASS_SPEF=$(VIEWS_DIR)/tde_$(3).spef CLASS_DB=$(BUILD_DIR)/6_final.odb \
+  CLASS_SDC=$(SDC_FUNC) $(call run_check_log,timing_classes,timing_classes_$(1)) && grep -E '^(CLASS|ok)' $(BUILD_DIR)/logs/timing_classes_$(1).log
+timing-classes: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/tde_max.spef $(VIEWS_DIR)/tde_min.spef
+	@$(call timing_classes,slow,$(SLOW_LIB_FILES),max)
+	@$(call timing_classes,fast,$(FAST_LIB_FILES),min)
+
+# A drop-in release holds release 2.0's outline, pins and feed points.
+.PHONY: check-dropin
+check-dropin: $(BUILD_DIR)/6_final.odb
+	scripts/check_dropin.py --reference $(COMPACT_DIR)/6_final.def --layout $(BUILD_DIR)/6_final.def \
+	  --power signoff/tde_compact.power.toml
+
 # Setup and hold of the sky130 reference netlist at its slow corner. It is never laid out, so clocks are ideal and nets
 # have no wires.
 .PHONY: timing-sky130
@@ -390,9 +421,11 @@ OWN_CHECKS := check-floorplan check-insertion check-kit check-kit-layout scan-sh
 ECO_CHECKS := $(OWN_CHECKS)
 COMPACT_CHECKS := check-floorplan check-floorplan-routed check-insertion check-kit check-kit-layout scan-shift xprop \
   equiv check-views
+SPEED_CHECKS := $(COMPACT_CHECKS) check-dropin timing-classes
 LIGHT_STEPS := $(OWN_CHECKS) eco-bench-release $(addprefix eco1-,$(ECO_CHECKS)) $(addprefix compact-,$(COMPACT_CHECKS)) \
-  signoff-sky130
-HEAVY_STEPS := signoff-tde check-current release-eco eco1-check-current release-compact compact-check-current
+  $(addprefix speed-,$(SPEED_CHECKS)) signoff-sky130
+HEAVY_STEPS := signoff-tde check-current release-eco eco1-check-current release-compact compact-check-current \
+  release-speed speed-check-current
 SIGNOFF_LOGS := build/signoff/checks
 
 signoff-tde: gds
@@ -409,12 +442,13 @@ release: gds
 .PHONY: signoff-step-%
 signoff-step-%:
 	@if $(if $(filter eco1-%,$*),$(ECO_MAKE) $(patsubst eco1-%,%,$*),$(if $(filter compact-%,$*),$(COMPACT_MAKE) \
-	  $(patsubst compact-%,%,$*),$(MAKE) --no-print-directory $*)) \
-	  > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo PASS; else echo FAIL; fi > $(SIGNOFF_LOGS)/$*.verdict
+	  $(patsubst compact-%,%,$*),$(if $(filter speed-%,$*),$(SPEED_MAKE) $(patsubst speed-%,%,$*),$(MAKE) \
+	  --no-print-directory $*))) > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo PASS; else echo FAIL; fi > $(SIGNOFF_LOGS)/$*.verdict
 
-signoff: gds views eco compact
+signoff: gds views eco compact speed
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory layout-netlist && $(ECO_MAKE) layout-netlist && $(COMPACT_MAKE) layout-netlist
+	@$(MAKE) --no-print-directory layout-netlist && $(ECO_MAKE) layout-netlist && $(COMPACT_MAKE) layout-netlist && \
+	  $(SPEED_MAKE) layout-netlist
 	@$(MAKE) --no-print-directory -j3 $(addprefix signoff-step-,$(LIGHT_STEPS))
 	@$(MAKE) --no-print-directory $(addprefix signoff-step-,$(HEAVY_STEPS))
 	@failed=0; \
@@ -496,9 +530,31 @@ signoff-compact: compact
 release-compact: compact
 	signoff run signoff/tde_compact.toml --release --out build/signoff/tde_compact_release
 
+# RELEASE 3.0 TARGETS
+# Release 3.0's sky130 reference is release 1.1's, like release 2.0's.
+SPEED_MAKE = $(MAKE) --no-print-directory SPEED_BUILD=1 BUILD_DIR=$(SPEED_DIR) SKY130_DIR=$(ECO_DIR)_sky130 \
+  VERIFY_DIR=build/verify_140 SIGNOFF_OUT=build/signoff/tde_140_release LEVEL_SETTINGS=flow/levels/tde_140.tcl \
+  SDC_FUNC=constraints/tde_140_func.sdc
+.PHONY: speed speed-place speed-checks signoff-speed release-speed
+speed-place: eco-source
+	$(SPEED_MAKE) place
+
+speed: eco-source
+	$(SPEED_MAKE) gds views
+
+speed-checks: speed compact
+	$(SPEED_MAKE) -k $(SPEED_CHECKS)
+
+# The whole run of release 3.0 writes its record to runs/signoff.csv, and its release run is held to that record.
+signoff-speed: speed
+	signoff run signoff/tde_140.toml --record --out build/signoff/tde_140
+
+release-speed: speed
+	signoff run signoff/tde_140.toml --release --out build/signoff/tde_140_release
+
 # STAMP TARGETS
 $(BUILD_DIR)/stamps/floorplan: | $(NETLIST)
-ifneq ($(ECO_BUILD)$(COMPACT_BUILD),)
+ifneq ($(ECO_BUILD)$(COMPACT_BUILD)$(SPEED_BUILD),)
 $(BUILD_DIR)/stamps/synth: | $(ECO_SOURCE)/designs/tde.json
 $(SKY130_DIR)/stamps/synth: | $(ECO_SOURCE)/designs/tde.json
 endif

@@ -242,6 +242,65 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 
+# SCHEDULED SKEW
+# Where the level asks for it, a 512x64 SRAM's clock pin leaves its cluster for a buffer of its own in the fence, driven
+# from a tree net higher up, so that the read starts macro_clock_advance ahead of its capture flops. The read takes
+# nearly the whole 140 MHz period at the slow corner, and the paths into the macro have time to spare. The buffer starts
+# on the lowest net that is early enough by its arrival, and moves up while the wire to it costs too much of the advance.
+if {[info exists macro_clock_advance]} {
+  estimate_parasitics -placement
+  foreach macro [$block getInsts] {
+    if {![string match $advanced_macros [[$macro getMaster] getName]]} continue
+    regexp {(u_[a-z]+_bank[0-9])\.u_macro$} [$macro getName] -> bank
+    set clock_pin [$macro findITerm A_CLK]
+    set capture [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+
+    # Tree nets above the macro of the clock's own polarity, lowest first, through buffers and inverters
+    set net [$clock_pin getNet]
+    set inverted 0
+    set sources {}
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set master [[$driver getInst] getMaster]
+      if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} break
+      if {[string match sg13g2_inv_* [$master getName]]} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      set upper [$net getFirstOutput]
+      if {$upper eq "NULL" || $inverted} continue
+      set arrival [get_property [get_pins [[$upper getInst] getName]/[[$upper getMTerm] getName]] arrival_max_rise]
+      if {$arrival <= $capture - $macro_clock_advance - $advance_buffer_delay} {
+        lappend sources $net
+      }
+    }
+    if {[llength $sources] == 0} {
+      error "no tree net early enough for the clock of $bank"
+    }
+
+    set buffer [place_in_fence sg13g2_buf_8 "${bank}_clock_advance" $macro [pin_x $clock_pin]]
+    set advance_net [odb::dbNet_create $block "${bank}_clock_advance_net"]
+    [$buffer findITerm X] connect $advance_net
+    set cluster_net [$clock_pin getNet]
+    unset_dont_touch [get_nets [$cluster_net getName]]
+    $clock_pin disconnect
+    $clock_pin connect $advance_net
+    set_dont_touch [get_nets [$cluster_net getName]]
+    foreach source $sources {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $source
+      estimate_parasitics -placement
+      set advance [expr {$capture - [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]}]
+      if {$advance >= $macro_clock_advance - $advance_tolerance} break
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets [$advance_net getName]]
+    puts [format "CTS %s clock from %s, %.3f ns ahead of its capture flops at %.3f ns" $bank [$source getName] $advance \
+      $capture]
+  }
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

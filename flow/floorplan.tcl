@@ -238,21 +238,32 @@ for {set bit 0} {$bit < 300} {incr bit} {
   place_pin -pin_name "ft_out\[$bit\]" -layer Metal2 -location [list $x 0] -force_to_die_boundary
 }
 
-# West pins stay between the estimate pairs, where no macro blocks the edge.
-set west_low [expr {[lindex [macro_box [find_macro {u_est_bank1\.u_macro$}]] 3] + $macro_halo}]
-set west_high [expr {[lindex [macro_box [find_macro {u_est_bank2\.u_macro$}]] 1] - $macro_halo}]
-set west_ports {}
-foreach pattern {rst_n ring_rst_n sym_in_* ring_sdi ring_shift ring_update ring_sdo scan_en scan_mode scan_in* scan_out*} {
-  foreach port [get_ports $pattern] {
-    lappend west_ports [get_name $port]
+# A drop-in release takes the west and east pins of the release whose place it takes from a table.
+if {[info exists pin_table]} {
+  set table [open $pin_table]
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
   }
+  close $table
+} else {
+  # West pins stay between the estimate pairs, where no macro blocks the edge.
+  set west_low [expr {[lindex [macro_box [find_macro {u_est_bank1\.u_macro$}]] 3] + $macro_halo}]
+  set west_high [expr {[lindex [macro_box [find_macro {u_est_bank2\.u_macro$}]] 1] - $macro_halo}]
+  set west_ports {}
+  foreach pattern {rst_n ring_rst_n sym_in_* ring_sdi ring_shift ring_update ring_sdo scan_en scan_mode scan_in* scan_out*} {
+    foreach port [get_ports $pattern] {
+      lappend west_ports [get_name $port]
+    }
+  }
+  set_io_pin_constraint -pin_names $west_ports -region "left:$west_low-$west_high"
+  set east_ports {}
+  foreach port [get_ports eq_out_*] {
+    lappend east_ports [get_name $port]
+  }
+  set_io_pin_constraint -pin_names $east_ports -region "right:[expr {$middle - 150}]-[expr {$middle + 150}]"
+  place_pins -hor_layers Metal3 -ver_layers Metal2
 }
-set_io_pin_constraint -pin_names $west_ports -region "left:$west_low-$west_high"
-set east_ports {}
-foreach port [get_ports eq_out_*] {
-  lappend east_ports [get_name $port]
-}
-set_io_pin_constraint -pin_names $east_ports -region "right:[expr {$middle - 150}]-[expr {$middle + 150}]"
-place_pins -hor_layers Metal3 -ver_layers Metal2
 
 save_stage 1_floorplan

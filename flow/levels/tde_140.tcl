@@ -1,0 +1,16 @@
+# Release 3.0: the 140 MHz speed grade keeps release 2.0's outline, macro rows, placement density and closed pin
+# channels.
+source flow/levels/tde_compact.tcl
+
+# CLOCK TREE
+# The 512x64 SRAMs are clocked ahead of their capture flops, since their read takes 6.74 ns of the 7.14 ns period at the
+# slow corner. A tree net is first tried where its arrival leaves 0.12 ns for the new buffer, and a higher one while the
+# advance falls more than 0.05 ns short.
+set advanced_macros RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_clock_advance 0.5
+set advance_buffer_delay 0.12
+set advance_tolerance 0.05
+
+# PINS
+# The west and east pins stand where release 2.0's pin placer put them, so that the grade drops into its place.
+set pin_table flow/levels/tde_140_pins.txt
