@@ -437,6 +437,9 @@ clock         func                   shift                       source
 ``ring_clk``  50 ns, asynchronous    50 ns, in phase with clk    port ``ring_clk``
 ============  =====================  ==========================  ==============
 
+Release 3.0 runs ``clk`` at 7.143 ns (140 MHz) in ``func`` and is otherwise
+clocked alike (see "Speed grade of release 3.0").
+
 Uncertainty is 0.23 ns for setup and 0.05 ns for hold on every clock, with
 5% OCV on cells and nets. Setup is judged at slow_1p08V_125C and hold at the
 slow and fast_1p32V_m40C corners. Main-clock insertion delay is at most
@@ -848,3 +851,154 @@ header replica      ``u_rep_bank0..1``   RM_IHPSG13_1P_512x64_c2      2 x 2kbyte
 
 On IHP the BIST inputs are tied inactive, the byte mask is all ones and
 ``A_DLY`` is tied to 1.
+
+Speed grade of release 3.0
+--------------------------
+
+Release 3.0 runs the release 1.1 function at 140 MHz (7.143 ns) at the slow
+corner, in release 2.0's outline, macro rows, pins and feed points, so that
+it drops into release 2.0's place in the chip. Every other target of
+release 2.0 stands: 0.23/0.05 ns uncertainty, 5% OCV, the port budgets in
+nanoseconds, 3.0 ns insertion delay, 12 chains, 3% drop a rail, Metal1 to
+Metal5, 16 cycles a symbol, 240 feedback taps and 11 SRAMs.
+
+Period budget
+~~~~~~~~~~~~~
+
+A register-to-register path at the slow corner loses the setup
+uncertainty, the setup time of a scan flip-flop and its clock-to-output,
+and the rest is derated by 5%.
+
+====================================  ==========  ==========
+item                                  130 MHz     140 MHz
+====================================  ==========  ==========
+period                                7.692 ns    7.143 ns
+setup uncertainty                     0.23 ns     0.23 ns
+setup of ``sg13g2_sdfrbpq_1`` (D)     0.33 ns     0.33 ns
+clock-to-output, derated              0.50 ns     0.50 ns
+logic and wire, derated               6.63 ns     6.08 ns
+library delay of logic and wire       6.32 ns     5.79 ns
+====================================  ==========  ==========
+
+The ports keep their budgets in nanoseconds, since the neighbours' delays
+do not shrink with the clock. The block's own share shrinks by 0.55 ns at
+every port: ``sym_in`` has 3.48 ns to its first register (4.03 at 130 MHz),
+``ft_in`` 2.38 ns, and ``eq_out`` and ``ft_out`` about 2.9 and 2.6 ns from
+the clock at the register.
+
+Paths that miss at 7.143 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We synthesized the release 1.1 source with the main clock at 7.143 ns and
+placed it with release 2.0's floorplan and pins (``make speed-place``,
+trial 2 in ``runs/speed.rst``). Synthesis gives 109,672 cells, 21,369 of
+them registers, and 2,203,605 um2 of cells with flip-flops at the area of
+their scan twins (2,201,406 um2 at 130 MHz), so the core starts at the same
+72.6% utilization as release 2.0. ``make placed-timing`` times the placed
+design at the slow corner with ideal clocks, scan flip-flops, clock gates,
+OCV and uncertainty, groups the failing endpoints by their registers, and
+then runs the setup repair that the flow runs after the tree.
+
+==================================================  =========  =========  =====================================
+group                                               endpoints  placed     cause
+==================================================  =========  =========  =====================================
+``u_tc.step`` to ``u_est_bank3`` ``A_MEN``          1          -1.98 ns   one unbuffered net of about 1.3 mm
+                                                                          into a 2.09 ns SRAM setup
+SRAM reads (``A_DOUT`` to ``rdata``), 7 banks       368        -0.18 ns   the macro's clock-to-output
+==================================================  =========  =========  =====================================
+
+After the setup repair only the reads stay at -0.18 ns, and the repair
+gives up on two more paths beside them (-0.17 and -0.04 ns). A first
+placement with the pin placer's own pins (trial 0) had the same groups and
+also the product bits of FFF lane 0 at -0.25 ns (3.5% of the period),
+which the repair after the tree closed (+0.14 ns over the whole design).
+
+No group calls for an RTL change. The long control net is a matter of
+buffering, which the repair does. The multiplier of an FFF lane is within
+5% of the period before any repair and met after it in both trials. The
+read is set by the macro, and the read schedule has the room to fix it
+(below). The RTL therefore stays frozen, and release 3.0 is the release 1.1
+source with its own constraints (``constraints/tde_140_func.sdc``) and
+level settings (``flow/levels/tde_140.tcl``). Releases 1.0, 1.1 and 2.0
+build from the same files as before. No register or cell is added to the
+logic, and the output cadence, the feedthrough's two stages, the one-cycle
+slicer and the equalized link's latency are those of release 1.1.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The 512x64 macro gives ``A_DOUT`` 6.42 ns after its clock at the slow
+corner with a sharp clock (8 ps) and a short wire (0.8 fF), 6.47 ns with a
+0.19 ns clock slew and 6.53 ns into 34 fF. The capture flip-flop stands
+under the pin, so the read is the macro and the flop alone.
+
+=============================================  ==========  ==========
+item                                           130 MHz     140 MHz
+=============================================  ==========  ==========
+clock-to-output 6.42 ns, late derate 1.05      6.74 ns     6.74 ns
+setup of the capture flip-flop                 0.33 ns     0.33 ns
+setup uncertainty                              0.23 ns     0.23 ns
+sum                                            7.30 ns     7.30 ns
+slack at equal clock arrival                   +0.39 ns    -0.16 ns
+=============================================  ==========  ==========
+
+Release 2.0's tree gives the macro its clock about 0.05 ns after its capture
+flops (the last stage is not shared), which with OCV left 0.24 to 0.28 ns at
+130 MHz and would leave -0.27 to -0.30 ns at 140 MHz. The 256x32 estimate
+banks read in 2.1 ns and keep more than 1 ns.
+
+We clock the seven 512x64 macros 0.5 ns ahead of their capture flops
+(scheduled skew). After the tree is built, each macro's clock pin leaves
+its cluster for a ``sg13g2_buf_8`` of its own in the capture fence, fed from
+the lowest tree net of the clock's polarity whose arrival is 0.62 ns ahead
+of the capture flops. Where the wire to that net costs more than 0.05 ns of
+the advance, the buffer moves up a level. The capture flops keep their
+cluster. The read then has about +0.3 ns. The cost falls on three kinds of
+path:
+
+* Paths into the macros (address, write data, enables) get 0.5 ns less.
+  On release 2.0's routed layout timed at 7.143 ns their worst slack was
+  0.73 ns (``A_MEN`` of ``u_fb_bank2``), against SRAM setup times of 1.38 ns
+  (``A_REN``) and more. At placement with the advance, three of them miss
+  by up to 0.39 ns (``u_fb_bank4`` address, ``u_fb_bank2`` and ``u_fb_bank4``
+  write enables), and the setup repair closes them.
+* Hold: the read's hold check loses the advance, which is about 0.25 ns at
+  the fast corner against a clock-to-output of 2.35 ns (2.23 ns with the
+  early derate), so it keeps about 1.9 ns. The paths into the macros gain
+  the advance in hold.
+* Insertion delay: only the macros' clock pins move, and earlier, so the
+  latest arrival stays with the registers.
+
+Paths out of the capture registers keep their clock, and their worst slack
+on release 2.0's layout at 7.143 ns was 0.83 ns.
+
+A read over two cycles was the other choice. A frame-buffer bank grants an
+access every cycle to one of three requesters, and read data reaches the
+requester three cycles after the grant. A read held for two cycles would
+need the bank idle in the cycle after each read and a fourth cycle of
+latency in the body reader, the correlator and the canceller, an RTL change
+in four units with a multicycle path to prove. The skew needs no RTL change
+and costs paths that have the time.
+
+Decision loop and feedthrough
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision loop keeps its schedule: ``d[n]`` is registered at cycle 20
+and used at cycle 5 of the next slot on the same edge, each step with a
+whole cycle, and the slicer takes one cycle. Its paths are register to
+register within the FBF and the slicer and have whole-cycle budgets of
+6.08 ns at 140 MHz. The feedthrough keeps its two stages. From ``ft_in``
+(4.2 ns outside) to stage one there are 2.38 ns for 200 to 400 um of wire,
+and stage one to stage two has a whole cycle for about 1.3 mm. The routed
+figures of both are in ``runs/speed.rst``.
+
+Room, power and drop
+~~~~~~~~~~~~~~~~~~~~
+
+The cell area is that of release 2.0 within 0.1%, so the outline, the macro
+rows, the channels, the pins and the spare clusters stay, and so does the
+room for repair: release 2.0 routed at 77.0% utilization, and the clock
+advance adds seven buffers. Dynamic power grows with the clock, so
+release 2.0's 170.0 mW becomes about 183 mW at 140 MHz, and the static drop
+and current density grow by the same 7.7% to about 0.39% of VDD and 29% of
+the DC limit, both far inside their limits.
