@@ -244,16 +244,29 @@ read_sdc -mode shift $::env(SDC_SHIFT)
 
 # SCHEDULED SKEW
 # Where the level asks for it, a 512x64 SRAM's clock pin leaves its cluster for a buffer of its own in the fence, driven
-# from a tree net higher up, so that the read starts macro_clock_advance ahead of its capture flops. The read takes
-# nearly the whole 140 MHz period at the slow corner, and the paths into the macro have time to spare. The buffer starts
-# on the lowest net that is early enough by its arrival, and moves up while the wire to it costs too much of the advance.
+# from a tree net higher up, so that the read starts macro_clock_advance ahead of the mean clock of its capture flops.
+# The read takes nearly the whole 140 MHz period at the slow corner, and the paths into the macro have time to spare.
+# The buffer is tried on each net that is early enough by its arrival, lowest first, and stays on the one whose advance
+# comes nearest the target. An advance outside the level's window stops the stage.
+proc capture_arrival {bank} {
+  set arrivals {}
+  foreach net [get_nets ${bank}_clock_last*_net] {
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
 if {[info exists macro_clock_advance]} {
   estimate_parasitics -placement
   foreach macro [$block getInsts] {
     if {![string match $advanced_macros [[$macro getMaster] getName]]} continue
     regexp {(u_[a-z]+_bank[0-9])\.u_macro$} [$macro getName] -> bank
     set clock_pin [$macro findITerm A_CLK]
-    set capture [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+    set capture [capture_arrival $bank]
 
     # Tree nets above the macro of the clock's own polarity, lowest first, through buffers and inverters
     set net [$clock_pin getNet]
@@ -287,17 +300,30 @@ if {[info exists macro_clock_advance]} {
     $clock_pin disconnect
     $clock_pin connect $advance_net
     set_dont_touch [get_nets [$cluster_net getName]]
+    set best ""
     foreach source $sources {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $source
       estimate_parasitics -placement
-      set advance [expr {$capture - [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]}]
+      set advance [expr {[capture_arrival $bank] - [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]}]
+      if {$best eq "" || abs($advance - $macro_clock_advance) < abs([lindex $best 1] - $macro_clock_advance)} {
+        set best [list $source $advance]
+      }
       if {$advance >= $macro_clock_advance - $advance_tolerance} break
     }
+    lassign $best source advance
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
     set_dont_touch [get_cells [$buffer getName]]
     set_dont_touch [get_nets [$advance_net getName]]
-    puts [format "CTS %s clock from %s, %.3f ns ahead of its capture flops at %.3f ns" $bank [$source getName] $advance \
-      $capture]
+    estimate_parasitics -placement
+    set advance [expr {[capture_arrival $bank] - [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]}]
+    puts [format "CTS %s clock from %s, %.3f ns ahead of its capture flops" $bank [$source getName] $advance]
+    lassign $advance_window lowest highest
+    if {$advance < $lowest || $advance > $highest} {
+      error [format "the clock of %s is %.3f ns ahead of its capture flops, outside %.2f to %.2f ns" $bank $advance \
+        $lowest $highest]
+    }
   }
 }
 
