@@ -13,3 +13,8 @@ func_sdc = "constraints/tde_140_func.sdc"
 synth = "build/tde_140/synth/tde.v"
 def = "build/tde_140/6_final.def"
 gds = "build/tde_140/6_final.gds"
+
+# POWER
+# The workload runs at the grade's period. The testbench takes the first period it is given, ahead of the design's.
+[power]
+workload = "test=workload +period_ns=7.143"
