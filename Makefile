@@ -249,13 +249,14 @@ check-views: views
 
 # PICTURE
 # The layout picture is drawn large, since the drawing leaves out cells that come out under a pixel, and then shrunk to a small palette.
-# The pictures are release 2.0's. Its placed design is drawn too, as the floorplan was judged on it.
-.PHONY: pictures
+# The pictures are release 3.0's. Its placed design and its first global route are drawn too, as the trials were
+# judged on them, and release 2.0's two pictures of that kind stay beside them.
 picture: eco-source
-	$(COMPACT_MAKE) pictures
+	$(SPEED_MAKE) pictures
+	$(COMPACT_MAKE) runs/tde_compact_placed.png runs/tde_compact_congestion.png
 
-pictures: runs/tde_layout.png runs/tde_placement.png runs/tde_clock_tree.png runs/tde_compact_placed.png \
-  runs/tde_compact_congestion.png
+pictures: runs/tde_layout.png runs/tde_placement.png runs/tde_clock_tree.png runs/$(LEVEL)_placed.png \
+  runs/$(LEVEL)_congestion.png
 runs/tde_layout.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 	@mkdir -p runs $(BUILD_DIR)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/pictures/final.png PICTURE_WIDTH=1000 \
@@ -277,7 +278,7 @@ runs/tde_placement.png: $(BUILD_DIR)/6_final.odb $(wildcard $(BUILD_DIR)/6_final
 runs/tde_clock_tree.png: $(BUILD_DIR)/6_final.odb $(wildcard $(BUILD_DIR)/6_final.def) flow/picture_clock.py flow/picture_def.py
 	@$(call draw_picture,picture_clock.py,clock_tree)
 
-runs/tde_compact_placed.png: $(BUILD_DIR)/4_place.odb $(wildcard $(BUILD_DIR)/4_place.def) flow/picture_place.py flow/picture_def.py
+runs/$(LEVEL)_placed.png: $(BUILD_DIR)/4_place.odb $(wildcard $(BUILD_DIR)/4_place.def) flow/picture_place.py flow/picture_def.py
 	@$(call draw_picture,picture_place.py,placed,$(BUILD_DIR)/4_place.def)
 
 # CONGESTION MAP
@@ -288,9 +289,9 @@ $(CONGESTION_FILES) &: $(BUILD_DIR)/5_cts.odb flow/congestion.tcl $(FLOW_COMMON)
 	@mkdir -p $(BUILD_DIR)/reports
 	$(call run_layout,congestion)
 
-runs/tde_compact_congestion.png: export CONGESTION_GUIDES = $(BUILD_DIR)/reports/congestion_guides.txt
-runs/tde_compact_congestion.png: export CONGESTION_GRID = $(BUILD_DIR)/reports/congestion_grid.txt
-runs/tde_compact_congestion.png: $(CONGESTION_FILES) flow/picture_congestion.py flow/picture_def.py
+runs/$(LEVEL)_congestion.png: export CONGESTION_GUIDES = $(BUILD_DIR)/reports/congestion_guides.txt
+runs/$(LEVEL)_congestion.png: export CONGESTION_GRID = $(BUILD_DIR)/reports/congestion_grid.txt
+runs/$(LEVEL)_congestion.png: $(CONGESTION_FILES) flow/picture_congestion.py flow/picture_def.py
 	@$(call draw_picture,picture_congestion.py,congestion)
 
 # DENSITY
@@ -376,38 +377,42 @@ early: $(BUILD_DIR)/4_place.odb
 early-sky130: $(SKY130_DIR)/synth/tde.v
 	signoff run signoff/tde_sky130.toml --early $(SKY130_DIR)/synth/tde.v
 
-# CI takes the flow through detailed routing. Sign-off's own checks then judge the routed layout's constraints, macros,
-# supplies, routing and slack against signoff/pending, without the hour of a whole run. The parts that do not wait on
-# each other run side by side, each at a pinned thread count: the IHP layout, the checks of its placed design while the
-# tree and routing run, the function runs of both releases, the sky130 reference and the ECO's synthesis. The ECO's
-# layout stage and its checks follow the routed layout of release 1.0. Release 2.0's layout runs beside release 1.0's,
-# with the same checks of its placed and routed design.
-CI_JOBS := 5
-.PHONY: ci-function ci-reference ci-layout ci-eco eco-netlist ci-compact
+# CI takes the current release, release 3.0, through detailed routing. Sign-off's own checks then judge the routed
+# layout's constraints, macros, supplies, routing and slack against signoff/pending, without the hour of a whole run.
+# The parts that do not wait on each other run side by side, each at a pinned thread count: the layout, the checks of
+# its placed design while the tree and routing run, the function checks of its source, the reference netlist
+# synthesized from that source with its testbench and equivalence, and the early checks of the other levels on their
+# synthesized netlists. The layouts of releases 1.0, 1.1 and 2.0 are built and checked by make signoff.
+CI_JOBS := 4
+.PHONY: ci-function ci-reference ci-layout ci-checks ci-early
 ci:
-	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-function ci-reference ci-layout ci-eco ci-compact
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-function ci-reference ci-layout ci-early
 
-ci-function: eco-source xprop
-	signoff run signoff/tde.toml --only lock,design,bench,coverage,mutants --out build/signoff/tde.function
-	signoff run signoff/tde_eco1.toml --only lock,design,bench --out build/signoff/tde_eco1.function
+ci-function: eco-source
+	signoff run signoff/tde_140.toml --only lock,design,bench,coverage,mutants --out build/signoff/tde_140.function
+	$(SPEED_MAKE) xprop
 
-ci-reference: early-sky130 equiv-sky130 bench-sky130
+ci-reference: eco-source
+	$(SPEED_MAKE) equiv-sky130 bench-sky130
 
-ci-layout: check-floorplan early check-insertion check-kit check-kit-layout scan-shift equiv ci-signoff-layout
+ci-layout: eco-source
+	$(SPEED_MAKE) -j2 --output-sync=target ci-checks check-floorplan-routed
+
+ci-checks: check-floorplan early check-insertion check-kit check-kit-layout scan-shift equiv ci-signoff-layout
 
 # The sign-off checks of the routed layout are the longest part, so they start as soon as it is routed.
 .PHONY: ci-signoff-layout
 ci-signoff-layout: route
 	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,placement,macros,grid,routing,slack --out build/signoff/$(LEVEL).ci
 
-eco-netlist: eco-source
+# Releases 1.1 and 2.0 share the netlist of the release 1.1 source at 130 MHz.
+ci-early: eco-source
+	$(MAKE) --no-print-directory synth synth-sky130
 	$(ECO_MAKE) synth
-
-ci-eco: route eco-netlist
-	$(ECO_MAKE) route check-kit-layout equiv
-
-ci-compact: eco-source
-	$(COMPACT_MAKE) -j2 --output-sync=target ci-layout check-floorplan-routed
+	signoff run signoff/tde.toml --early $(NETLIST) --out build/signoff/tde.early
+	signoff run signoff/tde_eco1.toml --early $(ECO_DIR)/synth/tde.v --out build/signoff/tde_eco1.early
+	signoff run signoff/tde_compact.toml --early $(ECO_DIR)/synth/tde.v --out build/signoff/tde_compact.early
+	$(MAKE) --no-print-directory early-sky130
 
 # SIGN-OFF
 # The sign-off command judges the three releases and the reference in whole runs, and the project's own checks cover
@@ -542,7 +547,7 @@ speed-place: eco-source
 speed: eco-source
 	$(SPEED_MAKE) gds views
 
-speed-checks: speed compact
+speed-checks: speed
 	$(SPEED_MAKE) -k $(SPEED_CHECKS)
 
 # The whole run of release 3.0 writes its record to runs/signoff.csv, and its release run is held to that record.
