@@ -250,3 +250,52 @@ against 190 tracks), the capture and estimate channels, the Metal5 reserve
 and about 450 long wires across the FBF band against 5,700 tracks. The
 0.34 ns read into the capture register was not checked, since the SRAM
 Liberty was not among the files read.
+
+Release 3.0 speed grade review
+------------------------------
+
+The speed grade's plan (the specification's section "Speed grade of
+release 3.0") was read by a reviewer who had no part in it, with the
+requirements, the specification, the locked limits, the constraints and
+the clock tree stage. The reviewer worked each SRAM read at both corners
+with the skew, hold and setup on the skewed paths, the decision loop, the
+feedthrough, the repair room, power, drop and insertion delay through it
+with the kit's Liberty and LEF, and found four faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The decision to keep the RTL frozen rested on ideal clocks. The period budget leaves nothing for the tree (0.3 ns skew, about 0.14 ns of OCV on unshared branches), two paths left after the placed repair were not named, and the decision loop's steps (sample into the slicer, the decision's fan-out to the lanes) had no slack.
+     - The plan names the two paths and rests the decision on routed figures with propagated clocks, OCV and maximum RC, the decision loop's included. Replicated decision and error registers by lane group stay the fallback, with their cost, should a layout miss on the fan-out.
+     - ``make timing-classes`` (decision loop, feedthrough, reads) and the whole sign-off run of ``tde_140`` (slack) on the released layout (``runs/speed.rst``)
+   * - S2
+     - medium
+     - The clock advance had no upper bound and was measured from the macro's own old clock, which came 0.05 ns after its capture flops. A net one tree level too high gives about 0.7 ns, which with the sharper edge of the new buffer puts ``A_MEN`` of ``u_fb_bank2`` at about -0.1 ns before repair. A net that just passes gives only 0.40 ns against the flops.
+     - The advance is measured against the capture flops' mean clock, the buffer stays on the net whose advance comes nearest 0.5 ns, and an advance outside 0.40 to 0.65 ns stops the clock tree stage. Each bank's advance is printed, and its worst path into the macro is reported.
+     - clock tree stage log of ``tde_140`` (advance of each bank); ``make timing-classes`` (skew and worst path into each macro)
+   * - S3
+     - low
+     - SRAM figures came from the wrong tables or corner. The 1.38 ns and 2.09 ns "setup times" were slew-inflated figures off the end of the setup table at unbuffered nets (the nominal setups are 0.97 ns at most), the 256x32 read is 5.13 ns at the slow corner, not 2.1 ns, and the 512x64 read into 34 fF is 6.50 ns with a sharp clock.
+     - Figures corrected. The plan states that the SRAM setup grows steeply with the data slew, so the inputs stay buffered, and gives the hold times (0.85 ns on ``A_ADDR``, 1.05 ns on ``A_DIN``) that the unskewed estimate banks keep.
+     - the SRAM Liberty at the slow corner; ``make timing-classes`` at the fast corner (hold into every macro)
+   * - S4
+     - low
+     - The drop and current density at 140 MHz (0.39% and 29%) did not follow from the specification's release 2.0 estimates (0.42% and 30%, which give 0.45% and 32%).
+     - The plan scales release 2.0's signed-off figures (0.36% and 27.2%) and says so.
+     - whole sign-off of ``tde_140`` (ir); ``make check-current`` on release 3.0
+
+Checked without a fault: the 512x64 read table against the Liberty (index
+order of clock slew and load), read hold at the fast corner for any
+advance the tree can give, hold into the skewed macros, the feedthrough
+(2.38 ns from ``ft_in``, a whole cycle for 1.3 mm, about 2.6 ns to
+``ft_out``), the port budgets against the locked limits, the insertion
+delay and power at about 183 mW. The repair room at 140 MHz was not
+estimated in the plan and is measured by the layout.

@@ -902,22 +902,30 @@ then runs the setup repair that the flow runs after the tree.
 ==================================================  =========  =========  =====================================
 group                                               endpoints  placed     cause
 ==================================================  =========  =========  =====================================
-``u_tc.step`` to ``u_est_bank3`` ``A_MEN``          1          -1.98 ns   one unbuffered net of about 1.3 mm
-                                                                          into a 2.09 ns SRAM setup
+``u_tc.step`` to ``u_est_bank3`` ``A_MEN``          1          -1.98 ns   one unbuffered net of about 1.3 mm,
+                                                                          whose slew runs off the end of the
+                                                                          SRAM's setup table (2.09 ns read)
 SRAM reads (``A_DOUT`` to ``rdata``), 7 banks       368        -0.18 ns   the macro's clock-to-output
 ==================================================  =========  =========  =====================================
 
-After the setup repair only the reads stay at -0.18 ns, and the repair
-gives up on two more paths beside them (-0.17 and -0.04 ns). A first
+After the setup repair the reads stay at -0.18 ns, and the repair leaves
+two paths beside them: ``u_fbuf.wp`` to the write enable of ``u_fb_bank4``
+(-0.17 ns) and ``u_ff.step_error`` to the tap update product of an FFF lane
+(-0.04 ns). With the reads fixed the repair closes both (below). A first
 placement with the pin placer's own pins (trial 0) had the same groups and
-also the product bits of FFF lane 0 at -0.25 ns (3.5% of the period),
-which the repair after the tree closed (+0.14 ns over the whole design).
+also the product bits of FFF lane 0 at -0.25 ns (3.5% of the period), which
+the repair after the tree closed (+0.14 ns over the whole design).
 
 No group calls for an RTL change. The long control net is a matter of
 buffering, which the repair does. The multiplier of an FFF lane is within
 5% of the period before any repair and met after it in both trials. The
 read is set by the macro, and the read schedule has the room to fix it
-(below). The RTL therefore stays frozen, and release 3.0 is the release 1.1
+(below). With the planned advance on the SRAMs, the placed design meets
+7.143 ns after the setup repair with +0.32 ns (``make placed-timing``),
+and trial 2, taken through the tree and routing with propagated clocks,
+OCV and maximum RC, kept +0.15 ns of setup and +0.14 ns of hold over both
+corners. The budget above leaves nothing for the tree, so these routed
+figures, not the budget, are what the decision rests on. The RTL therefore stays frozen, and release 3.0 is the release 1.1
 source with its own constraints (``constraints/tde_140_func.sdc``) and
 level settings (``flow/levels/tde_140.tcl``). Releases 1.0, 1.1 and 2.0
 build from the same files as before. No register or cell is added to the
@@ -929,7 +937,7 @@ SRAM read path
 
 The 512x64 macro gives ``A_DOUT`` 6.42 ns after its clock at the slow
 corner with a sharp clock (8 ps) and a short wire (0.8 fF), 6.47 ns with a
-0.19 ns clock slew and 6.53 ns into 34 fF. The capture flip-flop stands
+0.19 ns clock slew and 6.50 ns into 34 fF. The capture flip-flop stands
 under the pin, so the read is the macro and the flop alone.
 
 =============================================  ==========  ==========
@@ -945,27 +953,37 @@ slack at equal clock arrival                   +0.39 ns    -0.16 ns
 Release 2.0's tree gives the macro its clock about 0.05 ns after its capture
 flops (the last stage is not shared), which with OCV left 0.24 to 0.28 ns at
 130 MHz and would leave -0.27 to -0.30 ns at 140 MHz. The 256x32 estimate
-banks read in 2.1 ns and keep more than 1 ns.
+banks read in 5.13 ns (5.38 ns derated), which leaves them +1.2 ns at equal
+arrival, and they keep their clusters.
 
 We clock the seven 512x64 macros 0.5 ns ahead of their capture flops
 (scheduled skew). After the tree is built, each macro's clock pin leaves
-its cluster for a ``sg13g2_buf_8`` of its own in the capture fence, fed from
-the lowest tree net of the clock's polarity whose arrival is 0.62 ns ahead
-of the capture flops. Where the wire to that net costs more than 0.05 ns of
-the advance, the buffer moves up a level. The capture flops keep their
-cluster. The read then has about +0.3 ns. The cost falls on three kinds of
-path:
+its cluster for a ``sg13g2_buf_8`` of its own in the capture fence. The
+buffer is tried on the lowest tree net of the clock's polarity whose
+arrival is 0.62 ns ahead of the capture flops' mean clock, and on the nets
+above it while the advance falls more than 0.05 ns short, and it stays on
+the net whose advance comes nearest 0.5 ns. An advance outside 0.40 to
+0.65 ns stops the stage: below it the read keeps less than about 0.15 ns,
+and above it the paths into the macro lose more than they had to spare.
+The capture flops keep their cluster. The read then has about +0.2 to
++0.3 ns. The cost falls on three kinds of path:
 
-* Paths into the macros (address, write data, enables) get 0.5 ns less.
-  On release 2.0's routed layout timed at 7.143 ns their worst slack was
-  0.73 ns (``A_MEN`` of ``u_fb_bank2``), against SRAM setup times of 1.38 ns
-  (``A_REN``) and more. At placement with the advance, three of them miss
-  by up to 0.39 ns (``u_fb_bank4`` address, ``u_fb_bank2`` and ``u_fb_bank4``
-  write enables), and the setup repair closes them.
+* Paths into the macros (address, write data, enables) get the advance
+  less, and a little more because the new buffer sharpens the clock edge,
+  which raises the setup of ``A_MEN`` and ``A_WEN`` by up to 0.15 ns. The
+  SRAM's setup grows steeply with the data slew (``A_MEN`` 0.32 ns at sharp
+  edges, 0.85 ns at a 0.6 ns data slew), so these inputs must stay
+  buffered. On release 2.0's routed layout timed at 7.143 ns their worst
+  slack was 0.73 ns (``A_MEN`` of ``u_fb_bank2``). At placement with the
+  advance, three of them miss by up to 0.39 ns (``u_fb_bank4`` address,
+  ``u_fb_bank2`` and ``u_fb_bank4`` write enables), all in the one-ended
+  ``u_fb_bank4``/``u_fb_bank2`` channel, and the setup repair closes them.
 * Hold: the read's hold check loses the advance, which is about 0.25 ns at
   the fast corner against a clock-to-output of 2.35 ns (2.23 ns with the
   early derate), so it keeps about 1.9 ns. The paths into the macros gain
-  the advance in hold.
+  the advance in hold, against hold times of up to 0.85 ns (``A_ADDR``) and
+  1.05 ns (``A_DIN``) at the slow corner. The estimate banks keep their
+  clock and their hold repair.
 * Insertion delay: only the macros' clock pins move, and earlier, so the
   latest arrival stays with the registers.
 
@@ -987,7 +1005,13 @@ The decision loop keeps its schedule: ``d[n]`` is registered at cycle 20
 and used at cycle 5 of the next slot on the same edge, each step with a
 whole cycle, and the slicer takes one cycle. Its paths are register to
 register within the FBF and the slicer and have whole-cycle budgets of
-6.08 ns at 140 MHz. The feedthrough keeps its two stages. From ``ft_in``
+6.08 ns at 140 MHz, less the tree's skew. Should a routed layout miss on
+the decision's fan-out, the fix is the one that the Equalizer section
+allows, replicated decision and error registers by lane group, at the cost
+of an RTL change with its testbench and equivalence runs. Trial 2 did not
+need it: routed, with the decision register's paths to the lanes at
++0.45 ns and the equalized sample's path into the slicer at +2.14 ns at
+the slow corner with maximum RC (``make timing-classes``). The feedthrough keeps its two stages. From ``ft_in``
 (4.2 ns outside) to stage one there are 2.38 ns for 200 to 400 um of wire,
 and stage one to stage two has a whole cycle for about 1.3 mm. The routed
 figures of both are in ``runs/speed.rst``.
@@ -996,9 +1020,11 @@ Room, power and drop
 ~~~~~~~~~~~~~~~~~~~~
 
 The cell area is that of release 2.0 within 0.1%, so the outline, the macro
-rows, the channels, the pins and the spare clusters stay, and so does the
-room for repair: release 2.0 routed at 77.0% utilization, and the clock
-advance adds seven buffers. Dynamic power grows with the clock, so
-release 2.0's 170.0 mW becomes about 183 mW at 140 MHz, and the static drop
-and current density grow by the same 7.7% to about 0.39% of VDD and 29% of
-the DC limit, both far inside their limits.
+rows, the channels, the pins and the spare clusters stay. The repair at
+140 MHz is larger, and its room was not estimated beforehand but measured:
+release 2.0 routed at 77.0% utilization with 2.41 mm2 of cells, and trial 2
+routed at 77% with no global-route overflow. Dynamic power grows with the
+clock, so release 2.0's 170.0 mW becomes about 183 mW at 140 MHz. Release
+2.0 signed off at 0.36% static drop and 27.2% of the DC current limit, so
+both grow by the same 7.7% to about 0.39% and 29%, far inside their
+limits.
