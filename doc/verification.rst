@@ -117,6 +117,16 @@ and equivalence of its routed netlist with the patched RTL
 (``runs/compact.rst``). No test changed, and this work looked for no new
 weakness of the testbench beyond the gaps below.
 
+Release 3.0 is the same source at 140 MHz, verified with the same locked
+testbench and checks on its own netlists and chains (``runs/speed.rst``).
+The sign-off command runs the twelve tests at the design file's 7.692 ns,
+which makes no difference to a test of cycles, and the power workload at
+7.143 ns. The testbench keeps the line rate in cycles (one symbol every
+17.2 cycles) at any period, so at 7.143 ns it offers 8.1 Msymbol/s, 7.7%
+above the line rate. The workload's activity, and with it release 3.0's
+power figure, is therefore a little pessimistic. The testbench was not
+changed for that, and no other weakness was found.
+
 Known gaps
 ----------
 
