@@ -515,47 +515,37 @@ signoff-eco: eco
 release-eco: eco
 	signoff run signoff/tde_eco1.toml --release --out build/signoff/tde_eco1_release
 
-# RELEASE 2.0 TARGETS
-# The whole run of release 2.0 writes its record to runs/signoff.csv, and its release run is held to that record.
+# RELEASE 2.0 AND 3.0 TARGETS
+# release_targets NAME MAKE LEVEL CHECKS: a release laid out afresh from the release 1.1 source, with its placed design,
+# its layout to the GDS and views, its own checks, its whole run, which writes its record to runs/signoff.csv, and its
+# release run, which is held to that record.
+define release_targets
+.PHONY: $(1) $(1)-place $(1)-checks signoff-$(1) release-$(1)
+$(1)-place: eco-source
+	$$($(2)) place
+
+$(1): eco-source
+	$$($(2)) gds views
+
+$(1)-checks: $(1)
+	$$($(2)) -k $$($(4))
+
+signoff-$(1): $(1)
+	signoff run signoff/$(3).toml --record --out build/signoff/$(3)
+
+release-$(1): $(1)
+	signoff run signoff/$(3).toml --release --out build/signoff/$(3)_release
+endef
+
 COMPACT_MAKE = $(MAKE) --no-print-directory COMPACT_BUILD=1 BUILD_DIR=$(COMPACT_DIR) SKY130_DIR=$(ECO_DIR)_sky130 \
   VERIFY_DIR=build/verify_compact SIGNOFF_OUT=build/signoff/tde_compact_release LEVEL_SETTINGS=flow/levels/tde_compact.tcl
-.PHONY: compact compact-place compact-checks signoff-compact release-compact
-compact-place: eco-source
-	$(COMPACT_MAKE) place
+$(eval $(call release_targets,compact,COMPACT_MAKE,tde_compact,COMPACT_CHECKS))
 
-compact: eco-source
-	$(COMPACT_MAKE) gds views
-
-compact-checks: compact
-	$(COMPACT_MAKE) -k $(COMPACT_CHECKS)
-
-signoff-compact: compact
-	signoff run signoff/tde_compact.toml --record --out build/signoff/tde_compact
-
-release-compact: compact
-	signoff run signoff/tde_compact.toml --release --out build/signoff/tde_compact_release
-
-# RELEASE 3.0 TARGETS
 # Release 3.0's sky130 reference is release 1.1's, like release 2.0's.
 SPEED_MAKE = $(MAKE) --no-print-directory SPEED_BUILD=1 BUILD_DIR=$(SPEED_DIR) SKY130_DIR=$(ECO_DIR)_sky130 \
   VERIFY_DIR=build/verify_140 SIGNOFF_OUT=build/signoff/tde_140_release LEVEL_SETTINGS=flow/levels/tde_140.tcl \
   SDC_FUNC=constraints/tde_140_func.sdc
-.PHONY: speed speed-place speed-checks signoff-speed release-speed
-speed-place: eco-source
-	$(SPEED_MAKE) place
-
-speed: eco-source
-	$(SPEED_MAKE) gds views
-
-speed-checks: speed
-	$(SPEED_MAKE) -k $(SPEED_CHECKS)
-
-# The whole run of release 3.0 writes its record to runs/signoff.csv, and its release run is held to that record.
-signoff-speed: speed
-	signoff run signoff/tde_140.toml --record --out build/signoff/tde_140
-
-release-speed: speed
-	signoff run signoff/tde_140.toml --release --out build/signoff/tde_140_release
+$(eval $(call release_targets,speed,SPEED_MAKE,tde_140,SPEED_CHECKS))
 
 # STAMP TARGETS
 $(BUILD_DIR)/stamps/floorplan: | $(NETLIST)
