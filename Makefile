@@ -396,14 +396,19 @@ ci-reference: eco-source
 	$(SPEED_MAKE) equiv-sky130 bench-sky130
 
 ci-layout: eco-source
-	$(SPEED_MAKE) -j2 --output-sync=target ci-checks check-floorplan-routed
+	$(SPEED_MAKE) -j3 --output-sync=target ci-checks check-floorplan-routed
 
-ci-checks: check-floorplan early check-insertion check-kit check-kit-layout scan-shift equiv ci-signoff-layout
+ci-checks: check-floorplan early check-insertion check-kit check-kit-layout scan-shift equiv ci-signoff-constraints \
+  ci-signoff-layout
 
-# The sign-off checks of the routed layout are the longest part, so they start as soon as it is routed.
-.PHONY: ci-signoff-layout
+# The sign-off checks of the routed layout are the longest part, so they start as soon as it is routed, in two runs
+# side by side: the constraints as the routed layout reads them, and the layout with its slack.
+.PHONY: ci-signoff-constraints ci-signoff-layout
+ci-signoff-constraints: route
+	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained --out build/signoff/$(LEVEL).ci-constraints
+
 ci-signoff-layout: route
-	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,placement,macros,grid,routing,slack --out build/signoff/$(LEVEL).ci
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out build/signoff/$(LEVEL).ci
 
 # Releases 1.1 and 2.0 share the netlist of the release 1.1 source at 130 MHz.
 ci-early: eco-source
