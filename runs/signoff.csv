@@ -13,6 +13,20 @@ tde,setup_slack_ns,0.248799
 tde,synth_cells,109195
 tde,timed_endpoints,92086
 tde,wire_length_um,7.20764e+06
+tde_140,bench_cycles_per_symbol,16
+tde_140,cell_area_um2,2.39686e+06
+tde_140,core_area_um2,4.75322e+06
+tde_140,die_area_um2,4.9853e+06
+tde_140,excepted_endpoints,4914
+tde_140,exceptions,14
+tde_140,hold_slack_ns,0.084279
+tde_140,max_delays_ns,32.143
+tde_140,period_ns,7.143
+tde_140,power_mw,178.197
+tde_140,setup_slack_ns,0.089823
+tde_140,synth_cells,109661
+tde_140,timed_endpoints,92086
+tde_140,wire_length_um,7.07204e+06
 tde_compact,bench_cycles_per_symbol,16
 tde_compact,cell_area_um2,2.409e+06
 tde_compact,core_area_um2,4.75322e+06
