@@ -1,13 +1,66 @@
 Kailash-TDE integration notes
 =============================
 
-Release 2.0 is delivered as a routed layout of 2,818.08 x 1,769.04 um
-with its lower-left corner at the origin, described in the next section.
-Signals use Metal1 to Metal5, the supply grid ends on TopMetal1, and
-TopMetal2 is left empty for the chip. The sections after it describe
-releases 1.0 (3,043.68 x 1,912.68 um) and 1.1, whose figures come from the
-release runs named in the README (``runs/release.rst``, ``runs/eco1.rst``)
-unless a line names another.
+Release 3.0 and release 2.0 are the two current grades of the block, at
+140 MHz and 130 MHz. Both are delivered as a routed layout of 2,818.08 x
+1,769.04 um with its lower-left corner at the origin, with the same pins,
+supply straps and feed points, so either drops into the same place in the
+chip. Signals use Metal1 to Metal5, the supply grid ends on TopMetal1, and
+TopMetal2 is left empty for the chip. The next two sections describe the
+grades. The sections after them describe releases 1.0 (3,043.68 x
+1,912.68 um) and 1.1, whose figures come from the release runs named in
+the README (``runs/release.rst``, ``runs/eco1.rst``) unless a line names
+another.
+
+Release 3.0
+-----------
+
+Release 3.0 runs the release 1.1 function (release 2.0's) with ``clk`` at
+7.143 ns (``runs/speed.rst``). Its RTL, ports, pin positions, outline,
+macro rows, supply straps and feed points are release 2.0's, and ``make
+check-dropin`` holds the routed layout to release 2.0's DEF on each of
+them. The views are built by ``make speed`` in ``build/tde_140/views``,
+with the same files and corners as below, and ``make speed-checks`` reads
+them back. The netlist is synthesized again at the faster clock, so cell
+and net names differ from release 2.0's, and the spare clusters are placed
+again.
+
+=======================================  ===========  ===========  ===========
+``clk`` from the pin, release 3.0        slow         typical      fast
+=======================================  ===========  ===========  ===========
+mean arrival at the registers            1.61 ns      1.05 ns      0.73 ns
+=======================================  ===========  ===========  ===========
+
+At the slow corner with maximum RC the latest ``clk`` sink sees its clock
+1.95 ns after the pin (``make check-insertion``). The earliest sinks,
+1.07 ns after the pin, are the clock pins of the seven 512x64 SRAMs, which
+the block clocks about 0.5 ns ahead of their capture flops so that their
+reads fit the shorter period. The chip sees none of that skew at the
+ports, whose registers stay within 0.284 ns of the mean.
+
+The port budgets are release 2.0's in nanoseconds, as the neighbours'
+delays do not shrink with the clock. The chip keeps its share, and the
+block's share of each path shrinks by 0.55 ns.
+
+==================================  ============  ===========================  ===========================
+port                                chip's share  block's share at 130 MHz     block's share at 140 MHz
+==================================  ============  ===========================  ===========================
+``sym_in_*`` in, ``sym_in_ready``   3.1 ns        4.59 ns                      4.04 ns
+out
+``eq_out_*`` out, ``eq_out_ready``  3.5 ns        4.19 ns                      3.64 ns
+in
+``ft_in`` in                        4.2 ns        3.49 ns                      2.94 ns
+``ft_out`` out                      3.8 ns        3.89 ns                      3.34 ns
+==================================  ============  ===========================  ===========================
+
+The block's share is the period less the chip's, before uncertainty and
+the registers' own setup and clock-to-output. The equalized link's latency
+is release 1.1's in cycles, so in nanoseconds it is 7.7% shorter. Power at
+the workload is 178.2 mW at 140 MHz (clock 32.3 mW), which the same 252
+``VDD`` and 216 ``VSS`` feed points carry with 0.27% and 0.36% of static
+drop (``signoff/tde_compact.power.toml``), and the worst current density
+is 26.2% of the technology LEF's DC limit. Nothing else changes for the
+chip.
 
 Release 2.0
 -----------
@@ -277,9 +330,10 @@ Rebuilding
 From a clean checkout with the installed tools, ``make views`` builds
 release 1.0 as above: synthesis of both kits, the layout flow to the GDS
 and the views, in about 8 minutes on 8 threads. ``make eco`` builds
-release 1.1 on it, and ``make compact`` builds release 2.0 from the patched
-source in about as long again. ``make signoff`` then runs the sign-off
-command on every level and every check of our own.
+release 1.1 on it, ``make compact`` builds release 2.0 from the patched
+source in about as long again, and ``make speed`` builds release 3.0 from
+the same source. ``make signoff`` then runs the sign-off command on every
+level and every check of our own.
 
 Not checked
 -----------
@@ -296,9 +350,10 @@ Not checked
   inputs tied, outputs open) is read from the layout.
 * The views are read back by our own check only. The sign-off command
   judges no view of a block that is not used as a hardened macro here.
-* The kit's own min, nom and max extraction rules give 2.3 to 2.9 times
-  the capacitance of the flow's rules, on which the block is timed and
-  signed off. At the kit's max set the clock tree still meets the
-  insertion budget (2.93 ns latest), but the slow corner's setup WNS of
-  one layout timed there was -7.05 ns. Which set is right for this kit
-  was not settled.
+* The block is timed on the flow's extraction rules, which agree with the
+  kit's documented stack within a few percent between neighbours
+  (0.267 fF/um against 0.26 fF/um for a minimum-width wire between two
+  neighbours at minimum spacing). The kit's min, nom and max magic rule
+  sets give 2.3 to 2.9 times that capacitance, mostly because they hold
+  twice the coupling that magic itself extracts, and should not be used to
+  time this block (``runs/extraction.rst``).
