@@ -349,6 +349,13 @@ timing-classes: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/tde_max.spef $(VIEWS_DIR)/
 	@$(call timing_classes,slow,$(SLOW_LIB_FILES),max)
 	@$(call timing_classes,fast,$(FAST_LIB_FILES),min)
 
+# The router's own count of violations after the last detailed route
+.PHONY: check-router
+check-router: $(BUILD_DIR)/6_final.odb
+	@count=$$(grep '^ROUTE .* router violations$$' $(BUILD_DIR)/logs/route.log); \
+	if [ "$$count" = "ROUTE 0 router violations" ]; then echo "ok   the router reports no violation"; \
+	else echo "FAIL the router's count is '$$count'"; false; fi
+
 # A drop-in release holds release 2.0's outline, pins and feed points.
 .PHONY: check-dropin
 check-dropin: $(BUILD_DIR)/6_final.odb
@@ -398,17 +405,19 @@ ci-reference: eco-source
 ci-layout: eco-source
 	$(SPEED_MAKE) -j3 --output-sync=target ci-checks check-floorplan-routed
 
-ci-checks: check-floorplan early check-insertion check-kit check-kit-layout scan-shift equiv ci-signoff-constraints \
-  ci-signoff-layout
+ci-checks: check-floorplan early check-insertion check-kit check-kit-layout scan-shift equiv check-router \
+  ci-signoff-constraints ci-signoff-layout
 
 # The sign-off checks of the routed layout are the longest part, so they start as soon as it is routed, in two runs
-# side by side: the constraints as the routed layout reads them, and the layout with its slack.
+# side by side: the constraints as the routed layout reads them, and the layout with its slack. Sign-off's own checker
+# of the routed wires takes 24 minutes alone, so CI reads the router's count of violations in its place, and every
+# whole run of make signoff runs that checker.
 .PHONY: ci-signoff-constraints ci-signoff-layout
 ci-signoff-constraints: route
 	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained --out build/signoff/$(LEVEL).ci-constraints
 
 ci-signoff-layout: route
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out build/signoff/$(LEVEL).ci
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,slack --out build/signoff/$(LEVEL).ci
 
 # Releases 1.1 and 2.0 share the netlist of the release 1.1 source at 130 MHz.
 ci-early: eco-source
@@ -431,7 +440,7 @@ OWN_CHECKS := check-floorplan check-insertion check-kit check-kit-layout scan-sh
 ECO_CHECKS := $(OWN_CHECKS)
 COMPACT_CHECKS := check-floorplan check-floorplan-routed check-insertion check-kit check-kit-layout scan-shift xprop \
   equiv check-views
-SPEED_CHECKS := $(COMPACT_CHECKS) check-dropin timing-classes
+SPEED_CHECKS := $(COMPACT_CHECKS) check-dropin timing-classes check-router
 LIGHT_STEPS := $(OWN_CHECKS) eco-bench-release $(addprefix eco1-,$(ECO_CHECKS)) $(addprefix compact-,$(COMPACT_CHECKS)) \
   $(addprefix speed-,$(SPEED_CHECKS)) signoff-sky130
 HEAVY_STEPS := signoff-tde check-current release-eco eco1-check-current release-compact compact-check-current \
