@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the IHP flow on the full design at 130 MHz. Slacks
+Each row is one run of the IHP flow on the full design at 130 MHz, or at
+140 MHz for the release 3.0 rows. Slacks
 are at the slow corner for setup and over all corners for hold, in
 nanoseconds. Overflow is the global route's count of tracks over capacity,
 and DRC counts the router's violations (and, in a whole sign-off run, the
@@ -34,6 +35,15 @@ release 2.0 first routed, sign-off  GDS           +0.177    0        +0.069    0
 release 2.0 slew repair after hold  routed        +0.24     0        +0.12     0           0                             ``compact.rst``
 release 2.0 SRAM input buffers      GDS           +0.239    0        +0.096    0           0 and 0    2.41 mm2, 77.0%    ``compact.rst``
 release 2.0, release run            GDS           +0.239    0        +0.096    0           0 and 0    2.41 mm2, 77.0%    ``compact.rst``
+release 3.0 trial 0, placed         placed        -0.93     -65.72   open                             3.58 mm2, 75%      ``speed.rst``
+release 3.0 trial 0, clock tree     clock tree    +0.14     0        +0.10                            3.64 mm2, 77%      ``speed.rst``
+release 3.0 trial 2, placed         placed        -1.98     -65.48   open                             3.58 mm2, 75%      ``speed.rst``
+release 3.0 trial 2, clock tree     clock tree    +0.17     0        +0.10                            3.63 mm2, 76%      ``speed.rst``
+release 3.0 trial 2, global route   global                                     0                                         ``speed.rst``
+release 3.0 trial 2, routed         routed        +0.15     0        +0.14     0           0          3.65 mm2, 77%      ``speed.rst``
+release 3.0 first whole sign-off    GDS           +0.090    0        +0.084    0           0 and 0    2.40 mm2, 76.7%    ``speed.rst``
+release 3.0 whole sign-off          GDS           +0.090    0        +0.084    0           0 and 0    2.40 mm2, 76.7%    ``speed.rst``
+release 3.0, release run            GDS           +0.090    0        +0.084    0           0 and 0    2.40 mm2, 76.7%    ``speed.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:
@@ -60,6 +70,14 @@ Notes on the table:
   flow's figures, and its sign-off electrical check still found one SRAM
   input over the slew limit. The last row is the whole sign-off run of the
   released layout (flow of 3eab8e0), SIGNOFF PASS.
+* The release 3.0 rows are the layouts of level ``tde_140``, timed at
+  7.143 ns. The placed rows give the placement stage's own figures with
+  ideal clocks and without the SRAMs' clock advance, which the tree adds.
+  Trial 0 placed the pins with the pin placer, trial 2 from release 2.0's
+  table. The flow with the review's advance window built trial 2's routed
+  DEF byte for byte, so the sign-off rows are of that layout. The first
+  whole run failed only its power and drop checks, since the workload ran
+  at the design file's 130 MHz period.
 * The rows on spare cells and on the four- and three-buffer trunks give
   the flow's own figures after routing, on four threads. The two-buffer row gives
   sign-off's slack check (``--only clocks,electrical,slack``) on that
@@ -123,3 +141,23 @@ sign-off command's checks of the two routed layouts, side by side, 25
 minutes, which were the tail. All three routed DEFs equal the main
 build's byte for byte. The later commits change only pictures, picture
 scripts (the pictures redrawn byte for byte) and documents.
+
+CI now takes only release 3.0's layout, with the function checks of its
+source, the sky130 synthesis with its testbench and equivalence, and the
+early checks of the other four levels on their synthesized netlists. A
+rehearsal on a fresh clone of 4f817f4 passed in 52 minutes (3,142
+seconds) with release 3.0's second whole sign-off run, the pictures and
+own checks beside it the whole time. A rehearsal of 69f19f2, which splits
+the routed layout's sign-off checks into two runs side by side, passed in
+35.7 minutes (2,141 seconds) with only the end of a whole run beside it:
+routing ended at 11.5 minutes, the constraint checks of the routed layout
+took 17.4 minutes, and sign-off's checker of the routed wires ran through
+all 24 minutes of the layout run and was the tail. CI now reads the router's
+own violation count in its place (``make check-router``), and whole runs
+keep the checker. A rehearsal of b457e7d, in that form, passed in 51
+minutes (3,076 seconds) with release 3.0's release run beside it the whole
+time: routing ended at 22.6 minutes and the routed layout's constraint
+checks took 28 minutes after it, both about twice their time in the quiet
+rehearsal, which puts this form at about 30 minutes on a quiet machine.
+The routed DEFs of the first and last rehearsals equal the main build's
+byte for byte.

@@ -64,8 +64,11 @@ as trial 2's.
 
 The placement picture (``runs/tde_140_placed.png``) shows the units where
 release 2.0 had them. The congestion map of the first global route
-(``runs/tde_140_congestion.png``) is that of release 2.0 within a few
-gcells (below).
+(``runs/tde_140_congestion.png``) reads 93% of the horizontal and 100% of
+the vertical tracks in the worst gcells and 73 gcells over 85%, against
+93%, 100% and 70 for release 2.0, at the same places: the mouths of the
+one-ended SRAM channels, the west margin beside the estimate banks and
+around the slicer.
 
 Whole sign-off runs
 -------------------
@@ -82,8 +85,21 @@ minutes) passed 27 checks and failed two::
 The testbench takes the clock period from ``+period_ns``, and sign-off adds
 the design's 130 MHz period last. The grade's configuration now names the
 workload with ``+period_ns=7.143`` ahead of it, and the testbench takes the
-first value it is given. The second whole run on the same layout is the
-record below.
+first value it is given. The second whole run on the same layout
+(72 minutes, beside other runs) gave SIGNOFF PASS with 29 checks passed and
+both goals met, and wrote the record (``runs/signoff.csv``)::
+
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    figures: ... power_mw=178.2 period_ns=7.143 setup_slack_ns=0.089823 hold_slack_ns=0.084279 ...
+    SIGNOFF PASS tde_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release run (``signoff run signoff/tde_140.toml --release``, 72
+minutes beside CI and the own checks) gave SIGNOFF PASS with 30 checks
+passed and the record 16 of 16 within 2%, with the same figures.
+``make check-current`` on its currents reads 26.2% of the DC limit at
+worst, on a Metal1 rail in the gap column.
 
 Timing classes
 --------------
@@ -170,6 +186,21 @@ product of an FFF lane sets the block's clock at about 141 MHz. The tree of rele
 its hold repair needed 40% fewer cells. The port skew rose from 0.108 to
 0.284 ns, inside sign-off's 0.300 ns bound for registers on port paths.
 Both clock skew figures include the SRAMs' scheduled advance.
+
+New checks seen failing
+-----------------------
+
+The drop-in check (``make check-dropin``) passes on release 2.0's own DEF
+and failed on a copy with one pin (``eq_out_dec[0]``) moved by one track::
+
+    FAIL pin eq_out_dec[0] moved or changed: ('Metal3', 2817360, 734480, 2818080, 734680) in the reference,
+         ('Metal3', 2817360, 734060, 2818080, 734260) in the layout
+
+On release 1.0's DEF it fails on the outline, the pins and the feed
+points. The advance window of the clock tree stage stopped the stage when
+it was narrowed to 0.60 to 0.65 ns in a scratch level::
+
+    Error: cts.tcl, 328 the clock of u_fb_bank0 is 0.595 ns ahead of its capture flops, outside 0.60 to 0.65 ns
 
 What was not checked
 --------------------
