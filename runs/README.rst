@@ -158,6 +158,8 @@ keep the checker. A rehearsal of b457e7d, in that form, passed in 51
 minutes (3,076 seconds) with release 3.0's release run beside it the whole
 time: routing ended at 22.6 minutes and the routed layout's constraint
 checks took 28 minutes after it, both about twice their time in the quiet
-rehearsal, which puts this form at about 30 minutes on a quiet machine.
-The routed DEFs of the first and last rehearsals equal the main build's
-byte for byte.
+rehearsal. A quiet rehearsal of 852c094 (the same code) passed in 30.8
+minutes (1,847 seconds): routing ended at 11.5 minutes and the routed
+layout's constraint checks, the tail, took 19 minutes after it. The routed
+DEFs of the first, third and fourth rehearsals equal the main build's byte
+for byte.
