@@ -385,7 +385,7 @@ early-sky130: $(SKY130_DIR)/synth/tde.v
 	signoff run signoff/tde_sky130.toml --early $(SKY130_DIR)/synth/tde.v
 
 # CI takes the current release, release 3.0, through detailed routing. Sign-off's own checks then judge the routed
-# layout's constraints, macros, supplies, routing and slack against signoff/pending, without the hour of a whole run.
+# layout's constraints, macros, supplies and slack against signoff/pending, without the hour of a whole run.
 # The parts that do not wait on each other run side by side, each at a pinned thread count: the layout, the checks of
 # its placed design while the tree and routing run, the function checks of its source, the reference netlist
 # synthesized from that source with its testbench and equivalence, and the early checks of the other levels on their
@@ -429,12 +429,13 @@ ci-early: eco-source
 	$(MAKE) --no-print-directory early-sky130
 
 # SIGN-OFF
-# The sign-off command judges the three releases and the reference in whole runs, and the project's own checks cover
+# The sign-off command judges the four releases and the reference in whole runs, and the project's own checks cover
 # what it does not measure, on every layout. The own checks and the reference run side by side first, and the whole
-# runs of the IHP block and their current density checks follow one at a time: release 1.0's plain, releases 1.1 and
-# 2.0 with the release bars, against the records of their first whole runs. Every step runs even after one fails, each
-# prints one verdict line, and the target fails if any failed. A step named eco1-CHECK is CHECK on the release 1.1 ECO,
-# and compact-CHECK is CHECK on release 2.0. Release 2.0's sky130 reference is release 1.1's, so its checks run once.
+# runs of the IHP block and their current density checks follow one at a time: release 1.0's plain, releases 1.1, 2.0
+# and 3.0 with the release bars, against the records of their first whole runs. Every step runs even after one fails,
+# each prints one verdict line, and the target fails if any failed. A step named eco1-CHECK is CHECK on the release 1.1
+# ECO, compact-CHECK is CHECK on release 2.0 and speed-CHECK is CHECK on release 3.0. The sky130 reference of releases
+# 2.0 and 3.0 is release 1.1's, so its checks run once.
 OWN_CHECKS := check-floorplan check-insertion check-kit check-kit-layout scan-shift xprop equiv equiv-sky130 \
   bench-sky130 timing-sky130 check-views
 ECO_CHECKS := $(OWN_CHECKS)
@@ -469,7 +470,7 @@ signoff: gds views eco compact speed
 	@$(MAKE) --no-print-directory layout-netlist && $(ECO_MAKE) layout-netlist && $(COMPACT_MAKE) layout-netlist && \
 	  $(SPEED_MAKE) layout-netlist
 	@$(MAKE) --no-print-directory -j3 $(addprefix signoff-step-,$(LIGHT_STEPS))
-	@$(MAKE) --no-print-directory $(addprefix signoff-step-,$(HEAVY_STEPS))
+	@$(if $(HEAVY_STEPS),$(MAKE) --no-print-directory $(addprefix signoff-step-,$(HEAVY_STEPS)),true)
 	@failed=0; \
 	for step in $(LIGHT_STEPS) $(HEAVY_STEPS); do \
 	  log=$(SIGNOFF_LOGS)/$$step.log; verdict=$$(cat $(SIGNOFF_LOGS)/$$step.verdict); \
