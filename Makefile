@@ -38,7 +38,7 @@ export SDC_FUNC := constraints/tde_func.sdc
 export SDC_SHIFT := constraints/tde_shift.sdc
 export NETLIST := $(BUILD_DIR)/synth/tde.v
 SKY130_DIR ?= build/tde_sky130
-LEVEL := $(if $(ECO_BUILD),tde_eco1,$(if $(COMPACT_BUILD),tde_compact,$(if $(SPEED_BUILD),tde_140,tde)))
+LEVEL := $(if $(ECO_BUILD),tde_eco1,$(if $(COMPACT_BUILD),tde_compact,$(if $(LP_BUILD),tde_140_lp,$(if $(SPEED_BUILD),tde_140,tde))))
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -63,10 +63,24 @@ SPEED_DIR := build/tde_140
 ifdef SPEED_BUILD
 LEVEL_BASE_SETTINGS := flow/levels/tde_compact.tcl flow/levels/tde_140_pins.txt
 endif
-ifneq ($(ECO_BUILD)$(COMPACT_BUILD)$(SPEED_BUILD),)
-RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(call design_files,designs/tde.json))
-SKY130_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(call design_files,designs/tde_sky130.json))
-SKY130_DESIGN := $(ECO_SOURCE)/designs/tde_sky130.json
+# RELEASE 3.1
+# Release 3.1 is the low-power form of the 140 MHz grade. Its source is the release 1.1 source with the change set of
+# changes/lp: its new RTL files are copied in and its patch applied. It is laid out in build/tde_140_lp with release
+# 3.0's constraints and level settings, and has a sky130 reference of its own.
+LP_DIR := build/tde_140_lp
+LP_SOURCE := $(LP_DIR)/src
+LP_CHANGES := $(wildcard changes/lp/rtl/*.sv) changes/lp/rtl.patch
+ifdef LP_BUILD
+LEVEL_BASE_SETTINGS := flow/levels/tde_140.tcl flow/levels/tde_compact.tcl flow/levels/tde_140_pins.txt
+SOURCE := $(LP_SOURCE)
+SOURCE_NEW_FILES := $(patsubst changes/lp/%,%,$(wildcard changes/lp/rtl/*.sv))
+else
+SOURCE := $(ECO_SOURCE)
+endif
+ifneq ($(ECO_BUILD)$(COMPACT_BUILD)$(SPEED_BUILD)$(LP_BUILD),)
+RTL_FILES := $(addprefix $(SOURCE)/,$(call design_files,designs/tde.json) $(SOURCE_NEW_FILES))
+SKY130_RTL_FILES := $(addprefix $(SOURCE)/,$(call design_files,designs/tde_sky130.json) $(SOURCE_NEW_FILES))
+SKY130_DESIGN := $(SOURCE)/designs/tde_sky130.json
 endif
 RTL_FILES ?= $(call design_files,designs/tde.json)
 SKY130_RTL_FILES ?= $(call design_files,designs/tde_sky130.json)
@@ -349,6 +363,17 @@ timing-classes: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/tde_max.spef $(VIEWS_DIR)/
 	@$(call timing_classes,slow,$(SLOW_LIB_FILES),max)
 	@$(call timing_classes,fast,$(FAST_LIB_FILES),min)
 
+# Power of the routed layout by unit and class, from the power check of a sign-off run on it
+.PHONY: power-table
+POWER_RUN ?= build/signoff/$(LEVEL)
+POWER_TABLE ?= runs/power_$(LEVEL).rst
+POWER_TITLE ?= Power of level $(LEVEL)
+power-table: $(VIEWS_DIR)/tde.v
+	scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv --netlist $< \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) --activity $(POWER_RUN)/activity/activity.tcl \
+	  --figures $(POWER_RUN)/report.json --groups 16 --title "$(POWER_TITLE)" --out $(POWER_TABLE) > /dev/null
+	@head -6 $(POWER_TABLE) | tail -2
+
 # The router's own count of violations after the last detailed route
 .PHONY: check-router
 check-router: $(BUILD_DIR)/6_final.odb
@@ -496,6 +521,20 @@ $(ECO_SOURCE)/designs/tde.json: $(ECO_DIR)/stamps/source
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
 	sed -i -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|' -e 's|"tb/|"$(ECO_SOURCE)/tb/|' $(ECO_SOURCE)/designs/*.json
 
+# The release 3.1 source: the release 1.1 source with the change set of changes/lp
+.PHONY: lp-source
+lp-source: $(LP_SOURCE)/designs/tde.json
+$(LP_DIR)/stamps/source: FORCE
+	@$(call stamp,$(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) designs/tde.json designs/tde_sky130.json $(ECO_PATCHES) \
+	  $(LP_CHANGES),)
+$(LP_SOURCE)/designs/tde.json: $(LP_DIR)/stamps/source
+	rm -rf $(LP_SOURCE) && mkdir -p $(LP_SOURCE)
+	cp -r rtl tb designs $(LP_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(LP_SOURCE) < $$patch || exit 1; done
+	cp changes/lp/rtl/*.sv $(LP_SOURCE)/rtl/
+	patch -s -p1 -d $(LP_SOURCE) < changes/lp/rtl.patch
+	sed -i -e 's|"rtl/|"$(LP_SOURCE)/rtl/|' -e 's|"tb/|"$(LP_SOURCE)/tb/|' $(LP_SOURCE)/designs/*.json
+
 eco-synth: eco-source
 	$(ECO_MAKE) synth synth-sky130
 
@@ -536,10 +575,10 @@ release-eco: eco
 # release run, which is held to that record.
 define release_targets
 .PHONY: $(1) $(1)-place $(1)-checks signoff-$(1) release-$(1)
-$(1)-place: eco-source
+$(1)-place: $(or $(5),eco-source)
 	$$($(2)) place
 
-$(1): eco-source
+$(1): $(or $(5),eco-source)
 	$$($(2)) gds views
 
 $(1)-checks: $(1)
@@ -562,11 +601,18 @@ SPEED_MAKE = $(MAKE) --no-print-directory SPEED_BUILD=1 BUILD_DIR=$(SPEED_DIR) S
   SDC_FUNC=constraints/tde_140_func.sdc
 $(eval $(call release_targets,speed,SPEED_MAKE,tde_140,SPEED_CHECKS))
 
+# Release 3.1 has a sky130 reference of its own, since its source differs from release 1.1's.
+LP_MAKE = $(MAKE) --no-print-directory LP_BUILD=1 BUILD_DIR=$(LP_DIR) SKY130_DIR=$(LP_DIR)_sky130 \
+  VERIFY_DIR=build/verify_140_lp SIGNOFF_OUT=build/signoff/tde_140_lp_release LEVEL_SETTINGS=flow/levels/tde_140_lp.tcl \
+  SDC_FUNC=constraints/tde_140_func.sdc
+LP_CHECKS := $(SPEED_CHECKS) equiv-sky130 bench-sky130
+$(eval $(call release_targets,lp,LP_MAKE,tde_140_lp,LP_CHECKS,lp-source))
+
 # STAMP TARGETS
 $(BUILD_DIR)/stamps/floorplan: | $(NETLIST)
-ifneq ($(ECO_BUILD)$(COMPACT_BUILD)$(SPEED_BUILD),)
-$(BUILD_DIR)/stamps/synth: | $(ECO_SOURCE)/designs/tde.json
-$(SKY130_DIR)/stamps/synth: | $(ECO_SOURCE)/designs/tde.json
+ifneq ($(ECO_BUILD)$(COMPACT_BUILD)$(SPEED_BUILD)$(LP_BUILD),)
+$(BUILD_DIR)/stamps/synth: | $(SOURCE)/designs/tde.json
+$(SKY130_DIR)/stamps/synth: | $(SOURCE)/designs/tde.json
 endif
 $(BUILD_DIR)/stamps/scan: | $(BUILD_DIR)/1_floorplan.odb
 $(BUILD_DIR)/stamps/grid: | $(BUILD_DIR)/2_scan.odb

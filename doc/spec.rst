@@ -1028,3 +1028,162 @@ clock, so release 2.0's 170.0 mW becomes about 183 mW at 140 MHz. Release
 2.0 signed off at 0.36% static drop and 27.2% of the DC current limit, so
 both grow by the same 7.7% to about 0.39% and 29%, far inside their
 limits.
+
+Power of release 3.1
+--------------------
+
+Release 3.1 is the release 3.0 grade (the release 1.1 function at 7.143 ns
+at the slow corner, in release 2.0's outline, pins and feed points) at no
+more than 160.0 mW on the workload, 10% below release 3.0's 178.2 mW. Every
+other target of release 3.0 stands. Power is the whole sign-off run's
+figure on the routed layout: the testbench's workload at 7.143 ns, the
+typical corner, release 2.0's feed points and the SDC's port loads and
+drivers, none of which change.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We ran the power check of sign-off again on release 3.0's routed layout
+(``signoff run signoff/tde_140.toml --only power``) and took its instance
+table apart by unit and class with ``make power-table``
+(``runs/power_tde_140.rst``). Cells without a unit in their name take the
+unit of most of their loads, and clock tree cells that of the registers
+below them. The class totals equal the report's.
+
+=========================  =========  ==========  =====  =====  =====  ======
+unit                       registers  sequential  clock  logic  macro  total
+=========================  =========  ==========  =====  =====  =====  ======
+FBF, slicer and loop       12,806     73.7        19.1   13.5   0      106.3
+FFF                        2,951      18.4        4.7    6.7    0      29.8
+feedthrough                600        6.5         1.3    2.0    0      9.8
+PN correlator              1,403      5.1         2.3    0.7    1.1    9.1
+tail cancellation          1,540      5.0         2.0    0.5    0.2    7.7
+frame buffer               401        2.1         0.9    0.1    3.8    6.9
+control, ring, output      1,334      4.9         2.1    1.3    0      8.2
+total                      21,604     115.9       32.3   24.9   5.1    178.2
+=========================  =========  ==========  =====  =====  =====  ======
+
+Internal power is 133.1 mW, switching 45.1 mW and leakage 0.03 mW. Two
+thirds of the total is in the registers themselves, and nearly all of that
+is the clock edge inside each flip-flop: a register clocked on every cycle
+costs about 6 uW at 140 MHz whether its data changes or not. 75% of the
+registers sit behind one of the 34 clock gates, which are open in 70% of
+the cycles on the workload.
+
+Each unit works in its own part of a frame:
+
+* The FBF and FFF work in the body. Each slot of 16 cycles forms every
+  product and updates every tap, and the body takes about 95% of the
+  workload's time, so their gates are open in 81% of the cycles. Their
+  results (the decision and the equalized sample) are used in every slot.
+  They are idle in the header and tail, where their gates are already shut.
+* The feedthrough moves the SDRAM bus on every cycle. It has no valid
+  qualifier, and its two stages are required, so its 9.8 mW stays.
+* The correlator works in the header's CORR job (its lane gates are open in
+  27% of the cycles) and its estimate is used at the frame start. The
+  canceller works in the CONV job after the header and reads the replica in
+  the body. Both are gated already and small.
+* The SRAMs are selected only on an access (``A_MEN`` follows the
+  request), so the macros take 5.1 mW and there is nothing to gain there.
+
+The waste is in the tap rings of the two filters. A lane keeps its sixteen
+taps in a ring that advances once a cycle in a slot, so every tap register
+is clocked at every advance to move values that change once a slot: on the
+workload the tap registers' outputs change in 0.2% of the cycles.
+
+====================================  =====  =======  ======  ======
+register group                        bits   mW       clock   data
+====================================  =====  =======  ======  ======
+FBF tap rings (``taps``)              7,200  35.5     0.81    0.002
+FBF decision history (``history``)    1,530  11.9     0.80    0.100
+FFF sample lines (``line``)           952    7.5      0.80    0.100
+FFF tap rings (``taps``)              896    4.6      0.81    0.001
+FBF product terms (``term_*``)        1,140  9.9      1.00    0.098
+====================================  =====  =======  ======  ======
+
+The clock and data columns are the share of cycles with a clock edge and
+with a change at the output. The tap rings' registers also hang on about
+1,000 of the tree's 2,102 leaf buffers, which switch with them.
+
+Fixes
+~~~~~
+
+Each fix is judged on the placed design, with the power estimate of
+``make placed-power`` (the workload run on the placed netlist, placement
+parasitics) and placed slow-corner timing, before it is routed.
+
+* **Tap rings held in place (taken).** In each FBF and FFF lane the ring
+  becomes a head register and one word a place (``tde_tap_store``). In an
+  advance only the head and one place load: the head takes the place that
+  holds ``taps[1]``, and that place takes the updated tap, which is the new
+  last tap. A pointer names that place and steps round the ring at each
+  advance. Each place has its own clock gate, behind the lane's tap gate,
+  enabled while the pointer names it, so a tap register is clocked once a
+  revolution (14 or 13 advances) instead of at every advance. The lane's
+  ports (``chain_out``, the products, the tap update) see exactly the
+  ring's values in every cycle. Expected saving: the tap registers fall
+  from 40.1 to about 5.3 mW, their leaf buffers save about 6 mW, and the
+  pointers, 236 gates and the head's selector add about 2.5 mW, so about
+  -38 mW.
+* **History and sample lines held in place (not taken).** They move real
+  data (10% of the cycles), so holding them in place would save about
+  15 mW, but a line's insert, write, peek and shift to the next lane would
+  all have to follow a pointer. This is the next attempt should the taken
+  fix fall short.
+* **Product terms on a gate (not taken).** The FBF terms are on the free
+  clock, and their inputs stand still outside a slot, so a gate would save
+  their clock in the 19% idle cycles, about 2 mW.
+* **Layout.** The tree keeps release 3.0's settings. The new gates sit
+  beside their 32 registers, since each place's registers are local to
+  their lane, and the tree builder gives each gate its own small tree. The
+  lane's tap gate stays high in its branch. Repair buffers (15,419
+  ``rebuffer`` cells, 1.9 mW) and hold cells (1,855, 0.8 mW) are too small
+  a share to pursue, and the clock network falls with the gated leaves.
+
+Expected total: 178.2 - 38 = about 140 mW, 20 mW under the goal.
+
+Cost at 140 MHz
+~~~~~~~~~~~~~~~
+
+Synthesis of the release 3.1 source at 7.143 ns gives 117,232 cells
+(+7,560) and 21,437 registers (+68, the pointers) for 2,290,713 um2 of
+cells with scan twins (+87,100 um2, +4.0%), so the core starts at 74.5%
+utilization instead of 72.6%. Nearly all of the new cells are the head's
+selectors (a 14- or 13-way choice of 32 bits in each of 17 lanes).
+
+* Timing: the multiplier paths start at the head register as they started
+  at ``taps[0]``. The new paths stay inside a lane: place to head through
+  the selector (a whole cycle for about 1.5 ns), the updated tap into its
+  place (one more fan-out of 14), and the pointer to each gate's enable,
+  which the gate's latch takes in the low phase of the clock. The placed
+  design with the planned SRAM advance times at +0.324 ns after setup
+  repair, as release 3.0 did.
+* Clock tree: each place's registers are one gate further from the root,
+  so the tree must balance 236 small gated branches against the rest. The
+  tap registers' insertion delay rises by about one gate stage (0.2 to
+  0.3 ns) unless the tree builder makes it up higher in the branch. Release
+  3.0 had 1.95 ns against the 3.0 ns limit.
+* Hold: the place registers are clocked a gate later than the head that
+  reads them, which adds to hold margin on that path and takes it from the
+  path from the updated tap into the place, which has an adder.
+* Scan: the place registers are scan flip-flops as before, and each new
+  gate takes ``scan_en`` on its test enable, so every chain shifts through
+  them. The 68 pointer registers join the chains, which the flow still
+  balances to 12 within 10%.
+* IR drop and current density fall with the power.
+
+Source
+~~~~~~
+
+The release 3.1 source is the release 1.1 source with the change set of
+``changes/lp``: ``tde_tap_store.sv`` is added, and its patch changes the
+two lanes, the two filters' lane instances (``scan_en``) and the design
+lists. Releases 1.0 to 3.0 build from the same files as before. The model
+works by symbol and does not follow the ring's cycles, so it is unchanged.
+No register holds a value where release 3.0 would have loaded it: a place
+that keeps its tap holds the tap that the ring would have moved to the
+next register, and is read only in the advance that reloads it. The store
+checks that its pointer stays inside the ring. After a reset the pointer
+starts at the first place, which turns the ring's contents by some places
+against release 3.0. The seeding unit loads every tap before a body, and
+nothing reads a tap before that, so this is not seen at the ports.
