@@ -184,7 +184,12 @@ and the reads. With the reads moved off the limit, the 16 by 14 bit
 product of an FFF lane sets the block's clock at about 141 MHz. The tree of release
 3.0 is earlier on average (1.64 ns against 1.96 ns mean insertion), and
 its hold repair needed 40% fewer cells. The port skew rose from 0.108 to
-0.284 ns, inside sign-off's 0.300 ns bound for registers on port paths.
+0.284 ns. Sign-off holds registers on port paths to 3% of the period or
+0.5 ns of the mean where a design has macros, and its report gives the
+bound it used (``0.28413 ns (at most 0.5)``, item
+``port_skew/func/slow_1p08V_125C/clk`` of the whole run). An earlier
+version of this record named 0.300 ns, the bound for a design without
+macros.
 Both clock skew figures include the SRAMs' scheduled advance.
 
 New checks seen failing
