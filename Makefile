@@ -175,11 +175,29 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/stamps/cts
 	$(call run_layout,cts)
 
 route: $(BUILD_DIR)/6_final.odb
+ROUTE_LOG := $(BUILD_DIR)/logs/route.log
 ifndef ECO_BUILD
 $(BUILD_DIR)/stamps/route: FORCE
 	@$(call stamp,$(BUILD_DIR)/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/route.tcl,$(RCX_RULES))
+ifdef LP_BUILD
+# Release 3.1's routed layout gets a setup ECO on sign-off's maximum capacitance as a stage of its own, which starts
+# from the route stage's layout, renamed 6_routed.
+ROUTE_LOG := $(BUILD_DIR)/logs/timing_eco.log
+$(BUILD_DIR)/6_routed.odb: $(BUILD_DIR)/stamps/route
+	$(call run_layout,route)
+	mv $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_routed.def
+	mv $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/6_routed.spef
+	mv $(BUILD_DIR)/6_final.odb $@
+
+$(BUILD_DIR)/stamps/timing_eco: FORCE | $(BUILD_DIR)/6_routed.odb
+	@$(call stamp,$(BUILD_DIR)/6_routed.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/timing_eco.tcl,$(RCX_RULES))
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/timing_eco
+	$(call run_layout,timing_eco)
+	@grep '^ECO\|^ROUTE' $(ROUTE_LOG)
+else
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/route
 	$(call run_layout,route)
+endif
 else
 # The release 1.0 DEF stands for its database, since the DEF is rebuilt byte for byte.
 $(BUILD_DIR)/stamps/eco: FORCE
@@ -263,10 +281,11 @@ check-views: views
 
 # PICTURE
 # The layout picture is drawn large, since the drawing leaves out cells that come out under a pixel, and then shrunk to a small palette.
-# The pictures are release 3.0's. Its placed design and its first global route are drawn too, as the trials were
-# judged on them, and release 2.0's two pictures of that kind stay beside them.
-picture: eco-source
-	$(SPEED_MAKE) pictures
+# The pictures are release 3.1's. Its placed design and its first global route are drawn too, as the trials were
+# judged on them, and the pictures of that kind of releases 2.0 and 3.0 stay beside them.
+picture: eco-source lp-source
+	$(LP_MAKE) pictures
+	$(SPEED_MAKE) runs/tde_140_placed.png runs/tde_140_congestion.png
 	$(COMPACT_MAKE) runs/tde_compact_placed.png runs/tde_compact_congestion.png
 
 pictures: runs/tde_layout.png runs/tde_placement.png runs/tde_clock_tree.png runs/$(LEVEL)_placed.png \
@@ -377,7 +396,7 @@ power-table: $(VIEWS_DIR)/tde.v
 # The router's own count of violations after the last detailed route
 .PHONY: check-router
 check-router: $(BUILD_DIR)/6_final.odb
-	@count=$$(grep '^ROUTE .* router violations$$' $(BUILD_DIR)/logs/route.log); \
+	@count=$$(grep '^ROUTE .* router violations$$' $(ROUTE_LOG) | tail -1); \
 	if [ "$$count" = "ROUTE 0 router violations" ]; then echo "ok   the router reports no violation"; \
 	else echo "FAIL the router's count is '$$count'"; false; fi
 
@@ -409,26 +428,26 @@ early: $(BUILD_DIR)/4_place.odb
 early-sky130: $(SKY130_DIR)/synth/tde.v
 	signoff run signoff/tde_sky130.toml --early $(SKY130_DIR)/synth/tde.v
 
-# CI takes the current release, release 3.0, through detailed routing. Sign-off's own checks then judge the routed
+# CI takes the current release, release 3.1, through detailed routing. Sign-off's own checks then judge the routed
 # layout's constraints, macros, supplies and slack against signoff/pending, without the hour of a whole run.
 # The parts that do not wait on each other run side by side, each at a pinned thread count: the layout, the checks of
 # its placed design while the tree and routing run, the function checks of its source, the reference netlist
 # synthesized from that source with its testbench and equivalence, and the early checks of the other levels on their
-# synthesized netlists. The layouts of releases 1.0, 1.1 and 2.0 are built and checked by make signoff.
+# synthesized netlists. The layouts of releases 1.0, 1.1, 2.0 and 3.0 are built and checked by make signoff.
 CI_JOBS := 4
 .PHONY: ci-function ci-reference ci-layout ci-checks ci-early
 ci:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-function ci-reference ci-layout ci-early
 
-ci-function: eco-source
-	signoff run signoff/tde_140.toml --only lock,design,bench,coverage,mutants --out build/signoff/tde_140.function
-	$(SPEED_MAKE) xprop
+ci-function: lp-source
+	signoff run signoff/tde_140_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/tde_140_lp.function
+	$(LP_MAKE) xprop
 
-ci-reference: eco-source
-	$(SPEED_MAKE) equiv-sky130 bench-sky130
+ci-reference: lp-source
+	$(LP_MAKE) equiv-sky130 bench-sky130
 
-ci-layout: eco-source
-	$(SPEED_MAKE) -j3 --output-sync=target ci-checks check-floorplan-routed
+ci-layout: lp-source
+	$(LP_MAKE) -j3 --output-sync=target ci-checks check-floorplan-routed check-dropin
 
 ci-checks: check-floorplan early check-insertion check-kit check-kit-layout scan-shift equiv check-router \
   ci-signoff-constraints ci-signoff-layout
@@ -444,33 +463,37 @@ ci-signoff-constraints: route
 ci-signoff-layout: route
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,slack --out build/signoff/$(LEVEL).ci
 
-# Releases 1.1 and 2.0 share the netlist of the release 1.1 source at 130 MHz.
+# Releases 1.1 and 2.0 share the netlist of the release 1.1 source at 130 MHz, and release 3.0 has its own at 140 MHz.
 ci-early: eco-source
 	$(MAKE) --no-print-directory synth synth-sky130
 	$(ECO_MAKE) synth
+	$(SPEED_MAKE) synth
 	signoff run signoff/tde.toml --early $(NETLIST) --out build/signoff/tde.early
 	signoff run signoff/tde_eco1.toml --early $(ECO_DIR)/synth/tde.v --out build/signoff/tde_eco1.early
 	signoff run signoff/tde_compact.toml --early $(ECO_DIR)/synth/tde.v --out build/signoff/tde_compact.early
+	signoff run signoff/tde_140.toml --early $(SPEED_DIR)/synth/tde.v --out build/signoff/tde_140.early
 	$(MAKE) --no-print-directory early-sky130
 
 # SIGN-OFF
-# The sign-off command judges the four releases and the reference in whole runs, and the project's own checks cover
+# The sign-off command judges the five releases and the reference in whole runs, and the project's own checks cover
 # what it does not measure, on every layout. The own checks and the reference run side by side first, and the whole
-# runs of the IHP block and their current density checks follow one at a time: release 1.0's plain, releases 1.1, 2.0
-# and 3.0 with the release bars, against the records of their first whole runs. Every step runs even after one fails,
-# each prints one verdict line, and the target fails if any failed. A step named eco1-CHECK is CHECK on the release 1.1
-# ECO, compact-CHECK is CHECK on release 2.0 and speed-CHECK is CHECK on release 3.0. The sky130 reference of releases
-# 2.0 and 3.0 is release 1.1's, so its checks run once.
+# runs of the IHP block and their current density checks follow one at a time: release 1.0's plain, releases 1.1, 2.0,
+# 3.0 and 3.1 with the release bars, against the records of their first whole runs. Every step runs even after one
+# fails, each prints one verdict line, and the target fails if any failed. A step named eco1-CHECK is CHECK on the
+# release 1.1 ECO, compact-CHECK is CHECK on release 2.0, speed-CHECK is CHECK on release 3.0 and lp-CHECK is CHECK on
+# release 3.1. The sky130 reference of releases 2.0 and 3.0 is release 1.1's, so its checks run once, and release 3.1
+# has its own.
 OWN_CHECKS := check-floorplan check-insertion check-kit check-kit-layout scan-shift xprop equiv equiv-sky130 \
   bench-sky130 timing-sky130 check-views
 ECO_CHECKS := $(OWN_CHECKS)
 COMPACT_CHECKS := check-floorplan check-floorplan-routed check-insertion check-kit check-kit-layout scan-shift xprop \
   equiv check-views
 SPEED_CHECKS := $(COMPACT_CHECKS) check-dropin timing-classes check-router
+LP_CHECKS := $(SPEED_CHECKS) equiv-sky130 bench-sky130
 LIGHT_STEPS := $(OWN_CHECKS) eco-bench-release $(addprefix eco1-,$(ECO_CHECKS)) $(addprefix compact-,$(COMPACT_CHECKS)) \
-  $(addprefix speed-,$(SPEED_CHECKS)) signoff-sky130
+  $(addprefix speed-,$(SPEED_CHECKS)) $(addprefix lp-,$(LP_CHECKS)) signoff-sky130
 HEAVY_STEPS := signoff-tde check-current release-eco eco1-check-current release-compact compact-check-current \
-  release-speed speed-check-current
+  release-speed speed-check-current release-lp lp-check-current
 SIGNOFF_LOGS := build/signoff/checks
 
 signoff-tde: gds
@@ -487,13 +510,13 @@ release: gds
 .PHONY: signoff-step-%
 signoff-step-%:
 	@if $(if $(filter eco1-%,$*),$(ECO_MAKE) $(patsubst eco1-%,%,$*),$(if $(filter compact-%,$*),$(COMPACT_MAKE) \
-	  $(patsubst compact-%,%,$*),$(if $(filter speed-%,$*),$(SPEED_MAKE) $(patsubst speed-%,%,$*),$(MAKE) \
-	  --no-print-directory $*))) > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo PASS; else echo FAIL; fi > $(SIGNOFF_LOGS)/$*.verdict
+	  $(patsubst compact-%,%,$*),$(if $(filter speed-%,$*),$(SPEED_MAKE) $(patsubst speed-%,%,$*),$(if $(filter lp-%,$*), \
+	  $(LP_MAKE) $(patsubst lp-%,%,$*),$(MAKE) --no-print-directory $*)))) > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo PASS; else echo FAIL; fi > $(SIGNOFF_LOGS)/$*.verdict
 
-signoff: gds views eco compact speed
+signoff: gds views eco compact speed lp
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory layout-netlist && $(ECO_MAKE) layout-netlist && $(COMPACT_MAKE) layout-netlist && \
-	  $(SPEED_MAKE) layout-netlist
+	  $(SPEED_MAKE) layout-netlist && $(LP_MAKE) layout-netlist
 	@$(MAKE) --no-print-directory -j3 $(addprefix signoff-step-,$(LIGHT_STEPS))
 	@$(if $(HEAVY_STEPS),$(MAKE) --no-print-directory $(addprefix signoff-step-,$(HEAVY_STEPS)),true)
 	@failed=0; \
@@ -605,7 +628,6 @@ $(eval $(call release_targets,speed,SPEED_MAKE,tde_140,SPEED_CHECKS))
 LP_MAKE = $(MAKE) --no-print-directory LP_BUILD=1 BUILD_DIR=$(LP_DIR) SKY130_DIR=$(LP_DIR)_sky130 \
   VERIFY_DIR=build/verify_140_lp SIGNOFF_OUT=build/signoff/tde_140_lp_release LEVEL_SETTINGS=flow/levels/tde_140_lp.tcl \
   SDC_FUNC=constraints/tde_140_func.sdc
-LP_CHECKS := $(SPEED_CHECKS) equiv-sky130 bench-sky130
 $(eval $(call release_targets,lp,LP_MAKE,tde_140_lp,LP_CHECKS,lp-source))
 
 # STAMP TARGETS
@@ -623,6 +645,7 @@ $(BUILD_DIR)/stamps/route: | $(BUILD_DIR)/5_cts.odb
 FORCE:
 
 include tools/verify.mk
+include tools/power.mk
 
 # The layout netlist that several checks read, written once ahead of them in make signoff
 .PHONY: layout-netlist

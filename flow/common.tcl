@@ -47,6 +47,47 @@ proc save_stage {name} {
   write_def $::env(BUILD_DIR)/$name.def
 }
 
+# PARASITICS
+# Sign-off extracts every RC corner with the flow's rules and scales the capacitance unit for min and max RC. The
+# extraction is written to SPEF with its unit scaled by SCALE and read back.
+proc read_extraction {spef scale} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef.raw
+  set raw [open $spef.raw]
+  set scaled [open $spef w]
+  set unit ""
+  while {[gets $raw line] >= 0} {
+    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+      set unit "*C_UNIT $scale PF"
+      puts $scaled $unit
+      break
+    }
+    puts $scaled $line
+  }
+  fcopy $raw $scaled
+  close $raw
+  close $scaled
+  file delete $spef.raw
+  if {$unit eq ""} {
+    error "no *C_UNIT 1 PF line in the extracted parasitics"
+  }
+  read_spef $spef
+}
+
+# NAMES
+# A netlist written from the layout can't hold a net and an instance of the same name.
+proc check_names {} {
+  set instances {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set instances [$inst getName] 1
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $instances [$net getName]]} {
+      error "net [$net getName] has the name of an instance"
+    }
+  }
+}
+
 # TIMING REPORTS
 # Worst paths of each scene and the slack of every SRAM read, for the stages from the clock tree on.
 proc report_scenes {} {

@@ -88,17 +88,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# NAMES
-# A netlist written from the layout can't hold a net and an instance of the same name.
-set instances {}
-foreach inst [$block getInsts] {
-  dict set instances [$inst getName] 1
-}
-foreach net [$block getNets] {
-  if {[dict exists $instances [$net getName]]} {
-    error "net [$net getName] has the name of an instance"
-  }
-}
+check_names
 
 save_stage 6_final
 

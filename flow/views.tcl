@@ -12,30 +12,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Sign-off extracts every RC corner with the flow's rules and scales the capacitance unit for min and max RC, and the
-# views are made the same way. The kit's min, nom and max rules would give 2.3 to 2.9 times the flow's capacitance.
-set spef $out/tde_$::env(VIEW_RC).spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef.raw
-set raw [open $spef.raw]
-set scaled [open $spef w]
-set unit ""
-while {[gets $raw line] >= 0} {
-  if {[regexp {^\*C_UNIT 1 PF$} $line]} {
-    set unit "*C_UNIT $::env(VIEW_CAP_SCALE) PF"
-    puts $scaled $unit
-    break
-  }
-  puts $scaled $line
-}
-fcopy $raw $scaled
-close $raw
-close $scaled
-file delete $spef.raw
-if {$unit eq ""} {
-  error "no *C_UNIT 1 PF line in the extracted parasitics"
-}
-read_spef $spef
+# The views take the parasitics as sign-off does. The kit's min, nom and max rules would give 2.3 to 2.9 times the
+# flow's capacitance.
+read_extraction $out/tde_$::env(VIEW_RC).spef $::env(VIEW_CAP_SCALE)
 
 # TIMING MODEL
 write_timing_model -library_name tde_$corner $out/tde_$corner.lib

@@ -1,0 +1,67 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_scenes 6_routed
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# PARASITICS
+# Sign-off times the slow corner on the extracted capacitance times 1.12, which the route stage's repair does not
+# see. Setup is repaired on wires scaled the same way, and hold is read again on the nominal ones.
+set spef_max $::env(BUILD_DIR)/6_eco_max.spef
+set spef_nom $::env(BUILD_DIR)/6_eco_nom.spef
+read_extraction $spef_max 1.12
+puts "ECO before repair, capacitance at 1.12"
+report_checks -path_delay max -group_path_count 5 -format end
+report_tns
+
+# FILL
+# The fill cells leave no room for a larger cell or a new buffer, so they go until the repair is placed.
+set fills 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr fills
+  }
+}
+puts "ECO $fills fill cells taken out"
+
+# REPAIR
+# Only paths under the margin change, so the repair touches a few nets of a routed block.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600 -verbose 1
+puts "ROUTE [detailed_route_num_drvs] router violations"
+check_antennas -report_file $reports/antenna.rpt
+
+# CHECK
+read_extraction $spef_max 1.12
+puts "ECO after repair, capacitance at 1.12"
+report_checks -path_delay max -group_path_count 5 -format end
+report_tns
+read_extraction $spef_nom 1
+puts "ECO after repair, nominal capacitance"
+report_checks -path_delay min -group_path_count 5 -format end
+file delete $spef_max $spef_nom
+
+# FILL AGAIN
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+check_names
+
+save_stage 6_final
+
+# REPORTS
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/6_final.spef
+read_spef $::env(BUILD_DIR)/6_final.spef
+report_clock_latency -clock clk -scenes func_slow
+report_scenes
+report_wire_length -summary
+report_design_area
