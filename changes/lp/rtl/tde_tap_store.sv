@@ -20,10 +20,10 @@ module tde_tap_store #(
   localparam int PLACES = WORDS - 1;
   localparam int PLACE_BITS = $clog2(PLACES);
 
-  logic [PLACE_BITS-1:0] place;      // the place that holds taps[1]
-  logic [31:0]           word [PLACES];
-  logic [PLACES-1:0]     word_clk;
-  logic [31:0]           next_head;
+  logic [PLACE_BITS-1:0]   place;      // the place that holds taps[1]
+  logic [PLACES-1:0][31:0] word;       // packed, so that no tool takes the places for a memory
+  logic [PLACES-1:0]       word_clk;
+  logic [31:0]             next_head;
 
   // The place that holds taps[1] moves on one at each advance. Its start after a reset is free, since the seeding
   // unit loads every tap before a body reads one.
