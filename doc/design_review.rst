@@ -299,3 +299,57 @@ advance the tree can give, hold into the skewed macros, the feedthrough
 ``ft_out``), the port budgets against the locked limits, the insertion
 delay and power at about 183 mW. The repair room at 140 MHz was not
 estimated in the plan and is measured by the layout.
+
+Release 3.1 power review
+------------------------
+
+The plan of release 3.1 (specification, "Power of release 3.1") was worked
+through by a reader who had no part in it, with the requirements, the
+specification, the change set and the first layout of the change: scan
+shift through every new gate, each gate's enable timing at the slow and
+fast corners, the stores across a mode change, a frame loss, a
+configuration load and a reset, the decision loop, the read schedule with
+the SRAM advance, IR drop and current density, and the figures of the
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - The route stage's layout of the change missed setup at sign-off by 0.011 ns, from ``u_fbf.multiple_q[46]`` to ``step_i[3]`` of FBF lane 14 (two endpoints). The step registers now load every place of the lane through the tap adder, so placement drew ``step_i[3]`` to x = 1,364 um beside the store while its update logic stayed near x = 1,706 um. An ``o21ai_1`` then drove 54 fF (0.83 ns slew), and the path grew from 4.15 ns in release 3.0 to 6.16 ns. The plan said that the new paths stay inside a lane and missed this one.
+     - The specification names the path and its cause. The flow ends release 3.1's route with a setup ECO at sign-off's maximum capacitance (``flow/timing_eco.tcl``), which resized 13 cells and left +0.057 ns on the scaled extraction.
+     - whole sign-off run of ``tde_140_lp`` (slack), ECO stage log (``runs/low_power.rst``)
+   * - P2
+     - low
+     - The power table of the plan did not add up: its rows gave 21,035 registers and 177.8 mW against the totals of 21,604 and 178.2 mW, because the tap seeding unit (567 registers, 0.45 mW) and a reset synchronizer were left out while the control row took part of their figures.
+     - The table has a tap seeding row, and the control row lists what it holds, both taken from the baseline breakdown.
+     - ``runs/power_tde_140.rst`` (``make power-table`` on the baseline power check)
+   * - P3
+     - low
+     - The plan said that the tap registers hang on about 1,000 of the tree's 2,102 leaf buffers, and no report gives 2,102. Release 3.0's routed layout has 3,013 cells that drive register clock pins, 1,086 of them on tap registers.
+     - The figure is corrected to 1,086 of 3,013 from a count on release 3.0's routed database.
+     - count of clock pin drivers on the routed layout of ``tde_140``
+
+Checked without a fault: the 236 new gates take buffered ``scan_en`` on
+their test enable, and the scan shift simulation of the placed netlist,
+started from a random state so that each pointer began anywhere, carried
+every chain's pattern (1,780 to 1,787 flops a chain). The gate enables
+have +3.73 ns of setup at the slow corner and +0.47 ns of hold at the fast
+corner. A unit test of the store against a model ring (15 and 14 words,
+random gating, 40 random resets, 200,000 cycles) found no mismatch once 15
+advances had passed after a reset, and the testbench's runs with resets,
+sync loss and configuration changes passed on the release 3.1 RTL at
+7.143 ns. The decision loop has no new logic (+0.452 ns against +0.451 ns
+in release 3.0), and the reads keep +0.28 to +0.29 ns with the advance.
+IR drop and current density were estimated from release 3.0's figures
+only, and are measured by the whole run and ``make check-current``. The
+review also found that the whole tree rose with the new branches (mean
+insertion 1.64 to 2.05 ns), where the plan expected only the tap branches
+to, and the specification now gives the layout's figures.

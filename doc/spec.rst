@@ -1059,11 +1059,15 @@ feedthrough                600        6.5         1.3    2.0    0      9.8
 PN correlator              1,403      5.1         2.3    0.7    1.1    9.1
 tail cancellation          1,540      5.0         2.0    0.5    0.2    7.7
 frame buffer               401        2.1         0.9    0.1    3.8    6.9
-control, ring, output      1,334      4.9         2.1    1.3    0      8.2
+control, ring, output      1,336      4.9         1.9    1.2    0      8.0
+tap seeding                567        0.3         0.1    0.1    0      0.5
 total                      21,604     115.9       32.3   24.9   5.1    178.2
 =========================  =========  ==========  =====  =====  =====  ======
 
-Internal power is 133.1 mW, switching 45.1 mW and leakage 0.03 mW. Two
+The control row holds the controller, the configuration ring, the output
+stage, the reset synchronizers and the cells of the top level (ports, ties
+and spares), and the rows are rounded. Internal power is 133.1 mW,
+switching 45.1 mW and leakage 0.03 mW. Two
 thirds of the total is in the registers themselves, and nearly all of that
 is the clock edge inside each flip-flop: a register clocked on every cycle
 costs about 6 uW at 140 MHz whether its data changes or not. 75% of the
@@ -1102,8 +1106,9 @@ FBF product terms (``term_*``)        1,140  9.9      1.00    0.098
 ====================================  =====  =======  ======  ======
 
 The clock and data columns are the share of cycles with a clock edge and
-with a change at the output. The tap rings' registers also hang on about
-1,000 of the tree's 2,102 leaf buffers, which switch with them.
+with a change at the output. The tap rings' registers also hang on 1,086
+of the 3,013 tree cells that drive register clock pins in release 3.0's
+routed layout, and these switch with them.
 
 Fixes
 ~~~~~
@@ -1158,11 +1163,23 @@ selectors (a 14- or 13-way choice of 32 bits in each of 17 lanes).
   which the gate's latch takes in the low phase of the clock. The placed
   design with the planned SRAM advance times at +0.324 ns after setup
   repair, as release 3.0 did.
+* The updated tap comes from a lane's step registers (``step_i``,
+  ``step_q``) through the tap adder. In release 3.0 it loaded one register,
+  and now it loads all the places of the lane, so placement draws the step
+  registers towards the store and away from their update logic. In the
+  first routed layout the path from the error multiples (``multiple_q``)
+  into ``step_i`` of FBF lane 14 grew from 4.15 to 6.16 ns and missed the
+  period by 0.011 ns at sign-off (review finding P1). The flow closes such
+  paths with a setup ECO on the routed layout at sign-off's maximum
+  capacitance, which resized 13 cells.
 * Clock tree: each place's registers are one gate further from the root,
   so the tree must balance 236 small gated branches against the rest. The
-  tap registers' insertion delay rises by about one gate stage (0.2 to
-  0.3 ns) unless the tree builder makes it up higher in the branch. Release
-  3.0 had 1.95 ns against the 3.0 ns limit.
+  plan expected the tap registers' insertion delay to rise by one gate
+  stage (0.2 to 0.3 ns). In the layout the tree builder balanced the whole
+  tree against the new branches instead: 4,386 clock buffers against
+  3,382, and the mean insertion delay rose from 1.64 to 2.05 ns and the
+  latest from 1.95 to 2.33 ns at maximum RC, against the 3.0 ns limit
+  (``make check-insertion``).
 * Hold: the place registers are clocked a gate later than the head that
   reads them, which adds to hold margin on that path and takes it from the
   path from the updated tap into the place, which has an adder.

@@ -127,6 +127,28 @@ above the line rate. The workload's activity, and with it release 3.0's
 power figure, is therefore a little pessimistic. The testbench was not
 changed for that, and no other weakness was found.
 
+Release 3.1 keeps the release 1.1 function and testbench, and changes only
+how the tap rings of the FBF and FFF lanes are stored (``changes/lp``). The
+model works by symbol, so it did not change. The locked testbench runs on
+the release 3.1 RTL and on its synthesized and routed netlists in the
+sign-off run, with the coverage and mutant bars of the other releases
+(``runs/low_power.rst``). The sky130 synthesis of the same source passes
+the twelve runs and equivalence with the RTL. Three weaknesses of the
+testbench bear on this change:
+
+* No test reads a tap register. A fault that turns a tap store's ring by a
+  place shows only through the decisions, and only while the filter has an
+  echo to cancel. The equivalence of the routed netlist with the RTL covers
+  the netlist, but the RTL itself is held only by the case runs and by the
+  store's own assertion on its pointer.
+* The pointer of each store starts at the first place after a reset and is
+  never cleared by a configuration load or a frame loss. The seeding unit
+  loads every tap before a body reads one, so a stale pointer is harmless,
+  but no test starts a body without a seeding pass.
+* The workload runs at the line rate in cycles at any period, so the power
+  of both releases is measured with 7.7% more symbols than the line rate
+  gives at 140 MHz.
+
 Known gaps
 ----------
 
