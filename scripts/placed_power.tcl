@@ -3,12 +3,12 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {POWER_DB POWER_SAIF POWER_SCOPE POWER_OUT POWER_LIB_FILES SDC_FUNC PLATFORM_DIR} {
+foreach name {POWER_DB POWER_ACTIVITY POWER_OUT POWER_LIB_FILES SDC_FUNC PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-foreach file [concat $::env(POWER_DB) $::env(POWER_SAIF) $::env(POWER_LIB_FILES) $::env(SDC_FUNC)] {
+foreach file [concat $::env(POWER_DB) $::env(POWER_ACTIVITY) $::env(POWER_LIB_FILES) $::env(SDC_FUNC)] {
   if {![file isfile $file]} {
     fail "$file is missing"
   }
@@ -37,41 +37,86 @@ if {[llength [$root getITerms]] > 8} {
 estimate_parasitics -placement
 
 # ACTIVITY
-read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
-report_activity_annotation
-report_activity_annotation -report_unannotated > $out/unannotated.txt
+# The workload runs on the RTL, and its activity is set on the outputs of every register, clock gate and SRAM and on
+# the input ports. The timer carries it through the logic and the clock tree. A register is found under its RTL name,
+# which synthesis keeps ahead of a suffix of its own ($_DFF_P_).
+set activity [dict create]
+set handle [open $::env(POWER_ACTIVITY)]
+while {[gets $handle line] >= 0} {
+  lassign [split $line \t] name density duty
+  dict set activity $name [list $density $duty]
+}
+close $handle
 
-# A net counts as annotated when the pin or port that drives it has an activity from the workload. The timer gives the
-# pins of the clock network the activity of their clock in place of the file's, so those count apart.
-set driven 0
-set origins [dict create saif 0 clock 0]
+proc annotate {pin key} {
+  if {![dict exists $::activity $key]} {
+    return 0
+  }
+  lassign [dict get $::activity $key] density duty
+  set_power_activity -pins $pin -density $density -duty $duty
+  return 1
+}
+
+set counts [dict create registers 0 registers_set 0 gates 0 gates_set 0 macro_pins 0 macro_pins_set 0 ports 0 ports_set 0]
 set missed {}
-foreach net [get_nets *] {
-  set drivers [concat [get_pins -quiet -of_objects $net -filter "direction==output"] \
-    [get_ports -quiet -of_objects $net -filter "direction==input"]]
-  if {[llength $drivers] == 0} {
-    continue
-  }
-  incr driven
-  set origin [lindex [get_property [lindex $drivers 0] activity] 2]
-  if {[dict exists $origins $origin]} {
-    dict incr origins $origin
-  } elseif {[llength $missed] < 20} {
-    lappend missed [get_full_name $net]
+foreach cell [get_cells *] {
+  set name [string map {\\ {}} [get_full_name $cell]]
+  set master [get_property $cell ref_name]
+  if {[string match sg13g2_*lgcp_* $master]} {
+    dict incr counts gates
+    set pin [get_pins -of_objects $cell -filter "direction==output"]
+    if {[annotate $pin $name.GCLK]} {
+      dict incr counts gates_set
+    } else {
+      lappend missed $name
+    }
+  } elseif {[string match RM_IHPSG13_* $master]} {
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      dict incr counts macro_pins
+      if {[annotate $pin $name.[get_property $pin lib_pin_name]]} {
+        dict incr counts macro_pins_set
+      }
+    }
+  } elseif {[regexp {^(.*)\$_[A-Z0-9_]+$} $name -> key]} {
+    dict incr counts registers
+    set pin [get_pins -of_objects $cell -filter "direction==output"]
+    if {[annotate $pin $key]} {
+      dict incr counts registers_set
+    } else {
+      lappend missed $name
+    }
   }
 }
-set covered [expr {[dict get $origins saif] + [dict get $origins clock]}]
-if {$driven == 0} {
-  fail "no net of $stage has a driver"
+foreach port [all_inputs -no_clocks] {
+  dict incr counts ports
+  set name [string map {\\ {}} [get_full_name $port]]
+  if {[dict exists $activity $name]} {
+    lassign [dict get $activity $name] density duty
+    set_power_activity -input_ports $port -density $density -duty $duty
+    dict incr counts ports_set
+  }
 }
-set share [expr {double($covered) / $driven}]
-set annotation [format "ANNOTATED %d of %d driven nets (%.1f%%): %d from the workload, %d from their clock, %d not" \
-  $covered $driven [expr {100.0 * $share}] [dict get $origins saif] [dict get $origins clock] [expr {$driven - $covered}]]
+
+set handle [open $out/unannotated.txt w]
+puts $handle [join $missed \n]
+close $handle
+
+set annotation [format "ANNOTATED %d of %d registers, %d of %d clock gates, %d of %d SRAM outputs, %d of %d inputs" \
+  [dict get $counts registers_set] [dict get $counts registers] [dict get $counts gates_set] [dict get $counts gates] \
+  [dict get $counts macro_pins_set] [dict get $counts macro_pins] [dict get $counts ports_set] [dict get $counts ports]]
 puts $annotation
-if {$share < $::env(POWER_MIN_ANNOTATED)} {
-  puts "unannotated nets such as: [join $missed {, }]"
-  fail [format "the activity reaches %.1f%% of the driven nets of %s, under %.0f%%" [expr {100.0 * $share}] $stage \
-    [expr {100.0 * $::env(POWER_MIN_ANNOTATED)}]]
+foreach total {registers gates macro_pins ports} {
+  if {[dict get $counts $total] == 0} {
+    fail "$stage has no $total"
+  }
+}
+set share [expr {double([dict get $counts registers_set]) / [dict get $counts registers]}]
+if {$share < $::env(POWER_MIN_ANNOTATED) || [dict get $counts gates_set] < [dict get $counts gates] \
+    || [dict get $counts macro_pins_set] < [dict get $counts macro_pins] \
+    || [dict get $counts ports_set] < [dict get $counts ports]} {
+  puts "not found in the activity, such as: [join [lrange $missed 0 19] {, }]"
+  fail [format "the activity reaches %.1f%% of the registers of %s (at least %.0f%%) or misses a gate, SRAM output or input" \
+    [expr {100.0 * $share}] $stage [expr {100.0 * $::env(POWER_MIN_ANNOTATED)}]]
 }
 
 # POWER
