@@ -324,7 +324,7 @@ section.
    * - P1
      - high
      - The route stage's layout of the change missed setup at sign-off by 0.011 ns, from ``u_fbf.multiple_q[46]`` to ``step_i[3]`` of FBF lane 14 (two endpoints). The step registers now load every place of the lane through the tap adder, so placement drew ``step_i[3]`` to x = 1,364 um beside the store while its update logic stayed near x = 1,706 um. An ``o21ai_1`` then drove 54 fF (0.83 ns slew), and the path grew from 4.15 ns in release 3.0 to 6.16 ns. The plan said that the new paths stay inside a lane and missed this one.
-     - The specification names the path and its cause. The flow ends release 3.1's route with a setup ECO at sign-off's maximum capacitance (``flow/timing_eco.tcl``), which resized 13 cells and left +0.057 ns on the scaled extraction.
+     - The specification names the path and its cause. The flow ends release 3.1's route with a setup ECO at sign-off's maximum capacitance (``flow/timing_eco.tcl``), which resized 16 cells in the released layout and left +0.056 ns on the scaled extraction.
      - whole sign-off run of ``tde_140_lp`` (slack), ECO stage log (``runs/low_power.rst``)
    * - P2
      - low
@@ -351,5 +351,6 @@ in release 3.0), and the reads keep +0.28 to +0.29 ns with the advance.
 IR drop and current density were estimated from release 3.0's figures
 only, and are measured by the whole run and ``make check-current``. The
 review also found that the whole tree rose with the new branches (mean
-insertion 1.64 to 2.05 ns), where the plan expected only the tap branches
-to, and the specification now gives the layout's figures.
+insertion 1.64 to 2.05 ns on the first layout), where the plan expected
+only the tap branches to, and the specification now gives the released
+layout's figures.

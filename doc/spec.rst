@@ -1150,7 +1150,7 @@ Expected total: 178.2 - 38 = about 140 mW, 20 mW under the goal.
 Cost at 140 MHz
 ~~~~~~~~~~~~~~~
 
-Synthesis of the release 3.1 source at 7.143 ns gives 117,232 cells
+Synthesis of the release 3.1 source at 7.143 ns gives 117,221 cells
 (+7,560) and 21,437 registers (+68, the pointers) for 2,290,713 um2 of
 cells with scan twins (+87,100 um2, +4.0%), so the core starts at 74.5%
 utilization instead of 72.6%. Nearly all of the new cells are the head's
@@ -1171,15 +1171,16 @@ selectors (a 14- or 13-way choice of 32 bits in each of 17 lanes).
   into ``step_i`` of FBF lane 14 grew from 4.15 to 6.16 ns and missed the
   period by 0.011 ns at sign-off (review finding P1). The flow closes such
   paths with a setup ECO on the routed layout at sign-off's maximum
-  capacitance, which resized 13 cells.
+  capacitance, which resized 16 cells in the released layout.
 * Clock tree: each place's registers are one gate further from the root,
   so the tree must balance 236 small gated branches against the rest. The
   plan expected the tap registers' insertion delay to rise by one gate
   stage (0.2 to 0.3 ns). In the layout the tree builder balanced the whole
-  tree against the new branches instead: 4,386 clock buffers against
-  3,382, and the mean insertion delay rose from 1.64 to 2.05 ns and the
-  latest from 1.95 to 2.33 ns at maximum RC, against the 3.0 ns limit
-  (``make check-insertion``).
+  tree against the new branches instead. The mean insertion delay rose
+  from 1.64 to 2.11 ns and the latest from 1.95 to 2.31 ns at maximum RC,
+  against the 3.0 ns limit (``make check-insertion``), with 3,385 tree
+  buffers against release 3.0's 3,382. A first layout of the change had
+  4,386 buffers and reached 2.33 ns.
 * Hold: the place registers are clocked a gate later than the head that
   reads them, which adds to hold margin on that path and takes it from the
   path from the updated tap into the place, which has an adder.
@@ -1187,7 +1188,11 @@ selectors (a 14- or 13-way choice of 32 bits in each of 17 lanes).
   gate takes ``scan_en`` on its test enable, so every chain shifts through
   them. The 68 pointer registers join the chains, which the flow still
   balances to 12 within 10%.
-* IR drop and current density fall with the power.
+* IR drop and current density were expected to fall with the power. The
+  drop rose instead, from 0.27% to 0.37% on VDD and from 0.36% to 0.63% on
+  VSS at its worst point (x 1,070, y 1,058 um), with 5% more cell area in
+  the same rows (2.52 against 2.40 mm2). The cause was not traced further.
+  Both stay far inside the 3% limit.
 
 Source
 ~~~~~~

@@ -27,6 +27,20 @@ tde_140,setup_slack_ns,0.089823
 tde_140,synth_cells,109661
 tde_140,timed_endpoints,92086
 tde_140,wire_length_um,7.07204e+06
+tde_140_lp,bench_cycles_per_symbol,16
+tde_140_lp,cell_area_um2,2.51561e+06
+tde_140_lp,core_area_um2,4.75322e+06
+tde_140_lp,die_area_um2,4.9853e+06
+tde_140_lp,excepted_endpoints,5050
+tde_140_lp,exceptions,14
+tde_140_lp,hold_slack_ns,0.099876
+tde_140_lp,max_delays_ns,32.143
+tde_140_lp,period_ns,7.143
+tde_140_lp,power_mw,141.629
+tde_140_lp,setup_slack_ns,0.144673
+tde_140_lp,synth_cells,117221
+tde_140_lp,timed_endpoints,92966
+tde_140_lp,wire_length_um,7.62056e+06
 tde_compact,bench_cycles_per_symbol,16
 tde_compact,cell_area_um2,2.409e+06
 tde_compact,core_area_um2,4.75322e+06
