@@ -447,7 +447,7 @@ ci-reference: lp-source
 	$(LP_MAKE) equiv-sky130 bench-sky130
 
 ci-layout: lp-source
-	$(LP_MAKE) -j3 --output-sync=target ci-checks check-floorplan-routed check-dropin
+	$(LP_MAKE) -j3 --output-sync=target ci-checks check-floorplan-routed
 
 ci-checks: check-floorplan early check-insertion check-kit check-kit-layout scan-shift equiv check-router \
   ci-signoff-constraints ci-signoff-layout
@@ -489,7 +489,7 @@ ECO_CHECKS := $(OWN_CHECKS)
 COMPACT_CHECKS := check-floorplan check-floorplan-routed check-insertion check-kit check-kit-layout scan-shift xprop \
   equiv check-views
 SPEED_CHECKS := $(COMPACT_CHECKS) check-dropin timing-classes check-router
-LP_CHECKS := $(SPEED_CHECKS) equiv-sky130 bench-sky130
+LP_CHECKS := $(SPEED_CHECKS) equiv-sky130 bench-sky130 timing-sky130
 LIGHT_STEPS := $(OWN_CHECKS) eco-bench-release $(addprefix eco1-,$(ECO_CHECKS)) $(addprefix compact-,$(COMPACT_CHECKS)) \
   $(addprefix speed-,$(SPEED_CHECKS)) $(addprefix lp-,$(LP_CHECKS)) signoff-sky130
 HEAVY_STEPS := signoff-tde check-current release-eco eco1-check-current release-compact compact-check-current \
