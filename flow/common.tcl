@@ -88,6 +88,24 @@ proc check_names {} {
   }
 }
 
+# FINAL STAGE
+# The routed layout is filled, checked, saved as 6_final with its extraction, and reported.
+proc finish_layout {} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+  check_names
+  save_stage 6_final
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(BUILD_DIR)/6_final.spef
+  read_spef $::env(BUILD_DIR)/6_final.spef
+  report_clock_latency -clock clk -scenes func_slow
+  report_scenes
+  report_wire_length -summary
+  report_design_area
+}
+
 # TIMING REPORTS
 # Worst paths of each scene and the slack of every SRAM read, for the stages from the clock tree on.
 proc report_scenes {} {

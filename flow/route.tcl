@@ -84,19 +84,4 @@ if {!$open_pin_channels} {
     }
   }
 }
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-
-check_names
-
-save_stage 6_final
-
-# REPORTS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/6_final.spef
-read_spef $::env(BUILD_DIR)/6_final.spef
-report_clock_latency -clock clk -scenes func_slow
-report_scenes
-report_wire_length -summary
-report_design_area
+finish_layout

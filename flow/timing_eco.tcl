@@ -48,20 +48,5 @@ puts "ECO after repair, nominal capacitance"
 report_checks -path_delay min -group_path_count 5 -format end
 file delete $spef_max $spef_nom
 
-# FILL AGAIN
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-
-check_names
-
-save_stage 6_final
-
-# REPORTS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/6_final.spef
-read_spef $::env(BUILD_DIR)/6_final.spef
-report_clock_latency -clock clk -scenes func_slow
-report_scenes
-report_wire_length -summary
-report_design_area
+# FINAL STAGE
+finish_layout
