@@ -131,9 +131,11 @@ Release 3.1 keeps the release 1.1 function and testbench, and changes only
 how the tap rings of the FBF and FFF lanes are stored (``changes/lp``). The
 model works by symbol, so it did not change. The locked testbench runs on
 the release 3.1 RTL and on its synthesized and routed netlists in the
-sign-off run, with the coverage and mutant bars of the other releases
-(``runs/low_power.rst``). The sky130 synthesis of the same source passes
-the twelve runs and equivalence with the RTL. Three weaknesses of the
+sign-off run, where all twelve pass on each, coverage is 97.8% of lines
+and 96.0% of branches, and 28 of 30 mutants and 20 of 20 control mutants
+are caught, with the same two survivors as before (``runs/low_power.rst``).
+The sky130 synthesis of the same source passes the twelve runs and
+equivalence with the RTL (``make lp-checks``). Three weaknesses of the
 testbench bear on this change:
 
 * No test reads a tap register. A fault that turns a tap store's ring by a
