@@ -1,16 +1,49 @@
 Kailash-TDE integration notes
 =============================
 
-Release 3.0 and release 2.0 are the two current grades of the block, at
+Release 3.1 and release 2.0 are the two current grades of the block, at
 140 MHz and 130 MHz. Both are delivered as a routed layout of 2,818.08 x
 1,769.04 um with its lower-left corner at the origin, with the same pins,
 supply straps and feed points, so either drops into the same place in the
 chip. Signals use Metal1 to Metal5, the supply grid ends on TopMetal1, and
-TopMetal2 is left empty for the chip. The next two sections describe the
-grades. The sections after them describe releases 1.0 (3,043.68 x
-1,912.68 um) and 1.1, whose figures come from the release runs named in
-the README (``runs/release.rst``, ``runs/eco1.rst``) unless a line names
-another.
+TopMetal2 is left empty for the chip. Release 3.1 replaces release 3.0 at
+140 MHz, with the same ports, timing and views at less power. The next
+three sections describe releases 3.1, 3.0 and 2.0. The sections after
+them describe releases 1.0 (3,043.68 x 1,912.68 um) and 1.1, whose
+figures come from the release runs named in the README
+(``runs/release.rst``, ``runs/eco1.rst``) unless a line names another.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 at 141.6 mW on the workload instead of 178.2
+mW (``runs/low_power.rst``). Its function, ports, pin positions, outline,
+macro rows, supply straps, feed points and port budgets are release 3.0's,
+and ``make check-dropin`` holds the routed layout to release 2.0's DEF. The
+views are built by ``make lp`` in ``build/tde_140_lp/views``, with the
+same files and corners as below, and ``make lp-checks`` reads them back.
+The tap rings of the filters are held in place inside the block, which
+the chip does not see, and the netlist is synthesized and laid out anew,
+so cell and net names differ from release 3.0's.
+
+=======================================  ===========  ===========  ===========
+``clk`` from the pin, release 3.1        slow         typical      fast
+=======================================  ===========  ===========  ===========
+mean arrival at the port registers       2.07 ns      1.34 ns      0.92 ns
+=======================================  ===========  ===========  ===========
+
+At the slow corner with maximum RC the latest ``clk`` sink sees its clock
+2.31 ns after the pin and the mean sink 2.11 ns (``make
+check-insertion``), against 1.95 and 1.64 ns in release 3.0. Port
+registers lie within 0.189 ns of the mean arrival. The port budgets count
+from the mean arrival, so the chip sees the same budgets as for release
+3.0. Power at the workload is 141.6 mW (clock network 27.5 mW), which the
+same feed points carry with 0.37% and 0.63% of static drop, and the worst
+current density is 61.6% of the technology LEF's DC limit, on a Metal1
+rail among the feedthrough's output buffers near x 1,050 um, y 1,058 um.
+The block draws less current in total, but its worst drop is higher than
+release 3.0's, so a chip grid that was sized for release 3.0's drop
+should be checked again at the feed points near there.
 
 Release 3.0
 -----------

@@ -1146,6 +1146,8 @@ parasitics) and placed slow-corner timing, before it is routed.
   a share to pursue, and the clock network falls with the gated leaves.
 
 Expected total: 178.2 - 38 = about 140 mW, 20 mW under the goal.
+The whole sign-off run of the released layout measured 141.6 mW, with the
+FBF's tap stores at 5.6 mW and the FFF's at 0.8 mW (``runs/low_power.rst``).
 
 Cost at 140 MHz
 ~~~~~~~~~~~~~~~
@@ -1190,9 +1192,11 @@ selectors (a 14- or 13-way choice of 32 bits in each of 17 lanes).
   balances to 12 within 10%.
 * IR drop and current density were expected to fall with the power. The
   drop rose instead, from 0.27% to 0.37% on VDD and from 0.36% to 0.63% on
-  VSS at its worst point (x 1,070, y 1,058 um), with 5% more cell area in
-  the same rows (2.52 against 2.40 mm2). The cause was not traced further.
-  Both stay far inside the 3% limit.
+  VSS, and the worst current density from 26.2% to 61.6% of the DC limit
+  on a Metal1 rail. Both worst points lie near x 1,030 to 1,070 um, y
+  1,058 um, where the new placement packed 104 of the feedthrough's output
+  buffers (release 3.0: 25 in the same window), which drive ``ft_out`` at
+  140 MHz. Both stay inside their limits (3% and 100%).
 
 Source
 ~~~~~~

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the IHP flow on the full design at 130 MHz, or at
-140 MHz for the release 3.0 rows. Slacks
+140 MHz for the release 3.0 and 3.1 rows. Slacks
 are at the slow corner for setup and over all corners for hold, in
 nanoseconds. Overflow is the global route's count of tracks over capacity,
 and DRC counts the router's violations (and, in a whole sign-off run, the
@@ -44,6 +44,14 @@ release 3.0 trial 2, routed         routed        +0.15     0        +0.14     0
 release 3.0 first whole sign-off    GDS           +0.090    0        +0.084    0           0 and 0    2.40 mm2, 76.7%    ``speed.rst``
 release 3.0 whole sign-off          GDS           +0.090    0        +0.084    0           0 and 0    2.40 mm2, 76.7%    ``speed.rst``
 release 3.0, release run            GDS           +0.090    0        +0.084    0           0 and 0    2.40 mm2, 76.7%    ``speed.rst``
+release 3.1 first layout, routed    routed        +0.14     0        +0.12     0           0          79%                ``low_power.rst``
+release 3.1 first layout, sign-off  routed        -0.011    -0.015                                                       ``low_power.rst``
+release 3.1 first layout, ECO       routed        +0.057    0        +0.12     0           0          79%                ``low_power.rst``
+release 3.1 first ECO, sign-off     GDS           +0.074    0        +0.084    0           0 and 0    2.52 mm2           ``low_power.rst``
+release 3.1 placed                  placed        -0.79     -64.29   open                             3.67 mm2, 77%      ``low_power.rst``
+release 3.1 clock tree              clock tree    +0.26     0        +0.10                            79%                ``low_power.rst``
+release 3.1 routed, ECO             routed        +0.056    0        +0.13     0           0          79%                ``low_power.rst``
+release 3.1 whole sign-off          GDS           +0.145    0        +0.100    0           0 and 0    2.52 mm2, 79.2%    ``low_power.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:
@@ -78,6 +86,14 @@ Notes on the table:
   DEF byte for byte, so the sign-off rows are of that layout. The first
   whole run failed only its power and drop checks, since the workload ran
   at the design file's 130 MHz period.
+* The release 3.1 rows are the layouts of level ``tde_140_lp``, timed at
+  7.143 ns. The first layout's sign-off row is the slack check of a whole
+  run stopped after it (two endpoints missed). Its ECO row gives the ECO
+  stage's own figures on the extraction scaled to sign-off's maximum
+  capacitance, and its sign-off row the whole run of that layout, which
+  met every figure (141.9 mW) but stopped in the RTL check on the tap
+  store's array. The later rows are the layout of the packed array, which
+  placed differently, and its whole run gave SIGNOFF PASS at 141.6 mW.
 * The rows on spare cells and on the four- and three-buffer trunks give
   the flow's own figures after routing, on four threads. The two-buffer row gives
   sign-off's slack check (``--only clocks,electrical,slack``) on that
@@ -163,3 +179,14 @@ minutes (1,847 seconds): routing ended at 11.5 minutes and the routed
 layout's constraint checks, the tail, took 19 minutes after it. The routed
 DEFs of the first, third and fourth rehearsals equal the main build's byte
 for byte.
+
+CI now takes release 3.1's layout, with the timing ECO, and the early
+checks of every other level, release 3.0 included. A rehearsal on a fresh
+clone of cfc40e6 ran every step and failed only the drop-in check, which
+needs release 2.0's routed layout and so went back to ``make signoff``.
+It took 34 minutes beside the end of release 3.1's whole run and the
+start of its release run, and the routed layout's constraint checks (21.5
+minutes) were its tail. A rehearsal of f2a5523, with that fixed, passed
+in 41.5 minutes (2,491 seconds) with the release run and the rebuilds of
+releases 1.0 to 3.0 beside it. Both routed DEFs equal the main build's
+byte for byte.
