@@ -476,13 +476,15 @@ ci-early: eco-source
 
 # SIGN-OFF
 # The sign-off command judges the five releases and the reference in whole runs, and the project's own checks cover
-# what it does not measure, on every layout. The own checks and the reference run side by side first, and the whole
-# runs of the IHP block and their current density checks follow one at a time: release 1.0's plain, releases 1.1, 2.0,
-# 3.0 and 3.1 with the release bars, against the records of their first whole runs. Every step runs even after one
-# fails, each prints one verdict line, and the target fails if any failed. A step named eco1-CHECK is CHECK on the
-# release 1.1 ECO, compact-CHECK is CHECK on release 2.0, speed-CHECK is CHECK on release 3.0 and lp-CHECK is CHECK on
-# release 3.1. The sky130 reference of releases 2.0 and 3.0 is release 1.1's, so its checks run once, and release 3.1
-# has its own.
+# what it does not measure, on every layout. make signoff is one make of SIGNOFF_JOBS jobs. It builds the five layouts
+# two at a time (release 1.0, then the release 1.1 ECO on it, then release 3.0; release 2.0, then release 3.1), and each
+# step starts as soon as the layout it reads is built. The whole runs of the IHP block and their current density
+# checks follow one another in the order of HEAVY_STEPS, never two at once: release 1.0's plain, releases 1.1, 2.0, 3.0
+# and 3.1 with the release bars, against the records of their first whole runs. The own checks and the reference's
+# run go beside them. Every step runs even after one fails, each prints one verdict line, and the target fails if any
+# failed or did not run. A step named eco1-CHECK is CHECK on the release 1.1 ECO, compact-CHECK is CHECK on release
+# 2.0, speed-CHECK is CHECK on release 3.0 and lp-CHECK is CHECK on release 3.1. The sky130 reference of releases 2.0
+# and 3.0 is release 1.1's, so its checks run once, and release 3.1 has its own.
 OWN_CHECKS := check-floorplan check-insertion check-kit check-kit-layout scan-shift xprop equiv equiv-sky130 \
   bench-sky130 timing-sky130 check-views
 ECO_CHECKS := $(OWN_CHECKS)
@@ -506,26 +508,65 @@ signoff-sky130: $(SKY130_DIR)/synth/tde.v
 release: gds
 	signoff run signoff/tde.toml --release --out build/signoff/tde_release
 
-# signoff-step-STEP: one step of make signoff, with its log and its verdict
+SIGNOFF_JOBS ?= 4
+
+# step_release STEP: the layout that a step of make signoff reads (tde, eco, compact, speed or lp)
+step_release = $(strip $(if $(filter eco1-% release-eco eco-bench-release,$(1)),eco,$(if $(filter compact-% \
+  release-compact,$(1)),compact,$(if $(filter speed-% release-speed,$(1)),speed,$(if $(filter lp-% release-lp,$(1)),lp, \
+  tde)))))
+
+# signoff-build-RELEASE: a layout to the GDS and views, with the netlists its checks read, built once ahead of them
+.PHONY: signoff-kit signoff-steps
+signoff-kit:
+	@$(MAKE) --no-print-directory $(KIT_LIBS) eco-source lp-source > $(SIGNOFF_LOGS)/build-kit.log 2>&1 \
+	  && echo PASS > $(SIGNOFF_LOGS)/build-kit.verdict || { echo FAIL > $(SIGNOFF_LOGS)/build-kit.verdict; false; }
+signoff-build-tde: signoff-kit
+signoff-build-eco: signoff-build-tde
+signoff-build-compact: signoff-kit
+signoff-build-speed: signoff-build-eco
+signoff-build-lp: signoff-build-compact
+SIGNOFF_BUILD_tde = $(MAKE) --no-print-directory gds views layout-netlist synth-sky130
+SIGNOFF_BUILD_eco = $(MAKE) --no-print-directory eco && $(ECO_MAKE) layout-netlist synth-sky130 $(ECO_TB_ON_RELEASE)
+SIGNOFF_BUILD_compact = $(COMPACT_MAKE) gds views layout-netlist
+SIGNOFF_BUILD_speed = $(SPEED_MAKE) gds views layout-netlist
+SIGNOFF_BUILD_lp = $(LP_MAKE) gds views layout-netlist synth-sky130
+signoff-build-%:
+	@if { $(SIGNOFF_BUILD_$*); } > $(SIGNOFF_LOGS)/build-$*.log 2>&1; then echo PASS; else echo FAIL; fi \
+	  > $(SIGNOFF_LOGS)/build-$*.verdict
+
+# signoff-step-STEP: one step of make signoff, with its log and its verdict. A step whose layout failed to build is
+# not run, and fails.
 .PHONY: signoff-step-%
 signoff-step-%:
-	@if $(if $(filter eco1-%,$*),$(ECO_MAKE) $(patsubst eco1-%,%,$*),$(if $(filter compact-%,$*),$(COMPACT_MAKE) \
+	@if ! grep -qx PASS $(SIGNOFF_LOGS)/build-$(call step_release,$*).verdict; then \
+	  echo "not run: the layout of release $(call step_release,$*) failed to build" > $(SIGNOFF_LOGS)/$*.log; echo FAIL; \
+	elif $(if $(filter eco1-%,$*),$(ECO_MAKE) $(patsubst eco1-%,%,$*),$(if $(filter compact-%,$*),$(COMPACT_MAKE) \
 	  $(patsubst compact-%,%,$*),$(if $(filter speed-%,$*),$(SPEED_MAKE) $(patsubst speed-%,%,$*),$(if $(filter lp-%,$*), \
-	  $(LP_MAKE) $(patsubst lp-%,%,$*),$(MAKE) --no-print-directory $*)))) > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo PASS; else echo FAIL; fi > $(SIGNOFF_LOGS)/$*.verdict
+	  $(LP_MAKE) $(patsubst lp-%,%,$*),$(MAKE) --no-print-directory $*)))) > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo PASS; \
+	else echo FAIL; fi > $(SIGNOFF_LOGS)/$*.verdict
 
-signoff: gds views eco compact speed lp
+# Each step waits for its layout (the patched testbench on release 1.0 and the drop-in checks also for the layouts
+# they compare), and each whole run or current density check for the one before it.
+$(foreach step,$(LIGHT_STEPS) $(HEAVY_STEPS),$(eval signoff-step-$(step): | signoff-build-$(call step_release,$(step))))
+signoff-step-eco-bench-release: | signoff-build-tde
+signoff-step-speed-check-dropin signoff-step-lp-check-dropin: | signoff-build-compact
+$(foreach pair,$(filter-out :%,$(join $(wordlist 2,$(words $(HEAVY_STEPS)),$(HEAVY_STEPS)),$(addprefix :,$(HEAVY_STEPS)))), \
+  $(eval signoff-step-$(firstword $(subst :, ,$(pair))): | signoff-step-$(lastword $(subst :, ,$(pair)))))
+
+signoff-steps: $(addprefix signoff-step-,$(LIGHT_STEPS) $(HEAVY_STEPS))
+
+signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory layout-netlist && $(ECO_MAKE) layout-netlist && $(COMPACT_MAKE) layout-netlist && \
-	  $(SPEED_MAKE) layout-netlist && $(LP_MAKE) layout-netlist
-	@$(MAKE) --no-print-directory -j3 $(addprefix signoff-step-,$(LIGHT_STEPS))
-	@$(if $(HEAVY_STEPS),$(MAKE) --no-print-directory $(addprefix signoff-step-,$(HEAVY_STEPS)),true)
+	@date -u '+started %Y-%m-%d %H:%M:%S UTC' | tee $(SIGNOFF_LOGS)/time.txt
+	-@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-steps
+	@date -u '+ended %Y-%m-%d %H:%M:%S UTC' | tee -a $(SIGNOFF_LOGS)/time.txt
 	@failed=0; \
-	for step in $(LIGHT_STEPS) $(HEAVY_STEPS); do \
-	  log=$(SIGNOFF_LOGS)/$$step.log; verdict=$$(cat $(SIGNOFF_LOGS)/$$step.verdict); \
+	for step in build-kit $(addprefix build-,tde eco compact speed lp) $(LIGHT_STEPS) $(HEAVY_STEPS); do \
+	  log=$(SIGNOFF_LOGS)/$$step.log; verdict=$$(cat $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null || echo 'NOT RUN'); \
 	  if [ "$$verdict" != PASS ]; then failed=$$((failed + 1)); fi; \
-	  if grep -q '^pending: ' $$log; then verdict="$$verdict (pending)"; fi; \
-	  if grep -q '^SIGNOFF [A-Z]* ' $$log; then verdict=$$(grep '^SIGNOFF [A-Z]* ' $$log | tail -1 | cut -d ' ' -f 2); fi; \
-	  summary=$$(grep -v -E '^(make|[[:space:]]*$$)' $$log | tail -1); \
+	  if grep -qs '^pending: ' $$log; then verdict="$$verdict (pending)"; fi; \
+	  if grep -qs '^SIGNOFF [A-Z]* ' $$log; then verdict=$$(grep '^SIGNOFF [A-Z]* ' $$log | tail -1 | cut -d ' ' -f 2); fi; \
+	  summary=$$(grep -s -v -E '^(make|[[:space:]]*$$)' $$log | tail -1); \
 	  printf '%-22s %-15s %s\n' $$step "$$verdict" "$$summary"; \
 	done; \
 	echo "$$failed failed, logs in $(SIGNOFF_LOGS)"; [ $$failed -eq 0 ]
