@@ -364,9 +364,10 @@ From a clean checkout with the installed tools, ``make views`` builds
 release 1.0 as above: synthesis of both kits, the layout flow to the GDS
 and the views, in about 8 minutes on 8 threads. ``make eco`` builds
 release 1.1 on it, ``make compact`` builds release 2.0 from the patched
-source in about as long again, and ``make speed`` builds release 3.0 from
-the same source. ``make signoff`` then runs the sign-off command on every
-level and every check of our own.
+source in about as long again, ``make speed`` builds release 3.0 from
+the same source, and ``make lp`` builds release 3.1 from that source with
+its change set. ``make signoff`` builds all five and runs the sign-off
+command on every level and every check of our own on every layout.
 
 Not checked
 -----------

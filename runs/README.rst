@@ -190,3 +190,6 @@ minutes) were its tail. A rehearsal of f2a5523, with that fixed, passed
 in 41.5 minutes (2,491 seconds) with the release run and the rebuilds of
 releases 1.0 to 3.0 beside it. Both routed DEFs equal the main build's
 byte for byte.
+
+CI's own run of 0e4a400, on a fresh checkout of main, passed in 28.9
+minutes (1,731 seconds).

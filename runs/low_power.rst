@@ -233,4 +233,14 @@ Not checked
   runs only. The equivalence checks (sign-off's and ``make equiv``) prove
   the routed netlist equal to the synthesized one and to the RTL.
 * The SRAM advance is still set from the tree's placement estimates and
-  not trimmed after routing.
+  not trimmed after routing. What stops a trim: the clock tree stage can
+  move an advance only by moving its bank's buffer to another net of the
+  built tree, which is a whole tree level away (the stage log gives 0.559
+  to 0.623 ns on the nets it chose, on leaf and level 3 and 4 nets), and on
+  the routed database that move reroutes clock nets, so extraction, hold
+  repair and the timing ECO would all run again. No such stage was
+  written. The routed advances (0.54 to 0.63 ns) lie inside the stage's
+  window of 0.40 to 0.65 ns, the reads keep +0.30 to +0.38 ns and the paths
+  into the macros pass at sign-off. The port registers lie within 0.189 ns
+  of the mean clock at the slow corner, against 0.284 ns in release 3.0;
+  the release run's clocks check reads 0.1888 ns "(at most 0.5)".
