@@ -52,6 +52,7 @@ release 3.1 placed                  placed        -0.79     -64.29   open       
 release 3.1 clock tree              clock tree    +0.26     0        +0.10                            79%                ``low_power.rst``
 release 3.1 routed, ECO             routed        +0.056    0        +0.13     0           0          79%                ``low_power.rst``
 release 3.1 whole sign-off          GDS           +0.145    0        +0.100    0           0 and 0    2.52 mm2, 79.2%    ``low_power.rst``
+make signoff, fresh clone, 3.1      GDS           +0.145    0        +0.100    0           0 and 0    2.52 mm2, 79.2%    ``low_power.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:
@@ -193,3 +194,9 @@ byte for byte.
 
 CI's own run of 0e4a400, on a fresh checkout of main, passed in 28.9
 minutes (1,731 seconds).
+
+``make signoff`` ran as one command on a fresh clone of 71c3f2a in 3
+hours 35 minutes and gave SIGNOFF PASS for all five releases, every own
+check passing and the reference OPEN as listed; its release 3.1 row above
+is that release run (``low_power.rst``, "make signoff from a fresh
+clone").

@@ -223,6 +223,55 @@ passed and the record 16 of 16::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS tde_140_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+make signoff from a fresh clone
+-------------------------------
+
+``make signoff`` ran as one command on a fresh clone of 71c3f2a, started
+at the beginning of a session, with an empty home folder, no build folder
+and nothing else running. It is one make of four jobs: it built the five
+layouts two at a time (release 1.0 in 4 minutes, then release 1.1 on it,
+then release 3.0; release 2.0, then release 3.1; all five by 24 minutes),
+started each own check as soon as the layout it reads was built, ran the
+reference's whole run beside them, and ran the five whole runs one after
+another, each with its current density check. It took 3 hours 35
+minutes (215.6 minutes) and printed (the build lines and long lines are
+shortened here)::
+
+  started 2026-12-21 18:26:09 UTC
+  ended 2026-12-21 22:01:42 UTC
+  build-kit ... build-lp  PASS   (6 lines)
+  check-floorplan        PASS    CHECK FLOORPLAN PASSED
+  check-insertion        PASS    ok   clk insertion 1.95 ns latest, 1.84 mean, ...
+  ...                            (59 own-check lines, all PASS)
+  lp-check-insertion     PASS    ok   clk insertion 2.31 ns latest, 2.11 mean, ...
+  lp-equiv               PASS    Verdict: EQUIVALENT (exit 0): ...
+  lp-check-dropin        PASS    ok   216 VSS crossings as in the reference, ...
+  lp-timing-classes      PASS    ok   timing classes at the fast corner
+  lp-bench-sky130        PASS    12 of 12 runs passed on the sky130 netlist
+  signoff-sky130         OPEN    SIGNOFF OPEN tde_sky130 (not signed off): 7 passed; open: ...
+  signoff-tde            PASS    SIGNOFF PASS tde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  check-current          PASS    CURRENT DENSITY PASSED
+  release-eco            PASS    SIGNOFF PASS tde_eco1: 31 passed; not applicable: rebuilt, levels, faults
+  eco1-check-current     PASS    CURRENT DENSITY PASSED
+  release-compact        PASS    SIGNOFF PASS tde_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  compact-check-current  PASS    CURRENT DENSITY PASSED
+  release-speed          PASS    SIGNOFF PASS tde_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  speed-check-current    PASS    CURRENT DENSITY PASSED
+  release-lp             PASS    SIGNOFF PASS tde_140_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  lp-check-current       PASS    CURRENT DENSITY PASSED
+  0 failed, logs in build/signoff/checks
+
+The reference's run is OPEN with exactly the checks that
+``signoff/pending`` lists. The whole runs took 45, 38, 36, 39 and 43
+minutes and gave the recorded figures (release 1.0 and 1.1 at 169.0 mW,
+setup +0.249 ns, hold +0.109 ns; release 2.0 at 170.0 mW, +0.239 /
++0.096 ns; release 3.0 at 178.2 mW, +0.090 / +0.084 ns; release 3.1 at
+141.6 mW, +0.145 / +0.100 ns), and each release run's record check
+passed. The five routed DEFs equal the main build's byte for byte
+(cec1848c, 5ee6c332, 63ed1592, 73e974d1, 74165250). The own checks
+ended 40 minutes after the start, inside release 1.0's whole run, so the
+whole runs one after another were the rest of the time.
+
 Not checked
 -----------
 
