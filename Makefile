@@ -515,7 +515,8 @@ step_release = $(strip $(if $(filter eco1-% release-eco eco-bench-release,$(1)),
   release-compact,$(1)),compact,$(if $(filter speed-% release-speed,$(1)),speed,$(if $(filter lp-% release-lp,$(1)),lp, \
   tde)))))
 
-# signoff-build-RELEASE: a layout to the GDS and views, with the netlists its checks read, built once ahead of them
+# signoff-build-RELEASE: a layout to the GDS and views, with the netlists its checks read, built once ahead of them;
+# its verdict line gives the digest of the routed DEF, to compare with the released one
 .PHONY: signoff-kit signoff-steps
 signoff-kit:
 	@$(MAKE) --no-print-directory $(KIT_LIBS) eco-source lp-source > $(SIGNOFF_LOGS)/build-kit.log 2>&1 \
@@ -530,9 +531,15 @@ SIGNOFF_BUILD_eco = $(MAKE) --no-print-directory eco && $(ECO_MAKE) layout-netli
 SIGNOFF_BUILD_compact = $(COMPACT_MAKE) gds views layout-netlist
 SIGNOFF_BUILD_speed = $(SPEED_MAKE) gds views layout-netlist
 SIGNOFF_BUILD_lp = $(LP_MAKE) gds views layout-netlist synth-sky130
+SIGNOFF_DIR_tde = $(BUILD_DIR)
+SIGNOFF_DIR_eco = $(ECO_DIR)
+SIGNOFF_DIR_compact = $(COMPACT_DIR)
+SIGNOFF_DIR_speed = $(SPEED_DIR)
+SIGNOFF_DIR_lp = $(LP_DIR)
 signoff-build-%:
-	@if { $(SIGNOFF_BUILD_$*); } > $(SIGNOFF_LOGS)/build-$*.log 2>&1; then echo PASS; else echo FAIL; fi \
-	  > $(SIGNOFF_LOGS)/build-$*.verdict
+	@if { $(SIGNOFF_BUILD_$*); } > $(SIGNOFF_LOGS)/build-$*.log 2>&1 && \
+	  echo "routed DEF md5 $$(md5sum < $(SIGNOFF_DIR_$*)/6_final.def | cut -d ' ' -f 1)" >> $(SIGNOFF_LOGS)/build-$*.log; \
+	  then echo PASS; else echo FAIL; fi > $(SIGNOFF_LOGS)/build-$*.verdict
 
 # signoff-step-STEP: one step of make signoff, with its log and its verdict. A step whose layout failed to build is
 # not run, and fails.
