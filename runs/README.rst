@@ -193,7 +193,9 @@ releases 1.0 to 3.0 beside it. Both routed DEFs equal the main build's
 byte for byte.
 
 CI's own run of 0e4a400, on a fresh checkout of main, passed in 28.9
-minutes (1,731 seconds).
+minutes (1,731 seconds). A rehearsal of d54571e on a fresh clone, on a
+quiet machine, passed in 25.9 minutes (1,555 seconds), and its routed DEF
+equals the main build's byte for byte.
 
 ``make signoff`` ran as one command on a fresh clone of 71c3f2a in 3
 hours 35 minutes and gave SIGNOFF PASS for all five releases, every own
