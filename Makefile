@@ -526,20 +526,19 @@ signoff-build-eco: signoff-build-tde
 signoff-build-compact: signoff-kit
 signoff-build-speed: signoff-build-eco
 signoff-build-lp: signoff-build-compact
-SIGNOFF_BUILD_tde = $(MAKE) --no-print-directory gds views layout-netlist synth-sky130
-SIGNOFF_BUILD_eco = $(MAKE) --no-print-directory eco && $(ECO_MAKE) layout-netlist synth-sky130 $(ECO_TB_ON_RELEASE)
-SIGNOFF_BUILD_compact = $(COMPACT_MAKE) gds views layout-netlist
-SIGNOFF_BUILD_speed = $(SPEED_MAKE) gds views layout-netlist
-SIGNOFF_BUILD_lp = $(LP_MAKE) gds views layout-netlist synth-sky130
-SIGNOFF_DIR_tde = $(BUILD_DIR)
-SIGNOFF_DIR_eco = $(ECO_DIR)
-SIGNOFF_DIR_compact = $(COMPACT_DIR)
-SIGNOFF_DIR_speed = $(SPEED_DIR)
-SIGNOFF_DIR_lp = $(LP_DIR)
+SIGNOFF_BUILD_tde = $(MAKE) --no-print-directory gds views layout-netlist synth-sky130 routed-digest
+SIGNOFF_BUILD_eco = $(MAKE) --no-print-directory eco && $(ECO_MAKE) layout-netlist synth-sky130 $(ECO_TB_ON_RELEASE) routed-digest
+SIGNOFF_BUILD_compact = $(COMPACT_MAKE) gds views layout-netlist routed-digest
+SIGNOFF_BUILD_speed = $(SPEED_MAKE) gds views layout-netlist routed-digest
+SIGNOFF_BUILD_lp = $(LP_MAKE) gds views layout-netlist synth-sky130 routed-digest
 signoff-build-%:
-	@if { $(SIGNOFF_BUILD_$*); } > $(SIGNOFF_LOGS)/build-$*.log 2>&1 && \
-	  echo "routed DEF md5 $$(md5sum < $(SIGNOFF_DIR_$*)/6_final.def | cut -d ' ' -f 1)" >> $(SIGNOFF_LOGS)/build-$*.log; \
-	  then echo PASS; else echo FAIL; fi > $(SIGNOFF_LOGS)/build-$*.verdict
+	@if { $(SIGNOFF_BUILD_$*); } > $(SIGNOFF_LOGS)/build-$*.log 2>&1; then echo PASS; else echo FAIL; fi \
+	  > $(SIGNOFF_LOGS)/build-$*.verdict
+
+# The digest of a build's routed DEF, to compare with the released one
+.PHONY: routed-digest
+routed-digest: gds
+	@echo "routed DEF md5 $$(md5sum < $(BUILD_DIR)/6_final.def | cut -d ' ' -f 1)"
 
 # signoff-step-STEP: one step of make signoff, with its log and its verdict. A step whose layout failed to build is
 # not run, and fails.
