@@ -85,6 +85,7 @@ module tde
   logic        corr_start;
   logic [12:0] corr_base;
   logic [1:0]  corr_mode;
+  logic [1:0]  corr_constellation;
   logic        corr_acq;
   logic [2:0]  corr_avg_shift;
   logic        est_clear;
@@ -96,6 +97,7 @@ module tde
 
   logic        conv_start;
   logic [1:0]  conv_mode;
+  logic [1:0]  conv_constellation;
   logic [11:0] conv_threshold;
   logic        conv_busy;
   logic        conv_done;
@@ -116,41 +118,43 @@ module tde
   logic        eq_done;
 
   tde_ctrl u_ctrl (
-    .clk              (clk),
-    .rst_n            (main_rst_n),
-    .cfg              (cfg),
-    .cfg_load         (cfg_load),
-    .status           (status),
-    .wp               (wp),
-    .occupancy        (occupancy),
-    .tail             (tail),
-    .corr_start       (corr_start),
-    .corr_base        (corr_base),
-    .corr_mode        (corr_mode),
-    .corr_acq         (corr_acq),
-    .corr_avg_shift   (corr_avg_shift),
-    .est_clear        (est_clear),
-    .corr_busy        (corr_busy),
-    .corr_done        (corr_done),
-    .corr_peak        (corr_peak),
-    .corr_peak_lag    (corr_peak_lag),
-    .corr_hit         (corr_hit),
-    .conv_start       (conv_start),
-    .conv_mode        (conv_mode),
-    .conv_threshold   (conv_threshold),
-    .conv_done        (conv_done),
-    .seed_start       (seed_start),
-    .seed_mode        (seed_mode),
-    .seed_threshold   (seed_threshold),
-    .seed_done        (seed_done),
-    .body_start       (body_start),
-    .body_base        (body_base),
-    .eq_constellation (eq_constellation),
-    .eq_mu_ff         (eq_mu_ff),
-    .eq_mu_fb         (eq_mu_fb),
-    .body_active      (body_active),
-    .body_ptr         (body_ptr),
-    .eq_done          (eq_done)
+    .clk                (clk),
+    .rst_n              (main_rst_n),
+    .cfg                (cfg),
+    .cfg_load           (cfg_load),
+    .status             (status),
+    .wp                 (wp),
+    .occupancy          (occupancy),
+    .tail               (tail),
+    .corr_start         (corr_start),
+    .corr_base          (corr_base),
+    .corr_mode          (corr_mode),
+    .corr_constellation (corr_constellation),
+    .corr_acq           (corr_acq),
+    .corr_avg_shift     (corr_avg_shift),
+    .est_clear          (est_clear),
+    .corr_busy          (corr_busy),
+    .corr_done          (corr_done),
+    .corr_peak          (corr_peak),
+    .corr_peak_lag      (corr_peak_lag),
+    .corr_hit           (corr_hit),
+    .conv_start         (conv_start),
+    .conv_mode          (conv_mode),
+    .conv_constellation (conv_constellation),
+    .conv_threshold     (conv_threshold),
+    .conv_done          (conv_done),
+    .seed_start         (seed_start),
+    .seed_mode          (seed_mode),
+    .seed_threshold     (seed_threshold),
+    .seed_done          (seed_done),
+    .body_start         (body_start),
+    .body_base          (body_base),
+    .eq_constellation   (eq_constellation),
+    .eq_mu_ff           (eq_mu_ff),
+    .eq_mu_fb           (eq_mu_fb),
+    .body_active        (body_active),
+    .body_ptr           (body_ptr),
+    .eq_done            (eq_done)
   );
 
   // FRAME BUFFER
@@ -207,28 +211,29 @@ module tde
   assign est_rd_tap = conv_est_req ? conv_est_tap : seed_est_tap;
 
   tde_pn_corr u_corr (
-    .clk         (clk),
-    .rst_n       (main_rst_n),
-    .scan_en     (scan_en),
-    .start       (corr_start),
-    .base        (corr_base),
-    .mode        (corr_mode),
-    .acq         (corr_acq),
-    .avg_shift   (corr_avg_shift),
-    .est_clear   (est_clear),
-    .busy        (corr_busy),
-    .done        (corr_done),
-    .peak        (corr_peak),
-    .peak_lag    (corr_peak_lag),
-    .hit         (corr_hit),
-    .fb_rd_req   (corr_rd_req),
-    .fb_rd_addr  (corr_rd_addr),
-    .fb_rd_gnt   (corr_rd_gnt),
-    .fb_rd_valid (corr_rd_valid),
-    .fb_rd_data  (corr_rd_data),
-    .est_rd_req  (est_rd_req),
-    .est_rd_tap  (est_rd_tap),
-    .est_rd_data (est_rd_data)
+    .clk           (clk),
+    .rst_n         (main_rst_n),
+    .scan_en       (scan_en),
+    .start         (corr_start),
+    .base          (corr_base),
+    .mode          (corr_mode),
+    .constellation (corr_constellation),
+    .acq           (corr_acq),
+    .avg_shift     (corr_avg_shift),
+    .est_clear     (est_clear),
+    .busy          (corr_busy),
+    .done          (corr_done),
+    .peak          (corr_peak),
+    .peak_lag      (corr_peak_lag),
+    .hit           (corr_hit),
+    .fb_rd_req     (corr_rd_req),
+    .fb_rd_addr    (corr_rd_addr),
+    .fb_rd_gnt     (corr_rd_gnt),
+    .fb_rd_valid   (corr_rd_valid),
+    .fb_rd_data    (corr_rd_data),
+    .est_rd_req    (est_rd_req),
+    .est_rd_tap    (est_rd_tap),
+    .est_rd_data   (est_rd_data)
   );
 
   // TAIL CANCELLATION
@@ -239,30 +244,31 @@ module tde
   logic        sample_ready;
 
   tde_tail_cancel u_tc (
-    .clk            (clk),
-    .rst_n          (main_rst_n),
-    .scan_en        (scan_en),
-    .conv_start     (conv_start),
-    .conv_mode      (conv_mode),
-    .conv_threshold (conv_threshold),
-    .conv_busy      (conv_busy),
-    .conv_done      (conv_done),
-    .est_rd_req     (conv_est_req),
-    .est_rd_tap     (conv_est_tap),
-    .est_rd_data    (est_rd_data),
-    .body_start     (body_start),
-    .body_base      (body_base),
-    .body_active    (body_active),
-    .body_ptr       (body_ptr),
-    .fb_rd_req      (body_rd_req),
-    .fb_rd_addr     (body_rd_addr),
-    .fb_rd_gnt      (body_rd_gnt),
-    .fb_rd_valid    (body_rd_valid),
-    .fb_rd_data     (body_rd_data),
-    .sample_valid   (sample_valid),
-    .sample_i       (sample_i),
-    .sample_q       (sample_q),
-    .sample_ready   (sample_ready)
+    .clk                (clk),
+    .rst_n              (main_rst_n),
+    .scan_en            (scan_en),
+    .conv_start         (conv_start),
+    .conv_mode          (conv_mode),
+    .conv_constellation (conv_constellation),
+    .conv_threshold     (conv_threshold),
+    .conv_busy          (conv_busy),
+    .conv_done          (conv_done),
+    .est_rd_req         (conv_est_req),
+    .est_rd_tap         (conv_est_tap),
+    .est_rd_data        (est_rd_data),
+    .body_start         (body_start),
+    .body_base          (body_base),
+    .body_active        (body_active),
+    .body_ptr           (body_ptr),
+    .fb_rd_req          (body_rd_req),
+    .fb_rd_addr         (body_rd_addr),
+    .fb_rd_gnt          (body_rd_gnt),
+    .fb_rd_valid        (body_rd_valid),
+    .fb_rd_data         (body_rd_data),
+    .sample_valid       (sample_valid),
+    .sample_i           (sample_i),
+    .sample_q           (sample_q),
+    .sample_ready       (sample_ready)
   );
 
   // TAP SEEDING

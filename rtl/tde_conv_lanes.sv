@@ -10,8 +10,8 @@ module tde_conv_lanes (
 
   input  logic        run,             // accumulate this cycle, from a register
   input  logic        first,
-  input  logic [16:0] term_diff,       // hq_I - hq_Q after the threshold
-  input  logic [16:0] term_sum,        // hq_I + hq_Q after the threshold
+  input  logic [17:0] term_diff,       // hq_I - hq_Q after the threshold, times A / 256
+  input  logic [17:0] term_sum,        // hq_I + hq_Q after the threshold, times A / 256
 
   input  logic [2:0]  word_select,
   output logic [63:0] word
@@ -20,8 +20,8 @@ module tde_conv_lanes (
   localparam int LANES = 16;
 
   // At most 501 chips of a replica sample fall inside the header, so the sum
-  // of terms up to 65536 stays below 2^25.
-  localparam int WIDTH = 26;
+  // of terms up to 65535 * 415 / 256 stays below 2^26.
+  localparam int WIDTH = 28;
 
   // CHIP WINDOW
   logic [LANES-1:0] window_nonzero;
@@ -43,7 +43,7 @@ module tde_conv_lanes (
   tde_clock_gate u_cg (.clk(clk), .enable(run), .test_enable(scan_en), .gated_clk(lane_clk));
 
   // ACCUMULATORS
-  // Each sum is kept as two 13-bit halves and the carry between them, which
+  // Each sum is kept as two 14-bit halves and the carry between them, which
   // enters the upper half one cycle late. This halves the carry chain of a
   // lane, and the read-out adds the last carry.
   localparam int HALF = WIDTH / 2;

@@ -13,6 +13,7 @@ module tde_ctrl
   output logic        corr_start,
   output logic [12:0] corr_base,
   output logic [1:0]  corr_mode,
+  output logic [1:0]  corr_constellation,
   output logic        corr_acq,
   output logic [2:0]  corr_avg_shift,
   output logic        est_clear,
@@ -23,6 +24,7 @@ module tde_ctrl
   input  logic        corr_hit,
   output logic        conv_start,
   output logic [1:0]  conv_mode,
+  output logic [1:0]  conv_constellation,
   output logic [11:0] conv_threshold,
   input  logic        conv_done,
   output logic        seed_start,
@@ -72,9 +74,11 @@ module tde_ctrl
   frame_cfg_t cfg_fields;
   logic [1:0] cfg_mode;
   logic [2:0] cfg_max_miss;
+  logic       cfg_lock_hold;          // max_miss 0: misses never end tracking
 
-  assign cfg_mode     = used_mode(cfg[1:0]);
-  assign cfg_max_miss = (cfg[17:15] == 3'd0) ? 3'd1 : cfg[17:15];
+  assign cfg_mode      = used_mode(cfg[1:0]);
+  assign cfg_max_miss  = cfg[17:15];
+  assign cfg_lock_hold = cfg[17:15] == 3'd0;
 
   assign cfg_fields.mode          = cfg_mode;
   assign cfg_fields.constellation = cfg[3:2];
@@ -93,6 +97,8 @@ module tde_ctrl
   logic        trial_run;
   logic        trial_stale;
   logic        cfg_arrived;
+  logic [31:0] cfg_before;            // cfg of the last cycle
+  logic        cfg_change;
   logic [12:0] wp_before;
   logic        wp_step;
 
@@ -171,12 +177,14 @@ module tde_ctrl
   assign search_far        = search_fill > 13'd2560;
   assign search_step       = fb_add(search_base, 13'd512);
   assign search_idle       = !tracking && acq_phase == ACQ_SEARCH && !trial_run && !accept_first && !accept_second && !accept_third;
-  assign trial_go          = search_idle && !cfg_arrived && !corr_busy && !corr_start && search_data_ready;
+  assign trial_go          = search_idle && !cfg_change && !corr_busy && !corr_start && search_data_ready;
   assign trial_end         = trial_run && corr_done;
   assign trial_found       = trial_end && !trial_stale && corr_peak >= 17'(ACQ_MIN);
 
+  // A word equal to the one in use leaves the search and its trial alone.
   logic restart;
-  assign restart = cfg_arrived && !tracking;
+  assign cfg_change = cfg_arrived && cfg != cfg_before;
+  assign restart    = cfg_change && !tracking;
 
   logic header_event;
   logic mode_change;
@@ -189,6 +197,7 @@ module tde_ctrl
   logic job_corr_end;
   logic job_hit;
   logic job_miss;
+  logic [2:0] miss_next;
   logic sync_lost;
 
   assign job_load_wait  = !job_valid && wait_valid;
@@ -197,7 +206,8 @@ module tde_ctrl
   assign job_corr_end   = job_valid && job_state == JOB_CORR_RUN && corr_done;
   assign job_hit        = job_corr_end && corr_hit;
   assign job_miss       = job_corr_end && !corr_hit;
-  assign sync_lost      = job_miss && tracking && (miss_count + 3'd1 >= cfg_max_miss);
+  assign miss_next      = (miss_count == 3'd7) ? 3'd7 : miss_count + 3'd1;
+  assign sync_lost      = job_miss && tracking && !cfg_lock_hold && miss_next >= cfg_max_miss;
 
   // INPUT TRACKING
 
@@ -207,10 +217,12 @@ module tde_ctrl
     if (!rst_n) begin
       wp_before     <= '0;
       cfg_arrived   <= 1'b0;
+      cfg_before    <= CFG_DEFAULT;
       occupancy_max <= '0;
     end else begin
       wp_before   <= wp;
       cfg_arrived <= cfg_load;
+      cfg_before  <= cfg;
       if (occupancy > occupancy_max) begin
         occupancy_max <= occupancy;
       end
@@ -300,7 +312,7 @@ module tde_ctrl
         miss_count <= '0;
       end
       if (job_miss && tracking) begin
-        miss_count <= miss_count + 3'd1;
+        miss_count <= miss_next;
       end
       if (sync_lost) begin
         tracking    <= 1'b0;
@@ -446,18 +458,20 @@ module tde_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      corr_start     <= 1'b0;
-      corr_base      <= '0;
-      corr_mode      <= '0;
-      corr_acq       <= 1'b0;
-      corr_avg_shift <= '0;
-      est_clear      <= 1'b0;
-      conv_start     <= 1'b0;
-      conv_mode      <= '0;
-      conv_threshold <= '0;
-      seed_start     <= 1'b0;
-      seed_mode      <= '0;
-      seed_threshold <= '0;
+      corr_start         <= 1'b0;
+      corr_base          <= '0;
+      corr_mode          <= '0;
+      corr_constellation <= '0;
+      corr_acq           <= 1'b0;
+      corr_avg_shift     <= '0;
+      est_clear          <= 1'b0;
+      conv_start         <= 1'b0;
+      conv_mode          <= '0;
+      conv_constellation <= '0;
+      conv_threshold     <= '0;
+      seed_start         <= 1'b0;
+      seed_mode          <= '0;
+      seed_threshold     <= '0;
     end else begin
       corr_start <= trial_go || job_corr_go;
       est_clear  <= !tracking && acq_phase == ACQ_CLEAR;
@@ -465,19 +479,22 @@ module tde_ctrl
       seed_start <= job_valid && job_state == JOB_SEED_WAIT && !body_valid;
 
       if (trial_go) begin
-        corr_base      <= search_base;
-        corr_mode      <= mode_use;
-        corr_acq       <= 1'b1;
-        corr_avg_shift <= cfg_fields.avg_shift;
+        corr_base          <= search_base;
+        corr_mode          <= mode_use;
+        corr_constellation <= cfg_fields.constellation;
+        corr_acq           <= 1'b1;
+        corr_avg_shift     <= cfg_fields.avg_shift;
       end else if (job_corr_go) begin
-        corr_base      <= job_base;
-        corr_mode      <= job_cfg.mode;
-        corr_acq       <= 1'b0;
-        corr_avg_shift <= job_cfg.avg_shift;
+        corr_base          <= job_base;
+        corr_mode          <= job_cfg.mode;
+        corr_constellation <= job_cfg.constellation;
+        corr_acq           <= 1'b0;
+        corr_avg_shift     <= job_cfg.avg_shift;
       end
       if (job_valid && job_state == JOB_CONV_WAIT) begin
-        conv_mode      <= job_cfg.mode;
-        conv_threshold <= job_cfg.threshold;
+        conv_mode          <= job_cfg.mode;
+        conv_constellation <= job_cfg.constellation;
+        conv_threshold     <= job_cfg.threshold;
       end
       if (job_valid && job_state == JOB_SEED_WAIT) begin
         seed_mode      <= job_cfg.mode;

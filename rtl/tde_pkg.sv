@@ -5,7 +5,6 @@ package tde_pkg;
   localparam int NB        = 3780;   // body symbols
   localparam int FB_DEPTH  = 5120;   // frame-buffer symbols
   localparam int LEVEL_D   = 64;     // body level unit
-  localparam int PN_AMP    = 256;    // chip amplitude on I and Q
   localparam int LAG_P     = 10;     // lag of the main path
   localparam int CURSOR_C  = 10;     // FFF cursor tap
   localparam int SYNC_MIN  = 2048;   // least peak of a tracked header
@@ -56,12 +55,43 @@ package tde_pkg;
     endcase
   endfunction
 
-  // lags above this compare with four times est_threshold; PN595 has none below
-  function automatic logic clean_lag(input logic [1:0] mode, input logic [8:0] lag);
+  // factor of est_threshold by lag, stepped with the floor that body data leave
+  function automatic logic [2:0] threshold_factor(input logic [1:0] mode, input logic [8:0] lag);
     case (mode)
-      MODE_PN420: clean_lag = (lag <= 9'd93);
-      MODE_PN595: clean_lag = 1'b0;
-      default:    clean_lag = (lag <= 9'd227);
+      MODE_PN420: begin
+        if (lag < 9'd96)
+          threshold_factor = 3'd1;
+        else if (lag < 9'd128)
+          threshold_factor = 3'd3;
+        else if (lag < 9'd160)
+          threshold_factor = 3'd4;
+        else if (lag < 9'd208)
+          threshold_factor = 3'd5;
+        else
+          threshold_factor = 3'd6;
+      end
+      MODE_PN595: begin
+        if (lag < 9'd112)
+          threshold_factor = 3'd3;
+        else if (lag < 9'd160)
+          threshold_factor = 3'd4;
+        else if (lag < 9'd224)
+          threshold_factor = 3'd5;
+        else if (lag < 9'd416)
+          threshold_factor = 3'd6;
+        else
+          threshold_factor = 3'd7;
+      end
+      default: begin
+        if (lag < 9'd240)
+          threshold_factor = 3'd1;
+        else if (lag < 9'd272)
+          threshold_factor = 3'd2;
+        else if (lag < 9'd320)
+          threshold_factor = 3'd3;
+        else
+          threshold_factor = 3'd4;
+      end
     endcase
   endfunction
 
@@ -69,8 +99,53 @@ package tde_pkg;
     frame_len = 13'(header_len(mode)) + 13'(NB);
   endfunction
 
-  function automatic logic [2:0] corr_shift(input logic [1:0] mode);
-    corr_shift = (mode == MODE_PN420) ? 3'd5 : 3'd6;
+  // chip amplitude on I and Q by header mode and constellation
+  function automatic logic [8:0] header_amp(input logic [1:0] mode, input logic [1:0] constellation);
+    if (mode == MODE_PN595) begin
+      case (constellation)
+        QAM4:    header_amp = 9'd64;
+        QAM16:   header_amp = 9'd143;
+        QAM32:   header_amp = 9'd202;
+        default: header_amp = 9'd293;
+      endcase
+    end else begin
+      case (constellation)
+        QAM4:    header_amp = 9'd91;
+        QAM16:   header_amp = 9'd202;
+        QAM32:   header_amp = 9'd286;
+        default: header_amp = 9'd415;
+      endcase
+    end
+  endfunction
+
+  // estimate gain, 2^28 / (2 L A) rounded, so that 4096 stands for 1.0
+  function automatic logic [13:0] est_gain(input logic [1:0] mode, input logic [1:0] constellation);
+    case (mode)
+      MODE_PN420: begin
+        case (constellation)
+          QAM4:    est_gain = 14'd5784;
+          QAM16:   est_gain = 14'd2606;
+          QAM32:   est_gain = 14'd1840;
+          default: est_gain = 14'd1268;
+        endcase
+      end
+      MODE_PN595: begin
+        case (constellation)
+          QAM4:    est_gain = 14'd4104;
+          QAM16:   est_gain = 14'd1837;
+          QAM32:   est_gain = 14'd1300;
+          default: est_gain = 14'd896;
+        endcase
+      end
+      default: begin
+        case (constellation)
+          QAM4:    est_gain = 14'd2886;
+          QAM16:   est_gain = 14'd1300;
+          QAM32:   est_gain = 14'd918;
+          default: est_gain = 14'd633;
+        endcase
+      end
+    endcase
   endfunction
 
   // FRAME-BUFFER ADDRESSES

@@ -8,6 +8,7 @@ module tde_pn_corr
   input  logic        start,
   input  logic [12:0] base,
   input  logic [1:0]  mode,
+  input  logic [1:0]  constellation,
   input  logic        acq,
   input  logic [2:0]  avg_shift,
   input  logic        est_clear,
@@ -28,10 +29,10 @@ module tde_pn_corr
 
   localparam int LANES = 16;
 
-  function automatic logic signed [15:0] sat16(input logic signed [22:0] value);
-    if (value > 23'sd32767) begin
+  function automatic logic signed [15:0] sat16(input logic signed [20:0] value);
+    if (value > 21'sd32767) begin
       sat16 = 16'sh7fff;
-    end else if (value < -23'sd32768) begin
+    end else if (value < -21'sd32768) begin
       sat16 = 16'sh8000;
     end else begin
       sat16 = value[15:0];
@@ -47,6 +48,7 @@ module tde_pn_corr
   logic        accept;
   logic        finish;
   logic [1:0]  job_mode;
+  logic [13:0] job_gain;
   logic        job_acq;
   logic        job_average;       // active set valid at the start
   logic [2:0]  job_shift;         // 0 unless averaging
@@ -61,6 +63,7 @@ module tde_pn_corr
       busy        <= 1'b0;
       launch      <= 1'b0;
       job_mode    <= MODE_PN945;
+      job_gain    <= '0;
       job_acq     <= 1'b0;
       job_average <= 1'b0;
       job_shift   <= 3'd0;
@@ -70,6 +73,7 @@ module tde_pn_corr
       if (accept) begin
         busy        <= 1'b1;
         job_mode    <= mode;
+        job_gain    <= est_gain(mode, constellation);
         job_acq     <= acq;
         job_average <= !acq && set_valid[active] && !est_clear;
         job_shift   <= (!acq && set_valid[active] && !est_clear) ? avg_shift : 3'd0;
@@ -272,31 +276,35 @@ module tde_pn_corr
   logic                s3_valid;
   logic                s4_valid;
   logic                s5_valid;
-  logic                s5_write;
+  logic                s6_valid;
+  logic                s6_write;
   logic [8:0]          s1_lag;
   logic [8:0]          s2_lag;
   logic [8:0]          s3_lag;
   logic [8:0]          s4_lag;
   logic [8:0]          s5_lag;
+  logic [8:0]          s6_lag;
   logic signed [21:0]  s1_i;
   logic signed [21:0]  s1_q;
   logic signed [22:0]  s2_sum;        // corr_I + corr_Q
   logic signed [22:0]  s2_diff;       // corr_Q - corr_I
-  logic signed [15:0]  s3_i;
-  logic signed [15:0]  s3_q;
+  logic signed [20:0]  s3_i;          // times the gain, >>> 16
+  logic signed [20:0]  s3_q;
   logic                s3_outside;    // lag at or above the window
-  logic [15:0]         s4_abs_i;
-  logic [15:0]         s4_abs_q;
-  logic signed [15:0]  s4_old_i;
-  logic signed [15:0]  s4_old_q;
-  logic signed [16:0]  s4_delta_i;
-  logic signed [16:0]  s4_delta_q;
-  logic [16:0]         s5_mag;
-  logic [31:0]         s5_word;
+  logic signed [15:0]  s4_i;
+  logic signed [15:0]  s4_q;
+  logic                s4_outside;
+  logic [15:0]         s5_abs_i;
+  logic [15:0]         s5_abs_q;
+  logic signed [15:0]  s5_old_i;
+  logic signed [15:0]  s5_old_q;
+  logic signed [16:0]  s5_delta_i;
+  logic signed [16:0]  s5_delta_q;
+  logic [16:0]         s6_mag;
+  logic [31:0]         s6_word;
 
-  logic signed [22:0]  scaled_i;
-  logic signed [22:0]  scaled_q;
-  logic                outside;
+  logic signed [36:0]  product_i;
+  logic signed [36:0]  product_q;
   logic [31:0]         old_word;
   logic signed [15:0]  old_i;
   logic signed [15:0]  old_q;
@@ -304,14 +312,13 @@ module tde_pn_corr
   logic signed [15:0]  shifted_q;
   logic [3:0][31:0]    bank_rdata;
 
-  assign scaled_i  = (job_mode == MODE_PN420) ? (s2_sum >>> 5) : (s2_sum >>> 6);
-  assign scaled_q  = (job_mode == MODE_PN420) ? (s2_diff >>> 5) : (s2_diff >>> 6);
-  assign outside   = !job_acq && ({1'b0, s2_lag} >= window);
-  assign old_word  = bank_rdata[{active, s3_lag[8]}];
-  assign old_i     = (job_average && !s3_outside) ? old_word[15:0] : 16'sd0;
-  assign old_q     = (job_average && !s3_outside) ? old_word[31:16] : 16'sd0;
-  assign shifted_i = 16'(s4_delta_i >>> job_shift);
-  assign shifted_q = 16'(s4_delta_q >>> job_shift);
+  assign product_i = s2_sum * $signed({1'b0, job_gain});
+  assign product_q = s2_diff * $signed({1'b0, job_gain});
+  assign old_word  = bank_rdata[{active, s4_lag[8]}];
+  assign old_i     = (job_average && !s4_outside) ? old_word[15:0] : 16'sd0;
+  assign old_q     = (job_average && !s4_outside) ? old_word[31:16] : 16'sd0;
+  assign shifted_i = 16'(s5_delta_i >>> job_shift);
+  assign shifted_q = 16'(s5_delta_q >>> job_shift);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,14 +327,16 @@ module tde_pn_corr
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
-      s5_write <= 1'b0;
+      s6_valid <= 1'b0;
+      s6_write <= 1'b0;
     end else begin
       s1_valid <= |final_lane;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
       s5_valid <= s4_valid;
-      s5_write <= s4_valid && !job_acq;
+      s6_valid <= s5_valid;
+      s6_write <= s5_valid && !job_acq;
     end
   end
 
@@ -340,24 +349,30 @@ module tde_pn_corr
     s2_sum  <= {s1_i[21], s1_i} + {s1_q[21], s1_q};
     s2_diff <= {s1_q[21], s1_q} - {s1_i[21], s1_i};
 
-    // scale and window
+    // gain
     s3_lag     <= s2_lag;
-    s3_i       <= outside ? 16'sd0 : sat16(scaled_i);
-    s3_q       <= outside ? 16'sd0 : sat16(scaled_q);
-    s3_outside <= outside;
+    s3_i       <= 21'(product_i >>> 16);
+    s3_q       <= 21'(product_q >>> 16);
+    s3_outside <= !job_acq && ({1'b0, s2_lag} >= window);
+
+    // saturate and window
+    s4_lag     <= s3_lag;
+    s4_i       <= s3_outside ? 16'sd0 : sat16(s3_i);
+    s4_q       <= s3_outside ? 16'sd0 : sat16(s3_q);
+    s4_outside <= s3_outside;
 
     // magnitude and averaging step
-    s4_lag     <= s3_lag;
-    s4_abs_i   <= magnitude(s3_i);
-    s4_abs_q   <= magnitude(s3_q);
-    s4_old_i   <= old_i;
-    s4_old_q   <= old_q;
-    s4_delta_i <= {s3_i[15], s3_i} - {old_i[15], old_i};
-    s4_delta_q <= {s3_q[15], s3_q} - {old_q[15], old_q};
+    s5_lag     <= s4_lag;
+    s5_abs_i   <= magnitude(s4_i);
+    s5_abs_q   <= magnitude(s4_q);
+    s5_old_i   <= old_i;
+    s5_old_q   <= old_q;
+    s5_delta_i <= {s4_i[15], s4_i} - {old_i[15], old_i};
+    s5_delta_q <= {s4_q[15], s4_q} - {old_q[15], old_q};
 
-    s5_lag  <= s4_lag;
-    s5_mag  <= {1'b0, s4_abs_i} + {1'b0, s4_abs_q};
-    s5_word <= {s4_old_q + shifted_q, s4_old_i + shifted_i};
+    s6_lag  <= s5_lag;
+    s6_mag  <= {1'b0, s5_abs_i} + {1'b0, s5_abs_q};
+    s6_word <= {s5_old_q + shifted_q, s5_old_i + shifted_i};
   end
 
   // PEAK
@@ -366,11 +381,11 @@ module tde_pn_corr
   logic [8:0]  winner_lag;
   logic        winner_hit;
 
-  assign take       = s5_mag > peak;
-  assign winner     = take ? s5_mag : peak;
-  assign winner_lag = take ? s5_lag : peak_lag;
+  assign take       = s6_mag > peak;
+  assign winner     = take ? s6_mag : peak;
+  assign winner_lag = take ? s6_lag : peak_lag;
   assign winner_hit = !job_acq && winner_lag == 9'(LAG_P) && winner >= 17'(SYNC_MIN);
-  assign finish     = s5_valid && s5_lag == lag_last;
+  assign finish     = s6_valid && s6_lag == lag_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,7 +399,7 @@ module tde_pn_corr
         peak     <= 17'd0;
         peak_lag <= 9'd0;
         hit      <= 1'b0;
-      end else if (s5_valid) begin
+      end else if (s6_valid) begin
         peak     <= winner;
         peak_lag <= winner_lag;
         if (finish) begin
@@ -438,8 +453,8 @@ module tde_pn_corr
   logic [1:0]       read_bank_d1;
   logic [1:0]       read_bank_d2;
 
-  assign read_request = busy ? (s1_valid && job_average) : est_rd_req;
-  assign read_tap     = busy ? s1_lag : est_rd_tap;
+  assign read_request = busy ? (s2_valid && job_average) : est_rd_req;
+  assign read_tap     = busy ? s2_lag : est_rd_tap;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -450,7 +465,7 @@ module tde_pn_corr
       half       = bank[0];
       in_active  = bank[1] == active;
       fill_here  = fill_active && half;
-      write_here = fill_here || (s5_write && s5_lag[8] == half);
+      write_here = fill_here || (s6_write && s6_lag[8] == half);
       if (in_active) begin
         bank_ce[bank]   = read_request && read_tap[8] == half;
         bank_we[bank]   = 1'b0;
@@ -458,9 +473,9 @@ module tde_pn_corr
       end else begin
         bank_ce[bank]   = write_here;
         bank_we[bank]   = write_here;
-        bank_addr[bank] = fill_here ? fill_row : s5_lag[7:0];
+        bank_addr[bank] = fill_here ? fill_row : s6_lag[7:0];
       end
-      bank_wdata[bank] = fill_here ? 32'd0 : s5_word;
+      bank_wdata[bank] = fill_here ? 32'd0 : s6_word;
     end
   end
 

@@ -35,6 +35,8 @@ module tde_ring
   logic [31:0] readback_copy;
   logic [31:0] status_copy;
   logic        update_alone;
+  logic        shifted;               // a shift accepted since the ring reset
+  logic        update_send;
   logic        shadow_clk;
 
   // main side state, read across the crossing
@@ -44,16 +46,20 @@ module tde_ring
   logic [31:0] snap_config;
   logic [31:0] snap_status;
 
+  // An update before the first shift after a ring reset sends nothing, because sr holds no written word yet.
   assign update_alone = ring_update && !ring_shift;
+  assign update_send  = update_alone && shifted;
 
   // shift and update
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_word <= '0;
       ring_sdo  <= 1'b0;
+      shifted   <= 1'b0;
     end else if (ring_shift) begin
       ring_word <= {ring_sdi, ring_word[95:1]};
       ring_sdo  <= ring_word[0];
+      shifted   <= 1'b1;
     end else if (ring_update) begin
       ring_word[63:32] <= readback_copy;
       ring_word[95:64] <= status_copy;
@@ -63,7 +69,7 @@ module tde_ring
   // shadow register
   tde_clock_gate u_shadow_gate (
     .clk         (ring_clk),
-    .enable      (update_alone && ring_rst_n),
+    .enable      (update_send),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
@@ -109,7 +115,7 @@ module tde_ring
       ack_before <= 1'b0;
     end else begin
       ack_before <= ack_synced;
-      if (update_alone) begin
+      if (update_send) begin
         pending <= 1'b1;
       end else if (send) begin
         pending <= 1'b0;

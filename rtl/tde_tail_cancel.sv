@@ -8,6 +8,7 @@ module tde_tail_cancel
 
   input  logic        conv_start,
   input  logic [1:0]  conv_mode,
+  input  logic [1:0]  conv_constellation,
   input  logic [11:0] conv_threshold,
   output logic        conv_busy,
   output logic        conv_done,
@@ -32,11 +33,11 @@ module tde_tail_cancel
 );
 
   // Each pass preloads the window for 16 steps, then accumulates taps 511..0
-  // in steps 16..527. Taps are requested five steps before they reach the lanes.
+  // in steps 16..527. Taps are requested six steps before they reach the lanes.
   // Passes 0 to 31 give the tail and passes 32 and 33 the head.
   localparam int LAST_STEP  = 527;
-  localparam int READ_FIRST = 11;
-  localparam int READ_LAST  = 522;
+  localparam int READ_FIRST = 10;
+  localparam int READ_LAST  = 521;
   localparam int HEAD_PASS  = 32;
   localparam int LAST_PASS  = 33;
 
@@ -47,6 +48,7 @@ module tde_tail_cancel
 
   // HEADER MODE
   logic [1:0]  mode;
+  logic [8:0]  amplitude;
   logic [11:0] threshold;
   logic [9:0]  header_length;
   logic [9:0]  period;
@@ -94,6 +96,7 @@ module tde_tail_cancel
     if (!rst_n) begin
       state           <= IDLE;
       mode            <= MODE_PN945;
+      amplitude       <= '0;
       threshold       <= '0;
       pass            <= '0;
       step            <= '0;
@@ -108,6 +111,7 @@ module tde_tail_cancel
           if (conv_start) begin
             state           <= WAIT;
             mode            <= conv_mode;
+            amplitude       <= header_amp(conv_mode, conv_constellation);
             threshold       <= conv_threshold;
             pass            <= '0;
             pass_first_chip <= $signed({2'b00, header_len(conv_mode)}) - TAIL_REACH;
@@ -197,9 +201,9 @@ module tde_tail_cancel
   end
 
   // ESTIMATE READ
-  logic [4:0] lane_token;
-  logic [4:0] lane_first;
-  logic [3:0] lag_clean;   // lag of the tap in flight takes the plain threshold
+  logic [5:0]      lane_token;
+  logic [5:0]      lane_first;
+  logic [2:0][2:0] lag_factor;  // threshold factor of the tap in flight
 
   assign est_rd_req = (state == RUN) & (step >= 10'(READ_FIRST)) & (step <= 10'(READ_LAST));
   assign est_rd_tap = 9'(10'(READ_LAST) - step);
@@ -209,13 +213,18 @@ module tde_tail_cancel
       lane_token <= '0;
       lane_first <= '0;
     end else begin
-      lane_token <= {lane_token[3:0], est_rd_req};
-      lane_first <= {lane_first[3:0], est_rd_req & (step == 10'(READ_FIRST))};
+      lane_token <= {lane_token[4:0], est_rd_req};
+      lane_first <= {lane_first[4:0], est_rd_req & (step == 10'(READ_FIRST))};
     end
   end
 
-  always_ff @(posedge clk)
-    lag_clean <= {lag_clean[2:0], clean_lag(mode, est_rd_tap)};
+  // The limit is formed a cycle ahead, so that the compare sees a register.
+  logic [14:0] limit;
+
+  always_ff @(posedge clk) begin
+    lag_factor <= {lag_factor[1:0], threshold_factor(mode, est_rd_tap)};
+    limit      <= 15'(threshold) * 15'(lag_factor[2]);
+  end
 
   // THRESHOLD
   logic signed [15:0] raw_i;
@@ -224,13 +233,11 @@ module tde_tail_cancel
   logic [15:0]        magnitude_q;
   logic [16:0]        rotated_diff;
   logic [16:0]        rotated_sum;
-  logic [16:0]        term_diff;
-  logic [16:0]        term_sum;
-  logic [13:0]        limit;
+  logic signed [16:0] term_diff;
+  logic signed [16:0] term_sum;
   logic               keep;
 
-  assign limit = lag_clean[3] ? {2'b00, threshold} : {threshold, 2'b00};
-  assign keep  = {1'b0, magnitude_i} + {1'b0, magnitude_q} >= {3'd0, limit};
+  assign keep  = {1'b0, magnitude_i} + {1'b0, magnitude_q} >= {2'd0, limit};
 
   always_ff @(posedge clk) begin
     raw_i        <= est_rd_data[15:0];
@@ -243,6 +250,20 @@ module tde_tail_cancel
     term_sum     <= keep ? rotated_sum : '0;
   end
 
+  // AMPLITUDE
+  logic signed [25:0] product_diff;
+  logic signed [25:0] product_sum;
+  logic signed [17:0] scaled_diff;
+  logic signed [17:0] scaled_sum;
+
+  assign product_diff = term_diff * $signed({1'b0, amplitude});
+  assign product_sum  = term_sum * $signed({1'b0, amplitude});
+
+  always_ff @(posedge clk) begin
+    scaled_diff <= 18'(product_diff >>> 8);
+    scaled_sum  <= 18'(product_sum >>> 8);
+  end
+
   // LANES
   logic        write_active;
   logic [2:0]  write_word;
@@ -252,7 +273,7 @@ module tde_tail_cancel
   tde_conv_lanes u_lanes (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .feed(feed), .feed_nonzero(chip_in_header), .feed_negative(generator_bit[current]),
-    .run(lane_token[4]), .first(lane_first[4]), .term_diff(term_diff), .term_sum(term_sum),
+    .run(lane_token[5]), .first(lane_first[5]), .term_diff(scaled_diff), .term_sum(scaled_sum),
     .word_select(write_word), .word(lane_word)
   );
 

@@ -45,9 +45,9 @@ module tde_tap_seed
   } pass_t;
 
   typedef struct packed {
-    pass_t kind;
-    logic  outside;
-    logic  clean;
+    pass_t      kind;
+    logic       outside;
+    logic [2:0] factor;   // threshold factor of the lag
   } read_tag_t;
 
   function automatic logic signed [15:0] sat16(input logic signed [26:0] value);
@@ -241,15 +241,18 @@ module tde_tap_seed
     end
   end
 
+  logic [14:0] limit;   // est_threshold times the factor of the lag in tag_t2
+
   always_ff @(posedge seed_clk) begin
     tag_d1 <= '{
       kind:    read_kind(est_rd_tap),
       outside: {1'b0, est_rd_tap} >= window_len(job_mode),
-      clean:   clean_lag(job_mode, est_rd_tap)
+      factor:  threshold_factor(job_mode, est_rd_tap)
     };
     tag_d2 <= tag_d1;
     tag_t1 <= tag_d2;
     tag_t2 <= tag_t1;
+    limit  <= 15'(job_threshold) * 15'(tag_t1.factor);
 
     pass_kind[0] <= t2_valid ? tag_t2.kind : PRE_SECOND;
     pass_kind[1] <= pass_kind[0];
@@ -265,14 +268,12 @@ module tde_tap_seed
   logic signed [15:0] level_i;
   logic signed [15:0] level_q;
   logic [16:0]        level_mag;
-  logic [16:0]        limit;
   logic               zero_tap;
   logic signed [15:0] hq_i;
   logic signed [15:0] hq_q;
 
-  // lags past the clean part of the header see the body floor
-  assign limit    = tag_t2.clean ? {5'd0, job_threshold} : {3'd0, job_threshold, 2'd0};
-  assign zero_tap = level_mag < limit || tag_t2.outside;
+  // lags that read body symbols see a floor
+  assign zero_tap = level_mag < {2'd0, limit} || tag_t2.outside;
   assign hq_i     = zero_tap ? 16'sd0 : level_i;
   assign hq_q     = zero_tap ? 16'sd0 : level_q;
 
