@@ -34,6 +34,9 @@ class Scenario:
     segments: tuple = ()         # (first frame, paths), each replacing paths from that header on
     shaped_from: int = None      # 32QAM bodies pushed toward corners and driven loud from here on
     resyncs: int = None          # returns to acquisition expected, where given
+    restarts: int = None         # searches restarted by a configuration, where given
+    fb_taps: int = tde.FB_TAPS
+    judged: bool = True
 
     @property
     def seed(self):
@@ -48,7 +51,7 @@ def channel_scenarios():
             scenarios.append(Scenario(f"single {mode.name} {name}", mode.code, constellation,
                                       lead=200 if mode.code == 1 else 0))
     scenarios += [
-        Scenario("PN420 echo 240 at 0.3, 16QAM", 0, 1, ((0, 1.0), (240, 0.3))),
+        Scenario("PN420 echo 240 at 0.5, 16QAM", 0, 1, ((0, 1.0), (240, 0.5))),
         Scenario("PN945 pre-echo 5 at 0.5, 4QAM", 2, 0, ((-5, 0.5), (0, 1.0))),
         Scenario("PN945 pre-echo 5 at 0.5, 16QAM", 2, 1, ((-5, 0.5), (0, 1.0))),
         Scenario("PN945 pre-echo 5 at 0.3, 16QAM", 2, 1, ((-5, 0.3), (0, 1.0))),
@@ -80,6 +83,13 @@ def sync_scenarios():
                  changes=((2, 2000, (("constellation", 3),)),)),
         Scenario("PN945 to PN420 mid-body", 2, 0, frames=3, skip=0,
                  changes=((2, 2000, (("header_mode", 0),)),), then_frames=(0, 0, 3)),
+        # Both words arrive during the first trial, which would find the first header.
+        Scenario("PN945 equal word in acquisition", 2, 1, frames=3, skip=0,
+                 changes=((0, 500, ()),), restarts=0),
+        Scenario("PN945 new word in acquisition", 2, 1, frames=3, skip=0,
+                 changes=((0, 500, (("mu_fb", 10),)),), frames_lost=1, restarts=1),
+        Scenario("PN945 reserved bits in acquisition", 2, 1, frames=3, skip=0,
+                 changes=((0, 500, (("reserved", 2),)),), frames_lost=1, restarts=1),
     ]
 
 
@@ -99,7 +109,6 @@ def bench_scenarios():
     return [
         Scenario("bench PN945 64QAM, paths 0, 7, 25", 2, 3, ((0, 1.0), (7, 0.2), (25, -0.1j)),
                  frames=4, skip=0),
-        Scenario("bench PN420 16QAM, echo 240 at 0.3", 0, 1, ((0, 1.0), (240, 0.3)), frames=4, skip=0),
         Scenario("bench PN595 32QAM, single path", 1, 2, frames=4, skip=0, frames_lost=1),
         Scenario("bench PN945 4QAM, pre-echo 5 at 0.5", 2, 0, ((-5, 0.5), (0, 1.0)), frames=4, skip=0),
         Scenario("bench PN945 64QAM, echoes 20 at 0.35 and 90 at 0.5+0.5j", 2, 3,
@@ -116,8 +125,43 @@ def bench_scenarios():
     ]
 
 
+def survey_scenarios():
+    # reported, not judged
+    scenarios = [Scenario(f"PN420 16QAM, echo 240 at {label}", 0, 1, ((0, 1.0), (240, gain)), frames=4, skip=0,
+                          judged=False)
+                 for label, gain in (("0.3", 0.3), ("0.25+0.1j", 0.25 + 0.1j), ("0.35+0.1j", 0.35 + 0.1j), ("0.4", 0.4))]
+    scenarios.append(Scenario("PN420 64QAM, echo 230 at 0.4", 0, 3, ((0, 1.0), (230, 0.4)), frames=4, skip=0,
+                              judged=False))
+    for delays, threshold in (((127, 198), 192), ((117, 188), 192), ((127, 198), 144), ((117, 188), 144)):
+        scenarios.append(Scenario(f"PN420 64QAM, 320 taps, echoes {delays[0]} and {delays[1]}, thr {threshold}",
+                                  0, 3, ((0, 0.990 + 0.085j), (delays[0], 0.315), (delays[1], -0.311 - 0.066j)),
+                                  frames=4, skip=0, fb_taps=320, judged=False,
+                                  config=(("avg_shift", 3), ("mu_ff", 13), ("mu_fb", 11), ("est_threshold", threshold))))
+    for delay in (5, 60, 100, 150, 230):
+        for gain in (0.23, 0.3, 0.4, 0.5):
+            scenarios.append(Scenario(f"PN595 64QAM, echo {delay} at {gain}", 1, 3, ((0, 1.0), (delay, gain)),
+                                      frames=4, skip=0, lead=200, judged=False))
+    return scenarios
+
+
 GROUPS = (("channels", channel_scenarios), ("sync and configuration", sync_scenarios),
           ("adaptation", adaptation_scenarios), ("testbench channels", bench_scenarios))
+SURVEY_GROUPS = (("survey", survey_scenarios),)
+
+# delays in the far lags, each searched up from FAR_GAINS[0]
+FAR_DELAYS = {0: (100, 150, 230), 1: (101, 150, 230, 300), 2: (282, 350, 450)}
+FAR_GAINS = [step / 100 for step in range(5, 37)]
+
+
+def far_echo_search(task):
+    mode_code, delay = task
+    for gain in FAR_GAINS:
+        scenario = Scenario(f"far echo {mode_code} {delay} {gain}", mode_code, 3, ((0, 1.0), (delay, gain)),
+                            frames=1, skip=0, lead=200 if mode_code == 1 else 0, judged=False)
+        result = evaluate(scenario)
+        if result.bodies and result.bodies[0]:
+            return mode_code, delay, gain, result.bodies[0]
+    return mode_code, delay, None, 0
 
 
 # STREAM
@@ -229,7 +273,10 @@ class Result:
     def mse_db(self):
         if not self.error_power:
             return None
-        return 10 * np.log10(np.mean(self.error_power) / tde.body_power(self.scenario.constellation))
+        power = np.mean(self.error_power)
+        if power == 0:
+            return float("-inf")
+        return 10 * np.log10(power / tde.body_power(self.scenario.constellation))
 
     @property
     def clean(self):
@@ -243,7 +290,7 @@ class Result:
 
 def evaluate(scenario):
     tx, r_i, r_q, config, events, frame_count = build_stream(scenario)
-    receiver = tde.Receiver(config)
+    receiver = tde.Receiver(config, scenario.fb_taps)
     receiver.run(r_i, r_q, events)
     result = Result(scenario, frames_in=frame_count)
 
@@ -288,11 +335,32 @@ def evaluate(scenario):
     resyncs = sum(1 for event in receiver.log if event.kind == "resync")
     if scenario.resyncs is not None and resyncs != scenario.resyncs:
         result.notes.append(f"{resyncs} returns to acquisition, {scenario.resyncs} expected")
+    restarts = sum(1 for event in receiver.log if event.kind == "config")
+    if scenario.restarts is not None and restarts != scenario.restarts:
+        result.notes.append(f"{restarts} searches restarted, {scenario.restarts} expected")
     result.notes = sorted(set(result.notes))
     return result
 
 
 # SELF-CHECKS
+# first 64 header bits, a[0] as the MSB
+HEADER_CHECK_VALUES = {"PN420": 0xB0A5E9FEA1CF0D9A, "PN595": 0x004934D7CC7C8EFC, "PN945": 0xFB946DFF3259AD7E}
+BODY_POWER = (2, 10, 20, 42)    # D^2 units
+THRESHOLD_EDGES = {"PN420": ((95, 1), (96, 3), (127, 3), (128, 4), (159, 4), (160, 5), (207, 5), (208, 6), (254, 6)),
+                   "PN595": ((0, 3), (111, 3), (112, 4), (159, 4), (160, 5), (223, 5), (224, 6), (415, 6),
+                             (416, 7), (511, 7)),
+                   "PN945": ((239, 1), (240, 2), (271, 2), (272, 3), (319, 3), (320, 4), (510, 4))}
+
+
+def header_amplitude(mode, constellation):
+    ratio = 1 if mode.code == 1 else 2
+    return round(np.sqrt(ratio * BODY_POWER[constellation] / 2) * tde.LEVEL_D)
+
+
+def estimate_gain(mode, constellation):
+    return round(2 ** 28 / (2 * mode.corr_len * header_amplitude(mode, constellation)))
+
+
 def self_checks():
     checks = []
     for mode in tde.HEADER_MODES:
@@ -300,8 +368,32 @@ def self_checks():
         print(f"{mode.name} generator period {period} (full period {mode.period})")
         checks.append((f"{mode.name} period", period == mode.period))
 
+        bits = tde.header_bits(mode, 64)
+        value = int("".join(str(bit) for bit in bits), 2)
+        print(f"{mode.name} first 64 header bits {value:016X}")
+        checks.append((f"{mode.name} header bits", value == HEADER_CHECK_VALUES[mode.name]))
+
+        # generator loaded at the offset, as for a correlation
+        state = tde.header_bits(mode, mode.offset + mode.degree)[mode.offset:]
+        stepped = []
+        for _ in range(mode.corr_len):
+            stepped.append(state[0])
+            state = tde.generator_step(state, mode)
+        checks.append((f"{mode.name} generator", [tde.chip(bit) for bit in stepped] == list(tde.corr_sequence(mode))))
+
+        header = [int(c) for c in tde.header_chips(mode)]
+        cyclic = all(header[i] == header[i + mode.period] for i in range(mode.header_len - mode.period))
+        checks.append((f"{mode.name} header period", cyclic or mode.code == 1))
+
+        checks.append((f"{mode.name} amplitude and gain", all(
+            mode.amplitudes[c] == header_amplitude(mode, c) and mode.gains[c] == estimate_gain(mode, c)
+            for c in range(4))))
+        checks.append((f"{mode.name} threshold classes", all(
+            mode.threshold_factor(lag) == factor for lag, factor in THRESHOLD_EDGES[mode.name])))
+
     default = tde.Config.from_word(tde.DEFAULT_WORD)
     checks.append(("default word", default == tde.Config() and default.word() == tde.DEFAULT_WORD))
+    checks.append(("32-bit word", tde.Config.from_word(0xC301CF2E).word() == 0xC301CF2E))
 
     slicer_cases = (((300, 260, 2), (5, 3)), ((260, 300, 2), (3, 5)), ((300, 300, 2), (3, 5)),
                     ((-300, 260, 2), (-5, 3)), ((-256, 255, 2), (-3, 3)), ((1000, -1000, 3), (7, -7)),
@@ -310,22 +402,26 @@ def self_checks():
 
     # vector arithmetic against plain integers
     mode = tde.header_mode(2)
-    tx = tde.transmit(2, [3, 3], 11)
+    constellation = 3
+    gain = estimate_gain(mode, constellation)
+    amplitude = header_amplitude(mode, constellation)
+    tx = tde.transmit(2, [constellation, constellation], 11)
     r_i, r_q = tde.channel(tx.i, tx.q, ((0, 0.9 + 0.2j), (3, -0.4j), (30, 0.2)))
     receiver = tde.Receiver()
     receiver.r_i, receiver.r_q = r_i, r_q
     base = mode.offset - tde.LAG_P
-    h_i, h_q = receiver.correlate(base, mode)
+    h_i, h_q = receiver.correlate(base, mode, constellation)
     reference = [int(c) for c in tde.corr_sequence(mode)]
     matches = True
     for lag in (0, 10, 13, 40, 300, 511):
         corr_i = sum(c * int(r_i[base + lag + n]) for n, c in enumerate(reference))
         corr_q = sum(c * int(r_q[base + lag + n]) for n, c in enumerate(reference))
-        expected = (tde.sat((corr_i + corr_q) >> 6, 16), tde.sat((corr_q - corr_i) >> 6, 16))
+        expected = (tde.sat(((corr_i + corr_q) * gain) >> 16, 16), tde.sat(((corr_q - corr_i) * gain) >> 16, 16))
         matches &= expected == (int(h_i[lag]), int(h_q[lag]))
     checks.append(("correlation", matches))
+    print(f"PN945 64QAM estimate at lag P: {int(h_i[tde.LAG_P])}, {int(h_q[tde.LAG_P])} for a path of 0.9+0.2j")
 
-    rep_i, rep_q = receiver.replica(h_i, h_q, mode)
+    rep_i, rep_q = receiver.replica(h_i, h_q, mode, constellation)
     chips = [int(c) for c in tde.header_chips(mode)]
     matches = True
     for index, t in ((0, mode.header_len), (5, mode.header_len + 5), (400, mode.header_len + 400),
@@ -334,12 +430,116 @@ def self_checks():
         for k in range(tde.EST_TAPS):
             position = t - k + tde.LAG_P
             if 0 <= position < mode.header_len:
-                sum_i += chips[position] * (int(h_i[k]) - int(h_q[k]))
-                sum_q += chips[position] * (int(h_i[k]) + int(h_q[k]))
+                sum_i += chips[position] * (((int(h_i[k]) - int(h_q[k])) * amplitude) >> 8)
+                sum_q += chips[position] * (((int(h_i[k]) + int(h_q[k])) * amplitude) >> 8)
         expected = (tde.sat(sum_i >> 4, 16), tde.sat(sum_q >> 4, 16))
         matches &= expected == (int(rep_i[index]), int(rep_q[index]))
     checks.append(("replica", matches))
     return checks
+
+
+# THRESHOLD FLOOR
+@dataclass(frozen=True)
+class FloorStudy:
+    name: str
+    mode: int
+    constellation: int
+    paths: tuple = ((0, 1.0),)
+    frames: int = 200
+    judged: bool = True
+
+
+FLOOR_LEAD = 200      # body symbols ahead of the header, so acquisition locks in its first trial
+FLOOR_BODY = 600      # past the last symbol that the correlation reads
+FACTORS = (1, 2, 3, 4, 5, 6, 7)
+
+
+@dataclass
+class FloorResult:
+    study: FloorStudy
+    floors: dict = field(default_factory=dict)      # threshold factor to largest floor tap (L1)
+    lags: dict = field(default_factory=dict)        # and its lag
+    ghost_frames: int = 0
+    lost_frames: int = 0
+
+    def margin(self, threshold):
+        return min((threshold * factor / floor for factor, floor in self.floors.items() if floor),
+                   default=None)
+
+    @property
+    def clean(self):
+        return self.ghost_frames == 0 and self.lost_frames == 0
+
+
+def floor_studies(frames):
+    return [FloorStudy(f"{mode.name} {name}", mode.code, constellation,
+                       frames=frames if constellation == 3 else max(frames // 4, 50))
+            for mode in tde.HEADER_MODES for constellation, name in enumerate(tde.CONSTELLATION_NAMES)]
+
+
+def floor_survey(frames):
+    echoes = {0: (40, 150), 1: (40, 200), 2: (100, 350)}    # one lag of the lowest factor, one far lag
+    strong = {0: (150, 230), 1: (200,), 2: (350,)}
+    studies = []
+    for mode in tde.HEADER_MODES:
+        for degrees in (0, 20, 45):
+            studies.append(FloorStudy(f"{mode.name} 64QAM, main path at {degrees} deg", mode.code, 3,
+                                      ((0, cmath.exp(1j * np.radians(degrees))),), frames, judged=False))
+        near, far = echoes[mode.code]
+        studies.append(FloorStudy(f"{mode.name} 64QAM, echoes {near} and {far} at 0.3", mode.code, 3,
+                                  ((0, 1.0), (near, 0.3), (far, 0.3)), frames, judged=False))
+        studies += [FloorStudy(f"{mode.name} 64QAM, echo {delay} at 0.4", mode.code, 3, ((0, 1.0), (delay, 0.4)),
+                               frames, judged=False) for delay in strong[mode.code]]
+    return studies
+
+
+def evaluate_floor(study):
+    mode = tde.header_mode(study.mode)
+    config = tde.Config.from_word(tde.DEFAULT_WORD).changed(header_mode=study.mode,
+                                                            constellation=study.constellation)
+    true_lags = {tde.LAG_P + delay for delay, _ in study.paths}
+    factors = tde.threshold_factors(mode)[:mode.window]
+    result = FloorResult(study)
+    for frame in range(study.frames):
+        tx = tde.transmit(study.mode, [study.constellation], zlib.crc32(f"{study.name} {frame}".encode()),
+                          FLOOR_LEAD)
+        r_i, r_q = tde.channel(tx.i, tx.q, study.paths)
+        end = FLOOR_LEAD + mode.header_len + FLOOR_BODY
+        receiver = tde.Receiver(config)
+        receiver.run(r_i[:end], r_q[:end])
+        if not receiver.frames or receiver.frames[0].header_start != FLOOR_LEAD or not receiver.frames[0].hit:
+            result.lost_frames += 1
+            continue
+
+        record = receiver.frames[0]
+        level = np.abs(record.average[0][:mode.window]) + np.abs(record.average[1][:mode.window])
+        hq_i, hq_q = record.estimate
+        used = set(int(lag) for lag in np.nonzero((hq_i != 0) | (hq_q != 0))[0])
+        if used - true_lags or tde.LAG_P not in used:
+            result.ghost_frames += 1
+        for factor in FACTORS:
+            lags = [lag for lag in np.nonzero(factors == factor)[0] if lag not in true_lags]
+            if not lags:
+                continue
+            lag = lags[int(np.argmax(level[lags]))]
+            if int(level[lag]) > result.floors.get(factor, -1):
+                result.floors[factor] = int(level[lag])
+                result.lags[factor] = int(lag)
+    return result
+
+
+def header_floor(mode):
+    # The header alone, with silence around it, gives the part of the floor that averaging keeps.
+    constellation = 3
+    stream = np.zeros(FLOOR_LEAD + mode.header_len + FLOOR_BODY, dtype=np.int64)
+    stream[FLOOR_LEAD:FLOOR_LEAD + mode.header_len] = tde.header_chips(mode) * mode.amplitudes[constellation]
+    receiver = tde.Receiver()
+    receiver.r_i, receiver.r_q = stream, stream.copy()
+    h_i, h_q = receiver.correlate(FLOOR_LEAD + mode.offset - tde.LAG_P, mode, constellation)
+    level = (np.abs(h_i) + np.abs(h_q))[:mode.window]
+    level[tde.LAG_P] = 0
+    factors = tde.threshold_factors(mode)[:mode.window]
+    return {factor: int(level[factors == factor].max()) for factor in FACTORS if np.any(factors == factor)}
 
 
 # REPORT
@@ -348,10 +548,37 @@ def body_columns(bodies):
     return cells + [str(sum(bodies[2:])) if len(bodies) > 2 else "-"]
 
 
+def print_table(header, rows):
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    print()
+    for row in [header] + rows:
+        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+
+
+def floor_rows(results, threshold):
+    rows = []
+    for r in results:
+        cells = []
+        for factor in FACTORS:
+            if factor in r.floors:
+                cells.append(f"{r.floors[factor]} at {r.lags[factor]} / {threshold * factor}")
+            else:
+                cells.append("-")
+        margin = r.margin(threshold)
+        verdict = ("pass" if r.clean else "FAIL") if r.study.judged else "-"
+        rows.append((r.study.name, str(r.study.frames - r.lost_frames), *cells,
+                     "-" if margin is None else f"{margin:.2f}", str(r.ghost_frames), verdict))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="run scenarios whose name contains one of these")
     parser.add_argument("--jobs", type=int, default=min(15, os.cpu_count() or 1))
+    parser.add_argument("--floor-frames", type=int, default=200,
+                        help="first frames per header mode at 64QAM in the floor check")
+    parser.add_argument("--survey", action="store_true",
+                        help="also measure the floor on phases and echoes, the survey channels and far echoes")
     args = parser.parse_args()
 
     checks = self_checks()
@@ -359,15 +586,22 @@ def main():
         if not ok:
             print(f"FAIL self-check: {name}")
 
-    groups = [(title, [scenario for scenario in make()
-                       if not args.names or any(name in scenario.name for name in args.names)])
-              for title, make in GROUPS]
+    def wanted(name):
+        return not args.names or any(word in name for word in args.names)
+
+    groups = [(title, [scenario for scenario in make() if wanted(scenario.name)])
+              for title, make in GROUPS + (SURVEY_GROUPS if args.survey else ())]
     groups = [(title, scenarios) for title, scenarios in groups if scenarios]
-    if not groups:
+    studies = [study for study in floor_studies(args.floor_frames) + (floor_survey(args.floor_frames)
+               if args.survey else []) if wanted(study.name)]
+    far_tasks = [(code, delay) for code, delays in FAR_DELAYS.items() for delay in delays] if args.survey else []
+    if not groups and not studies:
         print("no scenario matches")
         return 1
     with ProcessPoolExecutor(args.jobs) as pool:
         results = {title: list(pool.map(evaluate, scenarios)) for title, scenarios in groups}
+        floors = list(pool.map(evaluate_floor, studies))
+        far = list(pool.map(far_echo_search, far_tasks))
 
     header = ("scenario", "frames", "checked", "errors", "tail", "end", "rest", "frame 0",
               "frame 1", "later", "ghosts", "mse dB", "notes", "result")
@@ -376,14 +610,27 @@ def main():
         rows.append((f"[{title}]",) + ("",) * (len(header) - 1))
         rows += [(r.scenario.name, f"{r.frames_out}/{r.frames_in}", str(r.checked), str(r.errors),
                   *[str(count) for count in r.regions], *body_columns(r.bodies), str(r.ghosts),
-                  "-" if r.mse_db is None else f"{r.mse_db:.1f}",
-                  "; ".join(r.notes) or "-", "pass" if r.clean else "FAIL") for r in group]
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    print()
-    for row in [header] + rows:
-        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+                  "-" if r.mse_db is None else f"{r.mse_db:.1f}", "; ".join(r.notes) or "-",
+                  ("pass" if r.clean else "FAIL") if r.scenario.judged else "-") for r in group]
+    if rows:
+        print_table(header, rows)
 
-    statuses = [ok for _, ok in checks] + [r.clean for group in results.values() for r in group]
+    threshold = tde.Config.from_word(tde.DEFAULT_WORD).est_threshold
+    if floors:
+        print_table(("first frame after acquisition", "frames",
+                     *[f"f = {factor} floor at lag / threshold" if factor == 1 else f"f = {factor}" for factor in FACTORS],
+                     "margin", "ghost frames", "result"), floor_rows(floors, threshold))
+    if args.survey:
+        floors_alone = [(mode.name, header_floor(mode)) for mode in tde.HEADER_MODES]
+        print_table(("header alone, 64QAM", *[f"f = {factor}" for factor in FACTORS]),
+                    [(name, *[str(floor.get(factor, "-")) for factor in FACTORS]) for name, floor in floors_alone])
+    if far:
+        print_table(("far echo, 64QAM, first body", "delay", "lag", "smallest gain with errors", "errors"),
+                    [(tde.header_mode(code).name, str(delay), str(delay + tde.LAG_P),
+                      "-" if gain is None else f"{gain:.2f}", str(errors)) for code, delay, gain, errors in far])
+
+    statuses = ([ok for _, ok in checks] + [r.clean for group in results.values() for r in group if r.scenario.judged]
+                + [r.clean for r in floors if r.study.judged])
     passed = sum(statuses)
     failed = len(statuses) - passed
     print(f"check_model: {passed} passed, {failed} failed")

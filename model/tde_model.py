@@ -7,7 +7,6 @@ from numpy.lib.stride_tricks import sliding_window_view
 
 # CONSTANTS
 LEVEL_D = 64
-PN_AMP = 256
 LAG_P = 10
 CURSOR_C = 10
 NB = 3780
@@ -50,7 +49,7 @@ def even(position):
 # CONFIGURATION WORD
 CONFIG_FIELDS = (("header_mode", 0, 2), ("constellation", 2, 2), ("avg_shift", 4, 3),
                  ("mu_ff", 7, 4), ("mu_fb", 11, 4), ("max_miss", 15, 3),
-                 ("est_threshold", 18, 12))
+                 ("est_threshold", 18, 12), ("reserved", 30, 2))
 DEFAULT_WORD = 0x0301CF2E
 
 
@@ -63,6 +62,7 @@ class Config:
     mu_fb: int = 9
     max_miss: int = 3
     est_threshold: int = 192
+    reserved: int = 0
 
     @classmethod
     def from_word(cls, word):
@@ -86,13 +86,19 @@ class Config:
 class HeaderMode:
     code: int
     name: str
-    degree: int
-    taps: tuple          # recurrence taps besides a[n]
+    polynomial: tuple    # exponents t >= 1 of the recurrence
+    first_bits: tuple    # a[0] to a[N-1]
     header_len: int
     corr_len: int
     offset: int
     window: int
-    shift: int
+    factor_steps: tuple  # (first lag, factor of est_threshold) for each step of the threshold
+    amplitudes: tuple    # A by constellation
+    gains: tuple         # G by constellation
+
+    @property
+    def degree(self):
+        return max(self.polynomial)
 
     @property
     def period(self):
@@ -102,19 +108,25 @@ class HeaderMode:
     def frame_len(self):
         return self.header_len + NB
 
-    @property
-    def clean_lags(self):
-        # Lags from this one on read body symbols and use four times est_threshold.
-        # PN595 has no cyclic part, so the higher threshold applies at every lag.
-        if self.code == 1:
-            return 0
-        return self.header_len - self.offset - self.corr_len + LAG_P + 1
+    def threshold_factor(self, lag):
+        factor = self.factor_steps[0][1]
+        for first, step_factor in self.factor_steps:
+            if lag >= first:
+                factor = step_factor
+        return factor
 
 
 HEADER_MODES = (
-    HeaderMode(0, "PN420", 8, (1, 5, 6), 420, 255, 82, 255, 5),
-    HeaderMode(1, "PN595", 10, (3,), 595, 511, 0, 512, 6),
-    HeaderMode(2, "PN945", 9, (4,), 945, 511, 217, 511, 6),
+    HeaderMode(0, "PN420", (1, 5, 6, 8), (1, 0, 1, 1, 0, 0, 0, 0), 420, 255, 82, 255,
+               ((0, 1), (96, 3), (128, 4), (160, 5), (208, 6)),
+               (91, 202, 286, 415), (5784, 2606, 1840, 1268)),
+    # A PN595 window holds half a period, so no lag is free of the floor.
+    HeaderMode(1, "PN595", (3, 10), (0, 0, 0, 0, 0, 0, 0, 0, 0, 1), 595, 511, 0, 512,
+               ((0, 3), (112, 4), (160, 5), (224, 6), (416, 7)),
+               (64, 143, 202, 293), (4104, 1837, 1300, 896)),
+    HeaderMode(2, "PN945", (2, 7, 8, 9), (1, 1, 1, 1, 1, 0, 1, 1, 1), 945, 511, 217, 511,
+               ((0, 1), (240, 2), (272, 3), (320, 4)),
+               (91, 202, 286, 415), (2886, 1300, 918, 633)),
 )
 
 
@@ -123,27 +135,32 @@ def header_mode(code):
 
 
 # PN GENERATORS
-def m_sequence(mode):
-    bits = [1] + [0] * (mode.degree - 1)
-    while len(bits) < mode.period:
-        n = len(bits) - mode.degree
-        bit = bits[n]
-        for tap in mode.taps:
-            bit ^= bits[n + tap]
+def header_bits(mode, count):
+    bits = list(mode.first_bits)
+    while len(bits) < count:
+        n = len(bits)
+        bit = 0
+        for t in mode.polynomial:
+            bit ^= bits[n - t]
         bits.append(bit)
-    return bits
+    return bits[:count]
+
+
+def generator_step(state, mode):
+    # state[j] holds a[index + j], as in the RTL generator
+    bit = 0
+    for t in mode.polynomial:
+        bit ^= state[mode.degree - t]
+    return state[1:] + [bit]
 
 
 def measured_period(mode):
-    start = [1] + [0] * (mode.degree - 1)
-    state = list(start)
+    start = list(mode.first_bits)
+    state = generator_step(start, mode)
     for steps in range(1, (1 << mode.degree) + 1):
-        bit = state[0]
-        for tap in mode.taps:
-            bit ^= state[tap]
-        state = state[1:] + [bit]
         if state == start:
             return steps
+        state = generator_step(state, mode)
     return None
 
 
@@ -157,18 +174,22 @@ _chip_cache = {}
 def header_chips(mode):
     key = ("header", mode.code)
     if key not in _chip_cache:
-        bits = m_sequence(mode)
-        start = (mode.period - mode.offset) % mode.period
-        _chip_cache[key] = np.array(
-            [chip(bits[(start + i) % mode.period]) for i in range(mode.header_len)], dtype=np.int64)
+        _chip_cache[key] = np.array([chip(bit) for bit in header_bits(mode, mode.header_len)], dtype=np.int64)
     return _chip_cache[key]
 
 
 def corr_sequence(mode):
     key = ("corr", mode.code)
     if key not in _chip_cache:
-        bits = m_sequence(mode)
-        _chip_cache[key] = np.array([chip(bits[n]) for n in range(mode.corr_len)], dtype=np.int64)
+        bits = header_bits(mode, mode.offset + mode.corr_len)
+        _chip_cache[key] = np.array([chip(bit) for bit in bits[mode.offset:]], dtype=np.int64)
+    return _chip_cache[key]
+
+
+def threshold_factors(mode):
+    key = ("factors", mode.code)
+    if key not in _chip_cache:
+        _chip_cache[key] = np.array([mode.threshold_factor(lag) for lag in range(EST_TAPS)], dtype=np.int64)
     return _chip_cache[key]
 
 
@@ -221,7 +242,6 @@ def transmit(mode_code, constellations, seed, lead=0):
     """One frame per entry of constellations, after lead body symbols of filler."""
     mode = header_mode(mode_code)
     source = SymbolSource(seed)
-    header = header_chips(mode) * PN_AMP
 
     pieces_i, pieces_q, starts, bodies = [], [], [], []
     if lead:
@@ -234,6 +254,7 @@ def transmit(mode_code, constellations, seed, lead=0):
     for constellation in constellations:
         points = np.array(constellation_points(constellation), dtype=np.int64)
         levels = points[source.draw(len(points), NB)]
+        header = header_chips(mode) * mode.amplitudes[constellation]
         pieces_i += [header, levels[:, 0] * LEVEL_D]
         pieces_q += [header, levels[:, 1] * LEVEL_D]
         starts.append(position)
@@ -305,6 +326,7 @@ class FrameRecord:
     hit: bool
     peak: int
     peak_lag: int
+    average: tuple = None        # estimate set before the threshold, I and Q
     estimate: tuple = None       # hq, I and Q
     reciprocal: tuple = None     # g, I and Q
     levels: np.ndarray = None    # decisions, (NB, 2)
@@ -343,15 +365,16 @@ class Receiver:
         return np.concatenate([pad, self.r_i[:stop]]), np.concatenate([pad, self.r_q[:stop]])
 
     # CORRELATION
-    def correlate(self, base, mode):
+    def correlate(self, base, mode, constellation):
         length = mode.corr_len
         seg_i, seg_q = self.samples(base, base + EST_TAPS - 1 + length)
         reference = corr_sequence(mode)
         corr_i = sliding_window_view(seg_i, length) @ reference
         corr_q = sliding_window_view(seg_q, length) @ reference
         # 22-bit accumulators cannot wrap, since 511 * 2048 < 2**21.
-        h_i = sat_array((corr_i + corr_q) >> mode.shift, 16)
-        h_q = sat_array((corr_q - corr_i) >> mode.shift, 16)
+        gain = mode.gains[constellation]
+        h_i = sat_array(((corr_i + corr_q) * gain) >> 16, 16)
+        h_q = sat_array(((corr_q - corr_i) * gain) >> 16, 16)
         return h_i, h_q
 
     @staticmethod
@@ -362,17 +385,17 @@ class Receiver:
 
     @staticmethod
     def threshold(est_i, est_q, mode, est_threshold):
-        limit = np.full(EST_TAPS, est_threshold, dtype=np.int64)
-        limit[mode.clean_lags:] *= 4
+        limit = est_threshold * threshold_factors(mode)
         used = (np.abs(est_i) + np.abs(est_q)) >= limit
         return np.where(used, est_i, 0), np.where(used, est_q, 0)
 
     # REPLICA
     @staticmethod
-    def replica(hq_i, hq_q, mode):
+    def replica(hq_i, hq_q, mode, constellation):
+        amplitude = mode.amplitudes[constellation]
         signs = header_chips(mode)
-        full_i = np.convolve(hq_i - hq_q, signs)
-        full_q = np.convolve(hq_i + hq_q, signs)
+        full_i = np.convolve(((hq_i - hq_q) * amplitude) >> 8, signs)
+        full_q = np.convolve(((hq_i + hq_q) * amplitude) >> 8, signs)
 
         # rep(t) sits at index t + P of the full convolution
         index = np.concatenate([mode.header_len + LAG_P + np.arange(REPLICA_TAIL),
@@ -529,8 +552,11 @@ class Receiver:
                 window_end = search_base + EST_TAPS - 1 + mode.corr_len
                 decision_wp = window_end + self.acq_lead
                 if next_event < len(events) and events[next_event][0] <= decision_wp:
-                    position, pending = events[next_event]
+                    position, config = events[next_event]
                     next_event += 1
+                    if config.word() == pending.word():
+                        continue
+                    pending = config
                     mode_code = header_mode(pending.header_mode).code
                     search_base = even(position)
                     valid = [False, False]
@@ -539,7 +565,7 @@ class Receiver:
                 if window_end > stream_len:
                     break
 
-                h_i, h_q = self.correlate(search_base, mode)
+                h_i, h_q = self.correlate(search_base, mode, pending.constellation)
                 peak, lag = self.peak(h_i, h_q, EST_TAPS)
                 if peak >= ACQ_MIN:
                     expected = search_base + lag - mode.offset
@@ -579,7 +605,7 @@ class Receiver:
             if window_end > stream_len:
                 break
             self.read_before_stream = False
-            h_i, h_q = self.correlate(base, mode)
+            h_i, h_q = self.correlate(base, mode, record_config.constellation)
             h_i[mode.window:] = 0
             h_q[mode.window:] = 0
             peak, lag = self.peak(h_i, h_q, mode.window)
@@ -619,12 +645,13 @@ class Receiver:
                 sets_q[idle] = h_q.copy()
             valid[idle] = True
             active = idle
+            record.average = (sets_i[active], sets_q[active])
 
             # CONV AND SEED
             hq_i, hq_q = self.threshold(sets_i[active], sets_q[active], mode,
                                         record_config.est_threshold)
             record.estimate = (hq_i, hq_q)
-            rep_i, rep_q = self.replica(hq_i, hq_q, mode)
+            rep_i, rep_q = self.replica(hq_i, hq_q, mode, record_config.constellation)
             record.reciprocal, fff, fbf = self.seed(hq_i, hq_q, mode)
 
             # BODY
