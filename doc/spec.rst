@@ -27,7 +27,7 @@ We use these constants throughout. Every shift written ``>>>`` is arithmetic
 name                           value    meaning
 =============================  =======  ==============================================
 ``D``                          64       body level unit at the input and output
-``A``                          256      PN chip amplitude on both I and Q
+``A``                          64-415   PN chip amplitude on I and Q, by header mode and constellation
 ``P``                          10       lag at which the main path is placed
 ``C``                          10       FFF cursor tap (future samples in the FFF)
 ``NB``                         3780     body symbols per frame
@@ -44,7 +44,20 @@ magnitudes are 5. The synchronizer's gain control sets this scale for every
 constellation.
 
 A PN chip ``c`` is +1 for a sequence bit of 0 and -1 for a bit of 1, and is
-sent as ``A*c*(1+j)``.
+sent as ``A*c*(1+j)``. The DTMB standard (GB 20600-2006, frame header) sends
+the header of PN420 and PN945 at twice the body's mean power and that of
+PN595 at the body's. The gain control scales header and body alike, so with
+the body at the levels above (mean power 2, 10, 20 and 42 ``D^2`` for 4, 16,
+32 and 64QAM) the chip amplitude is ``A = round(sqrt(R*P/2)*D)``:
+
+=================  ======  =======  =======  =======
+header mode        4QAM    16QAM    32QAM    64QAM
+=================  ======  =======  =======  =======
+PN420, PN945       91      202      286      415
+PN595              64      143      202      293
+=================  ======  =======  =======  =======
+
+Each frame uses the ``A`` of its own header mode and constellation.
 
 The channel estimate, FFF taps and FBF taps are complex with 16-bit I and Q,
 where 4096 stands for 1.0. Equalizer samples ``u`` and outputs ``y`` are
@@ -53,24 +66,29 @@ where 4096 stands for 1.0. Equalizer samples ``u`` and outputs ``y`` are
 Header modes
 ------------
 
-Each header mode uses one m-sequence ``a``. A generator of degree ``N`` starts
-with ``a[0] = 1`` and ``a[1..N-1] = 0`` and continues with
-``a[n+N] = a[n] xor a[n+t1] xor ...`` over the taps of its polynomial.
+Each header mode uses the m-sequence ``a`` of the DTMB standard (GB
+20600-2006, frame header). Header bit ``i`` is ``a[i]``. The first ``N``
+bits are given below, and every later bit is
+``a[n] = a[n-t1] xor a[n-t2] xor ...`` over the terms ``x^t`` (t >= 1) of the
+polynomial.
 
-=========  =====  ===================  =======  ======  ========  ===========  ======  ======
-mode code  name   polynomial           period   Lh      L (corr)  ref offset   W       frame
-=========  =====  ===================  =======  ======  ========  ===========  ======  ======
-0          PN420  x^8+x^6+x^5+x+1      255      420     255       82           255     4200
-1          PN595  x^10+x^3+1           1023     595     511       0            512     4375
-2          PN945  x^9+x^4+1            511      945     511       217          511     4725
-=========  =====  ===================  =======  ======  ========  ===========  ======  ======
+=========  =====  =====================  ===================  =======  ====  ========  ===========  ===  =====
+mode code  name   polynomial             a[0] to a[N-1]       period   Lh    L (corr)  ref offset   W    frame
+=========  =====  =====================  ===================  =======  ====  ========  ===========  ===  =====
+0          PN420  1+x+x^5+x^6+x^8        1 0 1 1 0 0 0 0      255      420   255       82           255  4200
+1          PN595  1+x^3+x^10             0 0 0 0 0 0 0 0 0 1  1023     595   511       0            512  4375
+2          PN945  1+x^2+x^7+x^8+x^9      1 1 1 1 1 0 1 1 1    511      945   511       217          511  4725
+=========  =====  =====================  ===================  =======  ====  ========  ===========  ===  =====
 
 Code 3 behaves exactly as code 2. Header chip ``i`` (0 to Lh-1) is
-``a[(start + i) mod period]`` with ``start`` = period minus the reference
-offset for PN420 and PN945 (173 and 294) and 0 for PN595. The header
-therefore holds one whole period of ``a`` starting at its reference offset,
-with a cyclic prefix and postfix in PN420 and PN945. The local correlation
-sequence is ``c[n] = chip(a[n])`` for n = 0 to L-1.
+``chip(a[i])``. Since ``a`` repeats with its period, the PN420 and PN945
+headers hold one whole period from their reference offset on, with a cyclic
+prefix and postfix. PN595 is the first 595 bits of a 1023-bit period. As
+hex with ``a[0]`` first, the first 64 header bits are B0A5E9FEA1CF0D9A
+(PN420), 004934D7CC7C8EFC (PN595) and FB946DFF3259AD7E (PN945). The local
+correlation sequence is ``c[n] = chip(a[offset + n])`` for n = 0 to L-1.
+Every frame's header has the same phase, and the standard's headers of
+varying phase are not taken.
 
 The reference point of a frame is ``pr = hs + offset``, where ``hs`` is the
 frame-buffer address of the first header symbol. Lag ``k`` of the estimate
@@ -111,13 +129,23 @@ For a frame with reference point ``pr`` the correlator forms, for every lag
 over I and Q separately with 22-bit accumulators. It runs 16 lags at a time
 (one accumulator lane each), so a frame takes 32 passes of L+15 cycles for
 PN595 and PN945 and 16 passes for PN420. The raw estimate rotates the
-(1+j) chip phase out and scales by 2LA, rounded to a power of two:
+(1+j) chip phase out and divides by 2LA, so that 4096 stands for a path
+gain of 1.0 in every header mode and constellation:
 
-``h_I = sat_16((corr_I + corr_Q) >>> s)``, ``h_Q = sat_16((corr_Q - corr_I) >>> s)``
+``h_I = sat_16(((corr_I + corr_Q) * G) >>> 16)``, ``h_Q = sat_16(((corr_Q - corr_I) * G) >>> 16)``
 
-with ``s`` = 5 for PN420 and 6 for PN595 and PN945. The gain error of that
-rounding (1/256 and 1/512) cancels in the seeding, which divides by the
-estimate. Lags ``k >= W`` are set to zero: this is the window of each
+with ``G = round(2^28 / (2LA))`` for the frame's header mode and
+constellation:
+
+=============  ======  =======  =======  =======
+header mode    4QAM    16QAM    32QAM    64QAM
+=============  ======  =======  =======  =======
+PN420          5784    2606     1840     1268
+PN595          4104    1837     1300     896
+PN945          2886    1300     918      633
+=============  ======  =======  =======  =======
+
+The rounding of ``G`` leaves a gain error below 1/2000. Lags ``k >= W`` are set to zero: this is the window of each
 header mode (PN420 0 to 254, PN595 0 to 511, PN945 0 to 510), which keeps
 the repeat of the cyclic header out of the estimate.
 
@@ -137,13 +165,37 @@ at the lowest lag that has it. Users of the estimate read it through a
 threshold: a tap whose ``|h_I| + |h_Q|`` is below the threshold of its lag
 reads as zero. We write ``hq`` for the thresholded estimate.
 
-The threshold is ``est_threshold`` where the correlation window lies inside
-the header, that is for lags up to ``Lh - offset - L + P`` (93 for PN420 and
-227 for PN945), and four times ``est_threshold`` above that and at every
-PN595 lag. Beyond that lag the window runs into the body, and body data and
-the partial correlation of the header leave a floor of up to 630 at 64QAM in
-a frame with no averaging yet, while the clean lags stay below 300. PN595 is
-not cyclic, so all its lags carry the floor.
+The threshold of lag ``k`` is ``est_threshold`` times a factor ``f``:
+
+=============  =========  ===========  ===========  ===========  ===========  ===========  ========
+header mode    f = 1      f = 2        f = 3        f = 4        f = 5        f = 6        f = 7
+=============  =========  ===========  ===========  ===========  ===========  ===========  ========
+PN420          k < 96                  96 to 127    128 to 159   160 to 207   k >= 208
+PN595                                  k < 112      112 to 159   160 to 223   224 to 415   k >= 416
+PN945          k < 240    240 to 271   272 to 319   k >= 320
+=============  =========  ===========  ===========  ===========  ===========  ===========  ========
+
+Up to lag ``Lh - offset - L + P`` (93 for PN420 and 227 for PN945) the
+correlation window lies inside the header, and a single path leaves below
+25 at the other lags. Beyond that lag the window runs ``n`` symbols into the
+body. The body data add a floor whose standard deviation per component is
+``4096*sqrt(n/(2R))/L``, with ``R`` the header's power over the body's (2, or
+1 for PN595), and the header's own partial correlation adds about
+``4096*sqrt(n)/L``. Both grow with ``n``, so the factor steps up with the
+lag. PN595 is not cyclic, so all its lags carry the partial correlation, and
+lags below ``P`` also read the previous body. Each step is set at least 1.3
+times above the largest floor tap that one path of gain 1.0 leaves in a
+frame with no averaging yet, at any phase, with 64QAM bodies and the
+default ``est_threshold`` of 192. The model's floor check measures the
+margin (model notes, "Floor").
+
+The thresholds leave a gap. An echo in a lag of factor 3 or more that is
+below its threshold (0.14 to 0.33 at the default, by lag) is not seeded, and
+at 64QAM an unseeded echo of about 0.1 or more gives wrong decisions in every
+body, since the FBF's adaptation cannot learn it while its decisions are
+wrong. An echo just above its threshold is seeded with the floor's error.
+A far echo also brings body data into the windows of the lags of factor 1,
+which lowers their margin. The model notes give the measured limits.
 
 Frame sync
 ----------
@@ -161,9 +213,18 @@ stored, so tracking starts with the next header instead. ``ACQ_MIN`` is
 above ``SYNC_MIN`` because a window that holds only the 217-chip prefix or
 postfix of a PN945 header reaches 2,455 for a main path at 45 degrees, which
 would lock on the wrong chip. Otherwise ``sb`` moves on by 512, or
-jumps to ``wp`` when ``(wp - sb - 512) mod 5120`` is above 2048. Any configuration received in
-acquisition is applied at once and restarts the search at ``wp``. No body
-leaves in acquisition.
+jumps to ``wp`` when ``(wp - sb - 512) mod 5120`` is above 2048. A
+configuration received in acquisition that differs from ``cfg_pending`` is
+applied at once and restarts the search at ``wp``. An equal word, such as
+the one that every ring read sends back, leaves the search running. Trials
+use the header mode and constellation of ``cfg_pending``. No body leaves in
+acquisition.
+
+The time to acquire is free. At the line rate a trial takes about 980
+symbol times, so the search of PN595 and PN945 covers 1,536 of every 3,959
+symbols and drifts against the frame, and a lock can take several frames.
+With input offered ahead the search jumps a whole buffer after each failed
+trial and covers fewer positions.
 
 **Tracking.** Each frame's correlation is also its sync check. A frame hits
 when its peak lies at lag ``P`` and is at least ``SYNC_MIN``. A hit clears
@@ -177,8 +238,7 @@ frames are still dropped and counted, the count stays at 7 once it gets
 there, and the next hit clears it and lets that frame's body out. Only a
 header-mode change (see Configuration per frame) or a main reset leaves
 tracking. This serves a receiver whose header position is fixed, which must
-not restart its search on a fade. Release 1.0 treated 0 as 1; lock hold
-applies from release 1.1.
+not restart its search on a fade.
 
 ``max_miss`` is not part of a frame's record. Each sync check reads it from
 ``cfg_pending`` in the cycle in which that frame's CORR ends, so a new value
@@ -231,20 +291,25 @@ Configuration per frame
 -----------------------
 
 The main domain keeps the newest configuration it received
-(``cfg_pending``). At the start of each tracked frame's header (when ``wp``
-passes ``hs``) it copies the header mode and the five fields that its jobs
-use (``avg_shift``, ``est_threshold``, ``constellation``, ``mu_ff`` and
-``mu_fb``) from ``cfg_pending`` into that frame's record. ``max_miss`` is
-read at the sync check instead (see Frame sync). CORR,
-CONV, SEED and BODY of the frame use only its record: ``avg_shift`` and
-``est_threshold`` in CORR, CONV and SEED, and ``constellation``, ``mu_ff``
-and ``mu_fb`` in BODY. A body in progress therefore keeps its constellation
-to its last symbol.
+(``cfg_pending``). At the start of each tracked frame's header it copies
+the header mode and the five fields that its jobs use (``avg_shift``,
+``est_threshold``, ``constellation``, ``mu_ff`` and ``mu_fb``) from
+``cfg_pending`` into that frame's record. The copy is made a few cycles
+after ``wp`` passes ``hs``, and the exact cycle is free, so a word that
+reaches ``cfg_pending`` within those cycles may apply to this frame or to
+the next. The frame that acquisition finds takes the configuration that the
+search ran with. ``max_miss`` is read at the sync check instead (see Frame
+sync). CORR, CONV, SEED and BODY of the frame use only its record: the
+constellation in all four (it sets the header's amplitude), ``avg_shift``
+and ``est_threshold`` in CORR, CONV and SEED, and ``mu_ff`` and ``mu_fb`` in
+BODY. A body in progress therefore keeps its constellation to its last
+symbol.
 
 If the copied header mode differs from the mode in use, the frame is not
 tracked. Jobs of earlier frames finish (a body in progress leaves whole),
 and acquisition starts in the new mode with ``sb`` at that header start. A
-configuration that arrives in acquisition applies at once (see Frame sync).
+changed configuration that arrives in acquisition applies at once (see
+Frame sync).
 After a main reset the received configuration is the first, not a change.
 
 Tail cancellation
@@ -257,7 +322,10 @@ The replica is the header as received through ``hq``:
 where ``x(i) = A*chip_i*(1+j)`` for ``0 <= i < Lh`` and 0 elsewhere. In
 integers, with ``sg`` the chip sign,
 
-``rep_I = sat_16((sum sg*(hq_I - hq_Q)) >>> 4)``, ``rep_Q = sat_16((sum sg*(hq_I + hq_Q)) >>> 4)``.
+``rep_I = sat_16((sum sg*(((hq_I - hq_Q)*A) >>> 8)) >>> 4)``, ``rep_Q = sat_16((sum sg*(((hq_I + hq_Q)*A) >>> 8)) >>> 4)``
+
+with the frame's ``A``. Each term is scaled before the sum, so the lanes
+add at most 501 terms of up to 106,237 in 28-bit accumulators.
 
 CONV computes the tail ``t = Lh + m`` for m = 0 to 511 (replica index m)
 and the head of the next header ``t = -P + i`` for i = 0 to P+C-1 (replica
@@ -389,7 +457,8 @@ Configuration and status cross between ``ring_clk`` and ``clk`` as held
 registers qualified by toggle request and acknowledge signals, each through
 a two-stage synchronizer.
 
-* Each ``ring_update`` loads the shadow register and sets a pending flag.
+* Each ``ring_update`` alone loads the shadow register and sets a pending
+  flag, except before the first shift after a ring reset.
   When pending is set and request equals the synchronized acknowledge, the
   held register takes the newest shadow value and the request toggles. A
   second update during a main reset therefore reaches the main side after
@@ -422,7 +491,12 @@ edge of its clock after release. ``scan_mode`` bypasses both synchronizers.
   and the status copy are cleared. The shadow and held registers keep their
   values, so the configuration in use is kept. Shifts and updates before
   the domain leaves reset are ignored and ``ring_sdo`` is 0; the first
-  shift after it is accepted. The main domain keeps running.
+  shift after it is accepted. Until that first shift the shift register
+  holds no written word, so an update sends nothing (it still loads
+  readback and status), and a read after a ring reset leaves the
+  configuration in use alone. The held word that the ring sends again after
+  its reset equals the word in use and restarts nothing. The main domain
+  keeps running.
 * **Both resets.** While both are asserted the held register takes the
   defaults on ``ring_clk``, so the first configuration after power-up is
   the documented one.
