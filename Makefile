@@ -33,40 +33,24 @@ DONT_USE_SKY130 := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130
 
 # DESIGN
 export DESIGN_TOP := tde
-export BUILD_DIR ?= build/tde
+export BUILD_DIR ?= build/tde_compact
 export SDC_FUNC := constraints/tde_func.sdc
 export SDC_SHIFT := constraints/tde_shift.sdc
 export NETLIST := $(BUILD_DIR)/synth/tde.v
 SKY130_DIR ?= build/tde_sky130
-LEVEL := $(if $(ECO_BUILD),tde_eco1,$(if $(COMPACT_BUILD),tde_compact,$(if $(LP_BUILD),tde_140_lp,$(if $(SPEED_BUILD),tde_140,tde))))
+LEVEL := $(if $(LP_BUILD),tde_140_lp,tde_compact)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-# RELEASE 1.1 ECO
-# Release 1.1 is a metal-only change on the routed database of release 1.0. Its RTL and testbench are a copy of the
-# frozen tree with the patches of eco/eco1 applied, and a second make builds it in build/tde_eco1 on the same rules,
-# with eco/eco1/eco.tcl in place of the flow's stages.
-ECO_RELEASE_DIR := build/tde
-ECO_DIR := build/tde_eco1
-ECO_SOURCE := $(ECO_DIR)/src
-ECO_PATCHES := $(wildcard eco/eco1/*.patch)
-# RELEASE 2.0
-# Release 2.0 lays out the release 1.1 source afresh in the smaller outline of level tde_compact, with the same flow and
-# rules in build/tde_compact. Each level's outline, macro rows and placement settings are in flow/levels.
+# CURRENT GRADES
+# Release 2.1 (level tde_compact, 130 MHz) is built from the tree as it stands, in build/tde_compact with the outline,
+# macro rows and placement settings of flow/levels/tde_compact.tcl. Release 3.2 (level tde_140_lp, 140 MHz) is the same
+# source with the change set of changes/lp: its new RTL files are copied in and its patch applied. It is laid out in
+# build/tde_140_lp with constraints/tde_140_func.sdc and level settings that start from release 2.1's, and has a sky130
+# reference of its own. The releases before them are built at commit 833aea5 (README).
 COMPACT_DIR := build/tde_compact
-LEVEL_SETTINGS ?= flow/levels/tde.tcl
+LEVEL_SETTINGS ?= flow/levels/tde_compact.tcl
 export LEVEL_SETTINGS
-# RELEASE 3.0
-# Release 3.0 is the 140 MHz speed grade of the release 1.1 source in release 2.0's outline and pins. It is laid out in
-# build/tde_140 with constraints/tde_140_func.sdc and its own level settings, which start from release 2.0's.
-SPEED_DIR := build/tde_140
-ifdef SPEED_BUILD
-LEVEL_BASE_SETTINGS := flow/levels/tde_compact.tcl flow/levels/tde_140_pins.txt
-endif
-# RELEASE 3.1
-# Release 3.1 is the low-power form of the 140 MHz grade. Its source is the release 1.1 source with the change set of
-# changes/lp: its new RTL files are copied in and its patch applied. It is laid out in build/tde_140_lp with release
-# 3.0's constraints and level settings, and has a sky130 reference of its own.
 LP_DIR := build/tde_140_lp
 LP_SOURCE := $(LP_DIR)/src
 LP_CHANGES := $(wildcard changes/lp/rtl/*.sv) changes/lp/rtl.patch
@@ -74,13 +58,11 @@ ifdef LP_BUILD
 LEVEL_BASE_SETTINGS := flow/levels/tde_140.tcl flow/levels/tde_compact.tcl flow/levels/tde_140_pins.txt
 SOURCE := $(LP_SOURCE)
 SOURCE_NEW_FILES := $(patsubst changes/lp/%,%,$(wildcard changes/lp/rtl/*.sv))
-else
-SOURCE := $(ECO_SOURCE)
-endif
-ifneq ($(ECO_BUILD)$(COMPACT_BUILD)$(SPEED_BUILD)$(LP_BUILD),)
 RTL_FILES := $(addprefix $(SOURCE)/,$(call design_files,designs/tde.json) $(SOURCE_NEW_FILES))
 SKY130_RTL_FILES := $(addprefix $(SOURCE)/,$(call design_files,designs/tde_sky130.json) $(SOURCE_NEW_FILES))
 SKY130_DESIGN := $(SOURCE)/designs/tde_sky130.json
+else
+SOURCE := .
 endif
 RTL_FILES ?= $(call design_files,designs/tde.json)
 SKY130_RTL_FILES ?= $(call design_files,designs/tde_sky130.json)
@@ -92,7 +74,7 @@ FLOW_COMMON := flow/common.tcl $(LEVEL_SETTINGS) $(LEVEL_BASE_SETTINGS)
 stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: all synth synth-sky130 floorplan scan grid place cts route gds picture check-floorplan check-kit \
-  check-insertion check-current early early-sky130 ci signoff signoff-tde signoff-sky130 release views FORCE
+  check-insertion check-current early early-sky130 ci signoff signoff-sky130 views FORCE
 all: views
 
 # KIT
@@ -176,11 +158,10 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/stamps/cts
 
 route: $(BUILD_DIR)/6_final.odb
 ROUTE_LOG := $(BUILD_DIR)/logs/route.log
-ifndef ECO_BUILD
 $(BUILD_DIR)/stamps/route: FORCE
 	@$(call stamp,$(BUILD_DIR)/5_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/route.tcl,$(RCX_RULES))
 ifdef LP_BUILD
-# Release 3.1's routed layout gets a setup ECO on sign-off's maximum capacitance as a stage of its own, which starts
+# Release 3.2's routed layout gets a setup ECO on sign-off's maximum capacitance as a stage of its own, which starts
 # from the route stage's layout, renamed 6_routed.
 ROUTE_LOG := $(BUILD_DIR)/logs/timing_eco.log
 $(BUILD_DIR)/6_routed.odb: $(BUILD_DIR)/stamps/route
@@ -197,16 +178,6 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/timing_eco
 else
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/route
 	$(call run_layout,route)
-endif
-else
-# The release 1.0 DEF stands for its database, since the DEF is rebuilt byte for byte.
-$(BUILD_DIR)/stamps/eco: FORCE
-	@$(call stamp,$(ECO_RELEASE_DIR)/6_final.def $(ECO_RELEASE_DIR)/6_final.spef $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) \
-	  eco/eco1/eco.tcl,$(RCX_RULES))
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/stamps/eco
-	@mkdir -p $(BUILD_DIR)/logs
-	ECO_START=$(ECO_RELEASE_DIR) $(call run_layout_script,eco/eco1/eco.tcl,eco)
-	@grep '^ECO' $(BUILD_DIR)/logs/eco.log
 endif
 
 # GDS
@@ -281,11 +252,10 @@ check-views: views
 
 # PICTURE
 # The layout picture is drawn large, since the drawing leaves out cells that come out under a pixel, and then shrunk to a small palette.
-# The pictures are release 3.1's. Its placed design and its first global route are drawn too, as the trials were
-# judged on them, and the pictures of that kind of releases 2.0 and 3.0 stay beside them.
-picture: eco-source lp-source
+# The pictures are release 3.2's. Its placed design and its first global route are drawn too, as the trials were
+# judged on them, and those of release 2.1 stay beside them.
+picture: lp-source
 	$(LP_MAKE) pictures
-	$(SPEED_MAKE) runs/tde_140_placed.png runs/tde_140_congestion.png
 	$(COMPACT_MAKE) runs/tde_compact_placed.png runs/tde_compact_congestion.png
 
 pictures: runs/tde_layout.png runs/tde_placement.png runs/tde_clock_tree.png runs/$(LEVEL)_placed.png \
@@ -340,22 +310,13 @@ check-kit: $(NETLIST)
 # check_floorplan STAGE DATABASE: the floorplan and scan targets, held against one database
 check_floorplan = CHECK_STAGE=$(1) CHECK_DB=$(2) $(call run_check,check_floorplan,$(BUILD_DIR)/logs/check_floorplan_$(1).log)
 
-ifndef ECO_BUILD
 check-floorplan: $(BUILD_DIR)/2_scan.odb $(BUILD_DIR)/4_place.odb
 	@$(call check_floorplan,start,$(BUILD_DIR)/2_scan.odb)
 	@$(call check_floorplan,placed,$(BUILD_DIR)/4_place.odb)
 
-# Release 1.0 opened the pin channels to repair after the clock tree, so only release 2.0 is held to them when routed.
 .PHONY: check-floorplan-routed
 check-floorplan-routed: $(BUILD_DIR)/6_final.odb
 	@$(call check_floorplan,routed,$<)
-else
-# The ECO places nothing, so its placed design is that of release 1.0, and sign-off's frozen check holds the ECO's
-# placement to it.
-check-floorplan:
-	@$(call check_floorplan,start,$(ECO_RELEASE_DIR)/2_scan.odb)
-	@$(call check_floorplan,placed,$(ECO_RELEASE_DIR)/4_place.odb)
-endif
 
 # The insertion delay is timed at the slow corner on the hand-off parasitics at maximum RC, extracted as sign-off
 # extracts its slow corner. The kit's min, nom and max rule sets read 2.3 to 2.9 times that capacitance. The tree met
@@ -400,7 +361,7 @@ check-router: $(BUILD_DIR)/6_final.odb
 	if [ "$$count" = "ROUTE 0 router violations" ]; then echo "ok   the router reports no violation"; \
 	else echo "FAIL the router's count is '$$count'"; false; fi
 
-# A drop-in release holds release 2.0's outline, pins and feed points.
+# A drop-in release holds release 2.1's outline, pins and feed points.
 .PHONY: check-dropin
 check-dropin: $(BUILD_DIR)/6_final.odb
 	scripts/check_dropin.py --reference $(COMPACT_DIR)/6_final.def --layout $(BUILD_DIR)/6_final.def \
@@ -416,7 +377,7 @@ timing-sky130: $(SKY130_DIR)/synth/tde.v
 	  $(call run_check,timing_sky130,$(SKY130_DIR)/logs/timing.log)
 
 # Current density of both supply nets against the technology LEF, from the currents of the last whole sign-off run.
-SIGNOFF_OUT := build/signoff/tde
+SIGNOFF_OUT := build/signoff/tde_compact
 SRAM_LEFS := $(call ihp_view,lef,$(WIDE_SRAM).lef) $(call ihp_view,lef,$(NARROW_SRAM).lef)
 check-current:
 	@(scripts/check_current_density.py $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SRAM_LEFS) $(BUILD_DIR)/6_final.def \
@@ -428,12 +389,12 @@ early: $(BUILD_DIR)/4_place.odb
 early-sky130: $(SKY130_DIR)/synth/tde.v
 	signoff run signoff/tde_sky130.toml --early $(SKY130_DIR)/synth/tde.v
 
-# CI takes the current release, release 3.1, through detailed routing. Sign-off's own checks then judge the routed
+# CI takes release 3.2 through detailed routing. Sign-off's own checks then judge the routed
 # layout's constraints, macros, supplies and slack against signoff/pending, without the hour of a whole run.
 # The parts that do not wait on each other run side by side, each at a pinned thread count: the layout, the checks of
 # its placed design while the tree and routing run, the function checks of its source, the reference netlist
-# synthesized from that source with its testbench and equivalence, and the early checks of the other levels on their
-# synthesized netlists. The layouts of releases 1.0, 1.1, 2.0 and 3.0 are built and checked by make signoff.
+# synthesized from that source with its testbench and equivalence, and the early checks of release 2.1 and the
+# reference on their synthesized netlists. The layout of release 2.1 is built and checked by make signoff.
 CI_JOBS := 4
 .PHONY: ci-function ci-reference ci-layout ci-checks ci-early
 ci:
@@ -463,73 +424,46 @@ ci-signoff-constraints: route
 ci-signoff-layout: route
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,slack --out build/signoff/$(LEVEL).ci
 
-# Releases 1.1 and 2.0 share the netlist of the release 1.1 source at 130 MHz, and release 3.0 has its own at 140 MHz.
-ci-early: eco-source
+# Release 2.1's netlist and the reference are synthesized from the tree.
+ci-early:
 	$(MAKE) --no-print-directory synth synth-sky130
-	$(ECO_MAKE) synth
-	$(SPEED_MAKE) synth
-	signoff run signoff/tde.toml --early $(NETLIST) --out build/signoff/tde.early
-	signoff run signoff/tde_eco1.toml --early $(ECO_DIR)/synth/tde.v --out build/signoff/tde_eco1.early
-	signoff run signoff/tde_compact.toml --early $(ECO_DIR)/synth/tde.v --out build/signoff/tde_compact.early
-	signoff run signoff/tde_140.toml --early $(SPEED_DIR)/synth/tde.v --out build/signoff/tde_140.early
+	signoff run signoff/tde_compact.toml --early $(NETLIST) --out build/signoff/tde_compact.early
 	$(MAKE) --no-print-directory early-sky130
 
 # SIGN-OFF
-# The sign-off command judges the five releases and the reference in whole runs, and the project's own checks cover
-# what it does not measure, on every layout. make signoff is one make of SIGNOFF_JOBS jobs. It builds the five layouts
-# two at a time (release 1.0, then the release 1.1 ECO on it, then release 3.0; release 2.0, then release 3.1), and each
-# step starts as soon as the layout it reads is built. The whole runs of the IHP block and their current density
-# checks follow one another in the order of HEAVY_STEPS, never two at once: release 1.0's plain, releases 1.1, 2.0, 3.0
-# and 3.1 with the release bars, against the records of their first whole runs. The own checks and the reference's
-# run go beside them. Every step runs even after one fails, each prints one verdict line, and the target fails if any
-# failed or did not run. A step named eco1-CHECK is CHECK on the release 1.1 ECO, compact-CHECK is CHECK on release
-# 2.0, speed-CHECK is CHECK on release 3.0 and lp-CHECK is CHECK on release 3.1. The sky130 reference of releases 2.0
-# and 3.0 is release 1.1's, so its checks run once, and release 3.1 has its own.
-OWN_CHECKS := check-floorplan check-insertion check-kit check-kit-layout scan-shift xprop equiv equiv-sky130 \
-  bench-sky130 timing-sky130 check-views
-ECO_CHECKS := $(OWN_CHECKS)
+# The sign-off command judges the two current grades and the reference in whole runs, and the project's own checks
+# cover what it does not measure, on both layouts. make signoff is one make of SIGNOFF_JOBS jobs. It builds the two
+# layouts side by side, and each step starts as soon as the layout it reads is built. The whole runs of the IHP block,
+# with the release bars against the records of their first whole runs, and their current density checks follow one
+# another in the order of HEAVY_STEPS, never two at once. The own checks and the reference's run go beside them. Every
+# step runs even after one fails, each prints one verdict line, and the target fails if any failed or did not run. A
+# step named compact-CHECK is CHECK on release 2.1 and lp-CHECK is CHECK on release 3.2. Each has a sky130 reference
+# of its own source.
 COMPACT_CHECKS := check-floorplan check-floorplan-routed check-insertion check-kit check-kit-layout scan-shift xprop \
-  equiv check-views
-SPEED_CHECKS := $(COMPACT_CHECKS) check-dropin timing-classes check-router
-LP_CHECKS := $(SPEED_CHECKS) equiv-sky130 bench-sky130 timing-sky130
-LIGHT_STEPS := $(OWN_CHECKS) eco-bench-release $(addprefix eco1-,$(ECO_CHECKS)) $(addprefix compact-,$(COMPACT_CHECKS)) \
-  $(addprefix speed-,$(SPEED_CHECKS)) $(addprefix lp-,$(LP_CHECKS)) signoff-sky130
-HEAVY_STEPS := signoff-tde check-current release-eco eco1-check-current release-compact compact-check-current \
-  release-speed speed-check-current release-lp lp-check-current
+  equiv check-views check-router equiv-sky130 bench-sky130 timing-sky130
+LP_CHECKS := $(COMPACT_CHECKS) check-dropin timing-classes
+LIGHT_STEPS := $(addprefix compact-,$(COMPACT_CHECKS)) $(addprefix lp-,$(LP_CHECKS)) signoff-sky130
+HEAVY_STEPS := release-compact compact-check-current release-lp lp-check-current
 SIGNOFF_LOGS := build/signoff/checks
-
-signoff-tde: gds
-	signoff run $(SIGNOFF_CONFIG)
 
 signoff-sky130: $(SKY130_DIR)/synth/tde.v
 	signoff run signoff/tde_sky130.toml
 
-# The release bars of the IHP block, where nothing may be open.
-release: gds
-	signoff run signoff/tde.toml --release --out build/signoff/tde_release
-
 SIGNOFF_JOBS ?= 4
 
-# step_release STEP: the layout that a step of make signoff reads (tde, eco, compact, speed or lp)
-step_release = $(strip $(if $(filter eco1-% release-eco eco-bench-release,$(1)),eco,$(if $(filter compact-% \
-  release-compact,$(1)),compact,$(if $(filter speed-% release-speed,$(1)),speed,$(if $(filter lp-% release-lp,$(1)),lp, \
-  tde)))))
+# step_release STEP: the layout that a step of make signoff reads (compact or lp; the reference's run waits for
+# release 2.1's build, which synthesizes it)
+step_release = $(if $(filter lp-% release-lp,$(1)),lp,compact)
 
 # signoff-build-RELEASE: a layout to the GDS and views, with the netlists its checks read, built once ahead of them;
 # its verdict line gives the digest of the routed DEF, to compare with the released one
 .PHONY: signoff-kit signoff-steps
 signoff-kit:
-	@$(MAKE) --no-print-directory $(KIT_LIBS) eco-source lp-source > $(SIGNOFF_LOGS)/build-kit.log 2>&1 \
+	@$(MAKE) --no-print-directory $(KIT_LIBS) lp-source > $(SIGNOFF_LOGS)/build-kit.log 2>&1 \
 	  && echo PASS > $(SIGNOFF_LOGS)/build-kit.verdict || { echo FAIL > $(SIGNOFF_LOGS)/build-kit.verdict; false; }
-signoff-build-tde: signoff-kit
-signoff-build-eco: signoff-build-tde
 signoff-build-compact: signoff-kit
-signoff-build-speed: signoff-build-eco
-signoff-build-lp: signoff-build-compact
-SIGNOFF_BUILD_tde = $(MAKE) --no-print-directory gds views layout-netlist synth-sky130 routed-digest
-SIGNOFF_BUILD_eco = $(MAKE) --no-print-directory eco && $(ECO_MAKE) layout-netlist synth-sky130 $(ECO_TB_ON_RELEASE) routed-digest
-SIGNOFF_BUILD_compact = $(COMPACT_MAKE) gds views layout-netlist routed-digest
-SIGNOFF_BUILD_speed = $(SPEED_MAKE) gds views layout-netlist routed-digest
+signoff-build-lp: signoff-kit
+SIGNOFF_BUILD_compact = $(COMPACT_MAKE) gds views layout-netlist synth-sky130 routed-digest
 SIGNOFF_BUILD_lp = $(LP_MAKE) gds views layout-netlist synth-sky130 routed-digest
 signoff-build-%:
 	@if { $(SIGNOFF_BUILD_$*); } > $(SIGNOFF_LOGS)/build-$*.log 2>&1; then echo PASS; else echo FAIL; fi \
@@ -546,16 +480,14 @@ routed-digest: gds
 signoff-step-%:
 	@if ! grep -qx PASS $(SIGNOFF_LOGS)/build-$(call step_release,$*).verdict; then \
 	  echo "not run: the layout of release $(call step_release,$*) failed to build" > $(SIGNOFF_LOGS)/$*.log; echo FAIL; \
-	elif $(if $(filter eco1-%,$*),$(ECO_MAKE) $(patsubst eco1-%,%,$*),$(if $(filter compact-%,$*),$(COMPACT_MAKE) \
-	  $(patsubst compact-%,%,$*),$(if $(filter speed-%,$*),$(SPEED_MAKE) $(patsubst speed-%,%,$*),$(if $(filter lp-%,$*), \
-	  $(LP_MAKE) $(patsubst lp-%,%,$*),$(MAKE) --no-print-directory $*)))) > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo PASS; \
+	elif $(if $(filter compact-%,$*),$(COMPACT_MAKE) $(patsubst compact-%,%,$*),$(if $(filter lp-%,$*), \
+	  $(LP_MAKE) $(patsubst lp-%,%,$*),$(MAKE) --no-print-directory $*)) > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo PASS; \
 	else echo FAIL; fi > $(SIGNOFF_LOGS)/$*.verdict
 
-# Each step waits for its layout (the patched testbench on release 1.0 and the drop-in checks also for the layouts
-# they compare), and each whole run or current density check for the one before it.
+# Each step waits for its layout (the drop-in check also for release 2.1's, which it compares with), and each whole run
+# or current density check for the one before it.
 $(foreach step,$(LIGHT_STEPS) $(HEAVY_STEPS),$(eval signoff-step-$(step): | signoff-build-$(call step_release,$(step))))
-signoff-step-eco-bench-release: | signoff-build-tde
-signoff-step-speed-check-dropin signoff-step-lp-check-dropin: | signoff-build-compact
+signoff-step-lp-check-dropin: | signoff-build-compact
 $(foreach pair,$(filter-out :%,$(join $(wordlist 2,$(words $(HEAVY_STEPS)),$(HEAVY_STEPS)),$(addprefix :,$(HEAVY_STEPS)))), \
   $(eval signoff-step-$(firstword $(subst :, ,$(pair))): | signoff-step-$(lastword $(subst :, ,$(pair)))))
 
@@ -567,7 +499,7 @@ signoff:
 	-@$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-steps
 	@date -u '+ended %Y-%m-%d %H:%M:%S UTC' | tee -a $(SIGNOFF_LOGS)/time.txt
 	@failed=0; \
-	for step in build-kit $(addprefix build-,tde eco compact speed lp) $(LIGHT_STEPS) $(HEAVY_STEPS); do \
+	for step in build-kit $(addprefix build-,compact lp) $(LIGHT_STEPS) $(HEAVY_STEPS); do \
 	  log=$(SIGNOFF_LOGS)/$$step.log; verdict=$$(cat $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null || echo 'NOT RUN'); \
 	  if [ "$$verdict" != PASS ]; then failed=$$((failed + 1)); fi; \
 	  if grep -qs '^pending: ' $$log; then verdict="$$verdict (pending)"; fi; \
@@ -577,78 +509,28 @@ signoff:
 	done; \
 	echo "$$failed failed, logs in $(SIGNOFF_LOGS)"; [ $$failed -eq 0 ]
 
-# ECO TARGETS
-# The patched copy holds the whole RTL and testbench, and its design files name the copy.
-ECO_MAKE = $(MAKE) --no-print-directory ECO_BUILD=1 BUILD_DIR=$(ECO_DIR) SKY130_DIR=$(ECO_DIR)_sky130 \
-  VERIFY_DIR=build/verify_eco1 SIGNOFF_OUT=build/signoff/tde_eco1_release
-.PHONY: eco eco-source eco-synth eco-checks signoff-eco release-eco
-eco-source: $(ECO_SOURCE)/designs/tde.json
-$(ECO_DIR)/stamps/source: FORCE
-	@$(call stamp,$(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) designs/tde.json designs/tde_sky130.json $(ECO_PATCHES),)
-$(ECO_SOURCE)/designs/tde.json: $(ECO_DIR)/stamps/source
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb designs $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-	sed -i -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|' -e 's|"tb/|"$(ECO_SOURCE)/tb/|' $(ECO_SOURCE)/designs/*.json
-
-# The release 3.1 source: the release 1.1 source with the change set of changes/lp
+# The release 3.2 source: the tree with the change set of changes/lp
 .PHONY: lp-source
 lp-source: $(LP_SOURCE)/designs/tde.json
 $(LP_DIR)/stamps/source: FORCE
-	@$(call stamp,$(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) designs/tde.json designs/tde_sky130.json $(ECO_PATCHES) \
-	  $(LP_CHANGES),)
+	@$(call stamp,$(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) designs/tde.json designs/tde_sky130.json $(LP_CHANGES),)
 $(LP_SOURCE)/designs/tde.json: $(LP_DIR)/stamps/source
 	rm -rf $(LP_SOURCE) && mkdir -p $(LP_SOURCE)
 	cp -r rtl tb designs $(LP_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(LP_SOURCE) < $$patch || exit 1; done
 	cp changes/lp/rtl/*.sv $(LP_SOURCE)/rtl/
 	patch -s -p1 -d $(LP_SOURCE) < changes/lp/rtl.patch
 	sed -i -e 's|"rtl/|"$(LP_SOURCE)/rtl/|' -e 's|"tb/|"$(LP_SOURCE)/tb/|' $(LP_SOURCE)/designs/*.json
 
-eco-synth: eco-source
-	$(ECO_MAKE) synth synth-sky130
-
-eco: route eco-source
-	$(ECO_MAKE) gds views
-
-# The patched testbench on the release 1.0 RTL, which it must fail: it sees the change.
-ECO_TB_ON_RELEASE := $(ECO_DIR)/tb_on_release/designs/tde.json
-.PHONY: eco-bench-release
-$(ECO_TB_ON_RELEASE): $(ECO_SOURCE)/designs/tde.json
-	@mkdir -p $(@D)
-	sed -e 's|"tb/|"$(ECO_SOURCE)/tb/|' designs/tde.json > $@
-eco-bench-release: $(ECO_TB_ON_RELEASE)
-	@if signoff run signoff/tde_eco1.toml --only bench -D design_file=$< --out build/signoff/tde_eco1_tb_on_release \
-	  > $(ECO_DIR)/tb_on_release/bench.log 2>&1; then \
-	  echo "FAIL the patched testbench passes on the release 1.0 RTL"; exit 1; fi
-	@grep -E '^ *(FAIL|fail) ' $(ECO_DIR)/tb_on_release/bench.log | head -20
-	@echo "ok   the patched testbench fails on the release 1.0 RTL"
-
-# Every own check on the ECO layout, its patched RTL and the reference netlist resynthesized from it
-eco-checks: eco
-	$(ECO_MAKE) -k $(ECO_CHECKS)
-
-# How far each hand-off view of the ECO lies from that of release 1.0
-.PHONY: eco-view-shift
-eco-view-shift: views eco
-	scripts/view_shift.py $(VIEWS_DIR) $(ECO_DIR)/views
-
-signoff-eco: eco
-	$(ECO_MAKE) signoff-tde
-
-release-eco: eco
-	signoff run signoff/tde_eco1.toml --release --out build/signoff/tde_eco1_release
-
-# RELEASE 2.0 AND 3.0 TARGETS
-# release_targets NAME MAKE LEVEL CHECKS: a release laid out afresh from the release 1.1 source, with its placed design,
+# RELEASE TARGETS
+# release_targets NAME MAKE LEVEL CHECKS [SOURCE]: a release laid out afresh, with its placed design,
 # its layout to the GDS and views, its own checks, its whole run, which writes its record to runs/signoff.csv, and its
 # release run, which is held to that record.
 define release_targets
 .PHONY: $(1) $(1)-place $(1)-checks signoff-$(1) release-$(1)
-$(1)-place: $(or $(5),eco-source)
+$(1)-place: $(5)
 	$$($(2)) place
 
-$(1): $(or $(5),eco-source)
+$(1): $(5)
 	$$($(2)) gds views
 
 $(1)-checks: $(1)
@@ -661,17 +543,11 @@ release-$(1): $(1)
 	signoff run signoff/$(3).toml --release --out build/signoff/$(3)_release
 endef
 
-COMPACT_MAKE = $(MAKE) --no-print-directory COMPACT_BUILD=1 BUILD_DIR=$(COMPACT_DIR) SKY130_DIR=$(ECO_DIR)_sky130 \
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) SKY130_DIR=build/tde_sky130 \
   VERIFY_DIR=build/verify_compact SIGNOFF_OUT=build/signoff/tde_compact_release LEVEL_SETTINGS=flow/levels/tde_compact.tcl
 $(eval $(call release_targets,compact,COMPACT_MAKE,tde_compact,COMPACT_CHECKS))
 
-# Release 3.0's sky130 reference is release 1.1's, like release 2.0's.
-SPEED_MAKE = $(MAKE) --no-print-directory SPEED_BUILD=1 BUILD_DIR=$(SPEED_DIR) SKY130_DIR=$(ECO_DIR)_sky130 \
-  VERIFY_DIR=build/verify_140 SIGNOFF_OUT=build/signoff/tde_140_release LEVEL_SETTINGS=flow/levels/tde_140.tcl \
-  SDC_FUNC=constraints/tde_140_func.sdc
-$(eval $(call release_targets,speed,SPEED_MAKE,tde_140,SPEED_CHECKS))
-
-# Release 3.1 has a sky130 reference of its own, since its source differs from release 1.1's.
+# Release 3.2 has a sky130 reference of its own, since its source differs from the tree.
 LP_MAKE = $(MAKE) --no-print-directory LP_BUILD=1 BUILD_DIR=$(LP_DIR) SKY130_DIR=$(LP_DIR)_sky130 \
   VERIFY_DIR=build/verify_140_lp SIGNOFF_OUT=build/signoff/tde_140_lp_release LEVEL_SETTINGS=flow/levels/tde_140_lp.tcl \
   SDC_FUNC=constraints/tde_140_func.sdc
@@ -679,7 +555,7 @@ $(eval $(call release_targets,lp,LP_MAKE,tde_140_lp,LP_CHECKS,lp-source))
 
 # STAMP TARGETS
 $(BUILD_DIR)/stamps/floorplan: | $(NETLIST)
-ifneq ($(ECO_BUILD)$(COMPACT_BUILD)$(SPEED_BUILD)$(LP_BUILD),)
+ifdef LP_BUILD
 $(BUILD_DIR)/stamps/synth: | $(SOURCE)/designs/tde.json
 $(SKY130_DIR)/stamps/synth: | $(SOURCE)/designs/tde.json
 endif

@@ -1,11 +1,11 @@
 include = ["signoff/tde_compact.limits.toml", "signoff/tde.common.toml", "signoff/tde_compact.power.toml"]
 
 # DESIGN
-# Release 2.0 is the release 1.1 source, the frozen RTL and testbench with the patches of eco/eco1, laid out afresh.
+# Release 2.1 is the tree as it stands at 130 MHz.
 design = "$design_file"
 
 [vars]
-design_file = "build/tde_eco1/src/designs/tde.json"
+design_file = "designs/tde.json"
 func_sdc = "constraints/tde_func.sdc"
 
 [files]
