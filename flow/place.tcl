@@ -234,12 +234,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 
+# An SRAM's capture flops hang on the macro's leaf, so their clock runs late against the mean. A chain that starts or
+# ends on one makes it a port register of scan_in or scan_out, and the skew of the port registers then fails.
+proc capture_flop {inst} {
+  return [regexp {\.rdata\\?\[} [$inst getName]]
+}
+
 set chain 0
 foreach members $heads {
-  # No chain may end on the first stage of a synchronizer.
-  if {[regexp {\.stage1\M} [[lindex $members end] getName]]} {
-    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  set first 0
+  while {[capture_flop [lindex $members $first]]} {
+    incr first
   }
+  set members [concat [list [lindex $members $first]] [lreplace $members $first $first]]
+  # No chain may end on the first stage of a synchronizer.
+  set last [expr {[llength $members] - 1}]
+  while {[regexp {\.stage1\M} [[lindex $members $last] getName]] || [capture_flop [lindex $members $last]]} {
+    incr last -1
+  }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
   set previous [port_net "scan_in\[$chain\]"]
   foreach inst $members {
     if {$inst eq $lockup} {
