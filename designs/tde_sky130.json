@@ -69,12 +69,12 @@
       "+test=workload",
       "+test=linerate",
       "+test=backpressure",
-      "+test=cfgchange",
+      "+test=cfgchange,ring_poll",
       "+test=sync_loss",
-      "+test=main_reset",
-      "+test=ring_reset",
-      "+test=short_echo",
-      "+test=far_echo",
+      "+test=main_reset,ring_reset,ring_reset_read",
+      "+test=short_echo,far_echo",
+      "+test=std_headers,floor",
+      "+test=header_power",
       "+test=case_pn420_qam16",
       "+test=case_pn945_qam64",
       "+test=case_pn595_qam32"

@@ -37,14 +37,21 @@ failing scenario. The specification now carries the fixes:
 Testbench runs
 --------------
 
+The testbench holds seventeen tests, called parts below. The sign-off
+command allows a bench at most twelve runs, so a run names its parts in
+order with commas between them (``+test=cfgchange,ring_poll``). Every part
+can also run alone under its own name, and ``+test=cases`` runs the three
+case parts in turn.
+
 ==================  ==================================================================
-run                 what it shows
+part                what it shows
 ==================  ==================================================================
 workload            PN945 64QAM, four frames, input offered ahead, three-path channel;
                     prints ``FIGURE cycles_per_symbol``; feedthrough delay and data
-linerate            each header mode at 7.56 Msymbol/s: PN420 16QAM with an echo at
-                    lag 250, PN595 32QAM, PN945 4QAM with a pre-echo of 0.5 five
-                    symbols ahead; ``sym_in_ready`` never falls, occupancy below 5120
+linerate            each header mode at 7.56 Msymbol/s: PN420 16QAM with an echo of
+                    0.4+0.2j at lag 250, PN595 32QAM, PN945 4QAM with a pre-echo of
+                    0.5 five symbols ahead; ``sym_in_ready`` never falls, occupancy
+                    below 5120
 backpressure        random ``eq_out_ready``; nothing lost, reordered or changed while
                     held
 cfgchange           wrong header mode with no lock, right mode written out of lock,
@@ -64,15 +71,38 @@ far_echo            PN945 4QAM with an echo of 0.25 at 300 symbols, cancelled fr
                     adaptation, where the echo left in both estimate sets must read
                     zero, with loud symbols that saturate the output and points
                     pushed into the 32QAM corners
+std_headers         a power cycle in each header mode with its 16QAM word written
+                    during the main reset, then three frames at the full input rate
+                    on one path; lock from the first frame, the first body whole and
+                    the second up to symbol 1000
+header_power        PN595 4QAM and 16QAM, PN420 4QAM, PN945 4QAM and 64QAM in turn
+                    at the full input rate, with an echo of 0.35+0.25j at 20 symbols;
+                    lock in each new mode, every body out with right decisions
+floor               PN420 64QAM (``0x0301CF2C`` written during the main reset) from
+                    the first frame at the full input rate on one path; three bodies
+                    with no wrong decision, the first on an estimate without averaging
+ring_poll           PN945 64QAM at the line rate under status reads back to back from
+                    the first symbol, each sending the word in use again; lock seen
+                    by a read and bodies out; PN420 sent by the reads in a body, then
+                    PN945 sent again in acquisition must be taken and find frame 2
+ring_reset_read     ring reset in a PN945 body, then a read whose update comes before
+                    any shift; it must send no word, so the readback of a later read
+                    is the word in use and the next frame comes out
 case_pn420_qam16    bit-exact against the model, random ``eq_out_ready``
 case_pn945_qam64    bit-exact against the model
 case_pn595_qam32    bit-exact against the model
 ==================  ==================================================================
 
-Every run checks the power-up configuration ``0x0301CF2E`` over the ring and
-ends with a status readback. Outside the case runs the testbench compares
-each decision with the transmitted symbol and checks that the decision
-follows from the output value. A 32QAM output with both components at level
+The testbench builds each header from the recurrence and first bits of the
+DTMB standard and, at the start of each part, compares its first 64 bits
+with the standard's check values given in the specification (Header modes),
+so every part fails on a wrong sequence. Each header is sent at the chip
+amplitude of its own frame's header mode and constellation.
+
+Every part checks the power-up configuration ``0x0301CF2E`` over the ring
+and ends with a status readback. Outside the case parts the testbench
+compares each decision with the transmitted symbol and checks that the
+decision follows from the output value. A 32QAM output with both components at level
 5 or beyond and one of them saturated is left out of the second check,
 because the corner rule compares magnitudes that the 12-bit output no longer
 carries.
@@ -81,11 +111,77 @@ The shaped 32QAM symbols of ``far_echo`` start at body symbol 512, after the
 lags that the frame's own correlation reads. One in 32 points with one
 component at level 5 sends that component at level 40, and its output must
 be exactly 2047 or -2048. One in four of the others with a level-3 component
-sends it at 4.5, which must decide as 3 under the corner rule. The run fails
-if it sees no saturated output or no corner.
+sends it at 4.5, which must decide as 3 under the corner rule. The part
+fails if it sees no saturated output or no corner.
 
 The channels of ``short_echo`` and ``far_echo`` are scenarios of
 ``check_model.py`` (testbench group), with no wrong decision in any body.
+The echo of ``linerate`` at lag 250 lies where the threshold is six times
+``est_threshold`` (1,152 at the default). At its former gain of 0.25+0.1j the
+tap fell below that in 9% of 1,000 simulated frames without averaging, and
+the reference model gave wrong decisions in the first two bodies, so the
+gain was raised to 0.4+0.2j, whose tap stayed above 1,900 in all of them.
+The reference model run on this channel, on the channel of
+``header_power`` in each of its five pairs and on the single PN420 64QAM
+path of ``floor`` gives no wrong decision from the first body out and no tap
+away from a true path. The model's testbench group does not hold the
+``linerate`` channel.
+
+Runs and parts
+~~~~~~~~~~~~~~
+
+The design files list twelve runs:
+
+=============================================  =========  =========
+run (``+test=``)                               simulated  processor
+=============================================  =========  =========
+``workload``                                   2.32 ms    2.7 s
+``linerate``                                   4.41 ms    5.0 s
+``backpressure``                               3.36 ms    2.9 s
+``cfgchange,ring_poll``                        4.01 ms    4.1 s
+``sync_loss``                                  4.00 ms    3.6 s
+``main_reset,ring_reset,ring_reset_read``      5.70 ms    6.2 s
+``short_echo,far_echo``                        4.44 ms    5.1 s
+``std_headers,floor``                          4.61 ms    5.0 s
+``header_power``                               2.79 ms    3.4 s
+``case_pn420_qam16``                           5.03 ms    4.0 s
+``case_pn945_qam64``                           3.67 ms    3.3 s
+``case_pn595_qam32``                           3.67 ms    2.9 s
+all twelve                                     48.0 ms    48.2 s
+=============================================  =========  =========
+
+The processor times are from the sign-off command's bench check with four
+cores on a shared machine, and they grow with its load.
+
+Each part after the first in a run starts from a full power-up. Both
+resets fall together and the testbench's source, scoreboard, ring and
+polling state return to their start values, the two random generators
+included, so the part sends the same symbols as it does alone. Each part
+has its own watchdog, which stops only that part, so the parts after one
+that hangs still run. Every error line names its part, each part ends with
+a line of its bodies and errors, and a failing run names its failed parts
+in its last line.
+
+The three case parts would take 12.4 ms as one run, almost three times
+``linerate``, and the netlist runs and mutants would then wait on that one
+run. They keep a run each, and two other groups are made instead:
+``main_reset`` with the two ring-reset parts, and ``short_echo`` with
+``far_echo``.
+
+No part was shortened, because each one ends at the status read after the
+last body that it checks and sends no frame beyond the ones that its checks
+need. Grouping the parts saves no time either, so the twelve runs take as
+long as the seventeen did. That is above the 40 s that the sign-off command
+aims at, and on a busier machine the same runs took up to 61 s. The case
+parts take 12.4 ms of the simulated time. With ``eq_out_ready`` held high
+they would take 4.9 ms, so most of their time goes to the stalls of the
+random ``eq_out_ready``.
+
+Coverage, mutants and the netlist runs were not repeated after the
+grouping. Runs that hold one part behave as before to the cycle. Each later
+part gives the same bodies and status words as its own run did, with the
+ring clock at another phase to ``clk``, which moves its events by less
+than a ``clk`` cycle.
 
 Release 1.1
 -----------
@@ -151,6 +247,98 @@ testbench bear on this change:
   of both releases is measured with 7.7% more symbols than the line rate
   gives at 140 MHz.
 
+Standard headers
+----------------
+
+The next release sends the frame headers of the DTMB standard at the
+standard's power and mends the estimate scale, the thresholds by lag, the
+configuration that arrives in acquisition and the ring after a ring reset,
+as the specification gives them. The testbench follows them in three ways:
+
+* Header bits come from the standard's recurrence and first bits, with the
+  check of the first 64 bits described above, in place of the former
+  generator.
+* Each header is sent at the chip amplitude of its frame's header mode and
+  constellation (64 to 415) in place of 256.
+* The echo of ``linerate`` is raised to 0.4+0.2j, as described above.
+
+The testbench in the tree now holds the release 1.1 patch. Five tests are
+added, which brought the bench to seventeen runs. They are now parts of the
+twelve runs described above:
+
+* ``std_headers``, ``header_power`` and ``floor`` need the new sequences,
+  the amplitude of each pair in acquisition and in tracking, the estimate
+  scale that sets ``ACQ_MIN``, ``SYNC_MIN`` and the thresholds against it,
+  and the replica's amplitude, which the echo of ``header_power`` carries
+  into the first 20 body symbols.
+* ``ring_poll`` needs a word equal to ``cfg_pending`` to leave the search
+  alone, and a changed word in acquisition to be taken.
+* ``ring_reset_read`` needs an update before the first shift after a ring
+  reset to send nothing.
+
+Each new part fails on the release 1.1 RTL and passes on the new RTL:
+
+=================  ==========================================================  ================
+part               release 1.1 RTL                                             new RTL
+=================  ==========================================================  ================
+std_headers        ``body of frame 1 not at symbol 1000``, ``status shows no    pass, 2.92 ms
+                   tracking`` in each of the three modes
+header_power       ``body of frame 0 not at symbol 100``, then the watchdog     pass, 2.79 ms
+floor              ``frame 0 (PN420) never came out whole``, no tracking        pass, 1.69 ms
+ring_poll          ``no read of 103 showed tracking by source index 3789``      pass, 2.30 ms
+ring_reset_read    no lock, then ``configuration after the ring reset reads     pass, 1.85 ms
+                   00000000, expected 0301cf2e``
+=================  ==========================================================  ================
+
+The times are simulated, for the part alone. The failures were taken from
+the four runs that hold the new parts. In them ``cfgchange``,
+``main_reset`` and ``ring_reset`` end on their watchdogs, because the
+headers alone stop them, and the parts after them still run and fail as
+the table shows.
+
+On the release 1.1 RTL the first three fail through the headers alone, and
+so does every earlier part. A copy of the testbench that sends the release
+1.1 headers (the former sequences at 256) separates the other causes. With
+it, ``std_headers``, ``header_power``, ``floor`` and every earlier part other
+than the case parts pass on the release 1.1 RTL, while ``ring_poll`` and
+``ring_reset_read`` still fail on their own faults. Every read restarts the
+search, so no read shows tracking. The update after the ring reset sends a
+word of zeros, so the readback is 0, and frame 2 meets a change to PN420
+and never comes out. The other way round, the standard's sequences at a
+fixed 256 on the new RTL fail ``std_headers``, ``header_power``, ``floor``
+and ``linerate`` with wrong decisions or no lock. A copy with the former
+generator fails the header check of every part at its start (``PN420 header
+starts 80b8ef166c3ce15f, the standard gives b0a5e9fea1cf0d9a``).
+
+Coverage, mutants and the netlist runs were not repeated for this change.
+These weaknesses bear on it:
+
+* ``ring_poll`` shows that a changed word in acquisition is taken (readback
+  and status mode) and that frame 2 comes out, which a restart at the
+  stopped input gives at lag 412. A search that took the word without
+  restarting could still find frame 2 in a later trial, so the restart is
+  not shown at the ports. Only header-mode changes arrive in acquisition,
+  and a word that differs in another field or in the reserved bits alone
+  is not run (the model has both).
+* The seeding divides by the estimate, so a uniform error of the estimate
+  scale shows only through ``ACQ_MIN``, ``SYNC_MIN``, the thresholds and
+  the replica's amplitude. With one path the replica reaches only the ten
+  samples after the body, so ``std_headers`` and ``floor`` do not hold the
+  replica's amplitude.
+* Each threshold step lies at least 1.3 times above the largest floor that
+  one path leaves, so ``floor`` catches a factor one step too low only in a
+  frame whose floor passes the lower threshold, which is rare. PN595 64QAM,
+  whose lags of factor 7 carry the largest floor, is not run.
+* ``std_headers`` keeps only the first body of each mode whole and checks
+  the second up to symbol 1000, to stay shorter than ``linerate``.
+* ``std_headers``, ``header_power`` and ``floor`` rely on the first search
+  trial after a reset or a mode change finding the first header. The
+  specification leaves the time to acquire free, so a change of the
+  search's timing can fail them without a fault.
+* ``header_power`` stops the input at each header whose frame takes a new
+  word until the word has arrived, so no word reaches a frame at the full
+  input rate without that pause.
+
 Known gaps
 ----------
 
@@ -161,10 +349,10 @@ while writing them or by reasoning:
   three case runs. Elsewhere an error in the output value that does not flip
   a decision goes unseen.
 * No run targets ``avg_shift`` 0, extreme thresholds or
-  step sizes other than 0, 64QAM on PN420, a configuration arriving in the
-  exact cycle a header starts, or two ring updates while tracking. Output
-  saturation and the corner rule are reached only in ``far_echo``, with
-  adaptation off.
+  step sizes other than 0, a configuration arriving in the exact cycle a
+  header starts, or two ring updates in tracking before the first has been
+  sent. Output saturation and the corner rule are reached only in
+  ``far_echo``, with adaptation off.
 * ``main_reset`` and ``sync_loss`` re-acquire from wherever the search
   lands. A peak below lag ``P`` (about one search in fifty) would skip a
   frame by design and fail the run, so a timing change in the controller can
@@ -185,13 +373,16 @@ while writing them or by reasoning:
   checked: the channel changes there, and the next header's chips that reach
   them through the new pre-echo are outside what the frame's own estimate
   can cancel.
-* An echo below about 0.19 of the main path is never seeded at lags above
-  the clean range (PN420 above 93, PN945 above 227, every PN595 lag), and is
-  left to the adaptation. At 64QAM an echo of 0.15 there gives decision
-  errors in every body in the model.
+* An echo in a lag of factor 3 or more that lies below its threshold is
+  never seeded and is left to the adaptation, which at 64QAM cannot learn
+  it (specification, Channel estimation). No run has such an echo.
 * The acquisition search samples the stream. At the line rate a trial covers
   512 positions while about 990 symbols arrive, so lock took about five
   PN945 frames in a full-design simulation.
+* A part after the first in its run starts with the memories and the
+  registers without reset as the part before left them. The netlist runs
+  from random and all-ones starts therefore give such a start only to the
+  first part of each run.
 * Two mutants of the sign-off draw survive, because no port can show them:
 
   - ``u_rst_main`` stage 1 stuck at 1 releases the main domain one ``clk``
