@@ -28,7 +28,8 @@ port                 dir    width  edge  function
 ``eq_out_first``     out    1      E     first body symbol of a frame
 ``eq_out_ready``     in     1      E     demapper takes the symbol, lands in a register
 ``ft_in``            in     300    N     feedthrough in
-``ft_out``           out    300    S     ``ft_in`` two ``clk`` cycles later
+``ft_out``           out    300    S     ``ft_in`` two ``clk`` cycles later, also while ``rst_n``
+                                         is low (the stages have no reset)
 ``ring_sdi``         in     1      W     ring serial data in
 ``ring_shift``       in     1      W     shift the ring by one bit
 ``ring_update``      in     1      W     load the written configuration
@@ -78,7 +79,9 @@ Bodies leave in stream order, symbol 0 first with ``eq_out_first`` set.
 Inside a body a symbol leaves every 16 cycles while ``eq_out_ready`` is 1.
 While it is 0 the offered symbol and its data are held, and the equalizer
 pauses between slots. Headers, the bodies of frames that miss the sync
-check and frames received in acquisition do not leave.
+check and frames before the one that acquisition finds do not leave. When
+the peak that acquisition finds lies below lag ``P``, the body of that frame
+does not leave either, and the first body out is the next frame's.
 
 Register ring
 -------------
@@ -86,80 +89,112 @@ Register ring
 The ring is a 96-bit shift register ``sr`` on ``ring_clk``. Signals are
 sampled and ``ring_sdo`` launched on the rising edge.
 
-==========================  ====================================================
+==========================  ==================================================================
 at a rising edge with       effect
-==========================  ====================================================
-``ring_shift`` = 1          ``sr <= {ring_sdi, sr[95:1]}``; ``ring_sdo`` shows ``sr[0]``
-``ring_update`` = 1 alone   shadow ``<= sr[31:0]``, pending set;
-                            ``sr[63:32] <=`` readback, ``sr[95:64] <=`` status
+==========================  ==================================================================
+``ring_shift`` = 1          ``sr <= {ring_sdi, sr[95:1]}``. ``ring_sdo`` is a register that
+                            takes the outgoing ``sr[0]`` at each shift edge and holds it
+                            otherwise, so a block adds 97 stages to a chain
+``ring_update`` = 1 alone   ``sr[63:32] <=`` readback, ``sr[95:64] <=`` status; shadow
+                            ``<= sr[31:0]`` and pending set, except before the first accepted
+                            shift after a ring reset, when no configuration is sent. While
+                            ``rst_n`` is high a sent word reaches the main side's
+                            ``cfg_pending`` within 4 ``ring_clk`` and 6 ``clk`` cycles of the
+                            update edge
 both 1                      the shift alone
-==========================  ====================================================
+==========================  ==================================================================
 
 A write shifts 96 bits in, LSB first, so the first bit sent ends in
 ``sr[0]``, and then pulses ``ring_update``. A read pulses ``ring_update``
 (which writes ``sr[31:0]`` again) and shifts 96 bits out, ``sr[0]`` first,
 while the next word shifts in. The readback field is the main side's
 ``cfg_pending``, and both it and the status are the newest snapshots that
-have crossed to the ring domain, a few ``ring_clk`` cycles old.
+have crossed to the ring domain. They are at most 6 ``ring_clk`` and 3
+``clk`` cycles old at the update edge, provided ``ring_clk`` has run for the
+6 cycles before it. Resets at the ports lists the exceptions.
+
+``ring_clk`` may stop between accesses, once it has run for 4 cycles after
+the last update edge. The reload after a main reset, the default after both
+resets and the snapshots wait for it.
 
 Configuration, ``sr[31:0]``:
 
-=======  =================  =======  ========================================================================
+=======  =================  =======  ======================================================================
 bits     field              default  meaning
-=======  =================  =======  ========================================================================
+=======  =================  =======  ======================================================================
 1:0      ``header_mode``    2        0 PN420, 1 PN595, 2 PN945, 3 as PN945
 3:2      ``constellation``  3        0 4QAM, 1 16QAM, 2 32QAM, 3 64QAM
 6:4      ``avg_shift``      2        estimate averaging, 0 takes each frame alone
-10:7     ``mu_ff``          14       FFF step as a shift, 0 stops adaptation
-14:11    ``mu_fb``          9        FBF step as a shift, 0 stops adaptation
-17:15    ``max_miss``       3        misses before re-acquisition, 0 holds lock (from release 1.1; 0 as 1 in 1.0)
+10:7     ``mu_ff``          14       FFF step as a shift, 0 stops adaptation. Stable from 7 at 4QAM,
+                                     9 at 16QAM, 11 at 32QAM and 12 at 64QAM, up to 15
+14:11    ``mu_fb``          9        FBF step as a shift, 0 stops adaptation. Stable from 3 at 4QAM,
+                                     5 at 16QAM, 6 at 32QAM and 8 at 64QAM, up to 15
+17:15    ``max_miss``       3        misses before re-acquisition, 0 holds lock
 29:18    ``est_threshold``  192      least ``|h_I|+|h_Q|`` of a used tap
 31:30    reserved           0        write 0, read as written
-=======  =================  =======  ========================================================================
+=======  =================  =======  ======================================================================
 
 The default word is ``0x0301CF2E``.
 
+The stable ranges of the two steps were measured with the reference model
+on PN945 at 30 dB SNR, on a single path and two multipath channels, with at
+least four bodies on each. One shift below each range gave wrong decisions.
+Near the lower ends the slicer error is up to 6 dB above that with
+adaptation stopped, and 11 dB above it at 4QAM with ``mu_fb`` of 3 or 4.
+
 Status, ``sr[95:64]``:
 
-=======  ===================================================
+=======  =====================================================================================
 bits     field
-=======  ===================================================
+=======  =====================================================================================
 0        1 while tracking, 0 in acquisition
-2:1      header mode in use
-4:3      constellation of the last body started
+2:1      header mode in use (code 3 shows as 2)
+4:3      constellation of the last body started (0 until the first body after a main reset)
 7:5      miss count, saturating at 7
 15:8     bodies finished since the main reset, modulo 256
 28:16    largest frame-buffer occupancy since the main reset
 31:29    zero
-=======  ===================================================
+=======  =====================================================================================
 
 Resets at the ports
 -------------------
 
-==================================  ============================================================
+==================================  ===============================================================
 event                               seen at the ports
-==================================  ============================================================
+==================================  ===============================================================
 ``rst_n`` low                       ``sym_in_ready`` and ``eq_out_valid`` 0 at once; ring unaffected
 ``rst_n`` rises                     ``sym_in_ready`` rises once the held configuration has crossed
-                                    (about 10 ``ring_clk`` cycles, never before the third ``clk``
-                                    edge); a symbol offered in its first cycle is taken
+                                    (at most 10 ``ring_clk`` cycles, never before the third ``clk``
+                                    edge); a symbol offered in its first cycle is taken. The reload
+                                    needs ``ring_clk`` running and ``ring_rst_n`` high, and
+                                    ``sym_in_ready`` stays 0 until it arrives
 ``ring_rst_n`` low                  ``ring_sdo`` 0; ``clk`` domain and configuration in use unaffected
 ``ring_rst_n`` rises                ring inputs on the first two ``ring_clk`` edges are ignored;
                                     the third edge takes its shift or update
-both low                            held configuration set to ``0x0301CF2E``
-==================================  ============================================================
+both low                            held configuration set to ``0x0301CF2E`` at a ``ring_clk`` edge
+==================================  ===============================================================
 
 After a main reset the main side takes the held configuration again without
-any ring access, so the configuration in use survives a main reset. After a
-ring reset alone the readback and status fields read 0 until the next
-snapshot crosses.
+any ring access, so the configuration in use survives a main reset. Until
+the reload arrives, ``cfg_pending`` holds the default word.
+
+While ``rst_n`` is low, and until the first snapshot after its release has
+crossed, readback and status are free. They may show the state before the
+reset, tracking included.
+
+A ring reset alone keeps the configuration in use. An update before the
+first accepted shift sends nothing, so the read that follows the ring reset
+keeps it too. Readback and status read 0 until a snapshot has crossed, and
+in a read whose update edge is among the first 9 ``ring_clk`` edges after
+``ring_rst_n`` rises they may also show a snapshot taken before the ring
+reset ended.
 
 Where requests meet
 -------------------
 
-=================================================  ===========================================================
+=================================================  ==============================================================
 requests                                           outcome
-=================================================  ===========================================================
+=================================================  ==============================================================
 input write, body read, correlator read on one     write first, then body, then correlator; the loser repeats
 frame-buffer bank in one cycle                     next cycle. A reader never asks for a symbol not yet written
 two reads of one word                              each gets the stored word; order free
@@ -168,14 +203,21 @@ CONV writing a replica bank, BODY reading          always different banks; they 
 ``ring_update`` and ``ring_shift`` on one edge     the shift alone
 two ``ring_update`` before the first is sent       the newest shadow is sent; the older one is never sent
 ``ring_update`` while ``rst_n`` is low             held and sent once the main side leaves reset
+``ring_rst_n`` falling soon after ``ring_update``  if it falls before the word has reached ``cfg_pending`` (up to
+                                                   4 ``ring_clk`` and 6 ``clk`` cycles after the update edge), the
+                                                   update may be lost or applied only at the next main reset;
+                                                   write the word again after the ring reset
 configuration arriving in the cycle a header       applies from the next header start
 starts
 configuration with a new header mode               bodies in progress finish; acquisition in the new mode
                                                    starts at that header start
-configuration arriving in acquisition              applies at once, search restarts at the write pointer
+configuration arriving in acquisition              a word that differs from ``cfg_pending`` in any bit applies at
+                                                   once and restarts the search at the write pointer; an equal
+                                                   word (such as the one that every read sends back) changes
+                                                   nothing, and the search and its trial go on
 sync check in the cycle in which a new word is     the check uses the previous ``max_miss``; the new one applies
 loaded                                             from the next check
 non-zero ``max_miss`` written in lock hold         no re-acquisition at the write; the next miss re-acquires if
                                                    the count then reaches the new value
 ``eq_out_ready`` low during a body                 the body pauses between slots; no symbol is lost
-=================================================  ===========================================================
+=================================================  ==============================================================
