@@ -15,8 +15,8 @@ Reference model
 exact integer arithmetic: PN generators, transmitter, channel, frame sync,
 correlation with averaging, threshold, replica, body samples, seeding, the
 equalizer with its delayed LMS and the slicer. ``model/check_model.py``
-runs 43 channel, sync, configuration and testbench scenarios and fails on
-any wrong decision where none is expected. ``model/gen_cases.py`` writes
+runs 73 self-checks, a floor check and channel, sync, configuration and
+testbench scenarios, and fails on any wrong decision where none is expected. ``model/gen_cases.py`` writes
 the three bit-exact cases in ``tests/cases`` and ``--check`` compares them
 with the committed files.
 
@@ -57,7 +57,7 @@ backpressure        random ``eq_out_ready``; nothing lost, reordered or changed 
 cfgchange           wrong header mode with no lock, right mode written out of lock,
                     then PN420 16QAM to PN945 64QAM written at body symbol 2000
 sync_loss           one symbol dropped; missed frames are not output, the block
-                    re-acquires after ``max_miss`` misses; lock hold from release 1.1
+                    re-acquires after ``max_miss`` misses; lock hold with ``max_miss`` 0
 main_reset          two main resets in mid-body, configuration kept, two ring writes
                     during reset with the later one in force, first-cycle access
 ring_reset          ring reset in mid-traffic, edges one and two ignored, the third
@@ -183,161 +183,18 @@ part gives the same bodies and status words as its own run did, with the
 ring clock at another phase to ``clk``, which moves its events by less
 than a ``clk`` cycle.
 
-Release 1.1
------------
+Source and netlists
+-------------------
 
-Release 1.1 changes the testbench by a patch (``eco/eco1/tb.patch``) that
-make applies to a copy, and keeps the twelve runs. ``sync_loss`` gains lock
-hold at the full input rate: eight missed frames in a row with
-``max_miss`` 0 (tracking kept, the status count held at 7, the next frame
-out whole and the count cleared), two misses at the default ``max_miss`` 3
-without re-acquisition, and a held count of 7 that a write of 3 alone does
-not end and the next miss does. For each status read the input stops in a
-header and the bench waits 6,000 cycles, longer than any correlation in
-flight. ``cfgchange`` and ``main_reset`` run in lock hold, so a header-mode
-change and a main reset must still leave it. The model has a scenario of
-eight faded frames in lock hold.
-
-``make eco-bench-release`` runs the patched testbench on the release 1.0
-RTL, where ``sync_loss`` fails (tracking bit 0 and a count of 1 where 1 and
-7 are expected, then the watchdog) and the other eleven pass. On the
-patched RTL all twelve pass, coverage is 97.8% of lines and 96.1% of
-branches, and 28 of 30 mutants and 20 of 20 control mutants are caught
-(``runs/eco1.rst``).
-
-Release 2.0 is a new layout of the release 1.1 source, so it is verified
-with the release 1.1 testbench and checks, which are locked with it: the
-twelve runs on its RTL and on its synthesized and routed netlists in the
-sign-off run, the scan shift through its own 12 chains, the four-state run
-and equivalence of its routed netlist with the patched RTL
-(``runs/compact.rst``). No test changed, and this work looked for no new
-weakness of the testbench beyond the gaps below.
-
-Release 3.0 is the same source at 140 MHz, verified with the same locked
-testbench and checks on its own netlists and chains (``runs/speed.rst``).
-The sign-off command runs the twelve tests at the design file's 7.692 ns,
-which makes no difference to a test of cycles, and the power workload at
-7.143 ns. The testbench keeps the line rate in cycles (one symbol every
-17.2 cycles) at any period, so at 7.143 ns it offers 8.1 Msymbol/s, 7.7%
-above the line rate. The workload's activity, and with it release 3.0's
-power figure, is therefore a little pessimistic. The testbench was not
-changed for that, and no other weakness was found.
-
-Release 3.1 keeps the release 1.1 function and testbench, and changes only
-how the tap rings of the FBF and FFF lanes are stored (``changes/lp``). The
-model works by symbol, so it did not change. The locked testbench runs on
-the release 3.1 RTL and on its synthesized and routed netlists in the
-sign-off run, where all twelve pass on each, coverage is 97.8% of lines
-and 96.0% of branches, and 28 of 30 mutants and 20 of 20 control mutants
-are caught, with the same two survivors as before (``runs/low_power.rst``).
-The sky130 synthesis of the same source passes the twelve runs and
-equivalence with the RTL (``make lp-checks``). Three weaknesses of the
-testbench bear on this change:
-
-* No test reads a tap register. A fault that turns a tap store's ring by a
-  place shows only through the decisions, and only while the filter has an
-  echo to cancel. The equivalence of the routed netlist with the RTL covers
-  the netlist, but the RTL itself is held only by the case runs and by the
-  store's own assertion on its pointer.
-* The pointer of each store starts at the first place after a reset and is
-  never cleared by a configuration load or a frame loss. The seeding unit
-  loads every tap before a body reads one, so a stale pointer is harmless,
-  but no test starts a body without a seeding pass.
-* The workload runs at the line rate in cycles at any period, so the power
-  of both releases is measured with 7.7% more symbols than the line rate
-  gives at 140 MHz.
-
-Standard headers
-----------------
-
-The next release sends the frame headers of the DTMB standard at the
-standard's power and mends the estimate scale, the thresholds by lag, the
-configuration that arrives in acquisition and the ring after a ring reset,
-as the specification gives them. The testbench follows them in three ways:
-
-* Header bits come from the standard's recurrence and first bits, with the
-  check of the first 64 bits described above, in place of the former
-  generator.
-* Each header is sent at the chip amplitude of its frame's header mode and
-  constellation (64 to 415) in place of 256.
-* The echo of ``linerate`` is raised to 0.4+0.2j, as described above.
-
-The testbench in the tree now holds the release 1.1 patch. Five tests are
-added, which brought the bench to seventeen runs. They are now parts of the
-twelve runs described above:
-
-* ``std_headers``, ``header_power`` and ``floor`` need the new sequences,
-  the amplitude of each pair in acquisition and in tracking, the estimate
-  scale that sets ``ACQ_MIN``, ``SYNC_MIN`` and the thresholds against it,
-  and the replica's amplitude, which the echo of ``header_power`` carries
-  into the first 20 body symbols.
-* ``ring_poll`` needs a word equal to ``cfg_pending`` to leave the search
-  alone, and a changed word in acquisition to be taken.
-* ``ring_reset_read`` needs an update before the first shift after a ring
-  reset to send nothing.
-
-Each new part fails on the release 1.1 RTL and passes on the new RTL:
-
-=================  ==========================================================  ================
-part               release 1.1 RTL                                             new RTL
-=================  ==========================================================  ================
-std_headers        ``body of frame 1 not at symbol 1000``, ``status shows no    pass, 2.92 ms
-                   tracking`` in each of the three modes
-header_power       ``body of frame 0 not at symbol 100``, then the watchdog     pass, 2.79 ms
-floor              ``frame 0 (PN420) never came out whole``, no tracking        pass, 1.69 ms
-ring_poll          ``no read of 103 showed tracking by source index 3789``      pass, 2.30 ms
-ring_reset_read    no lock, then ``configuration after the ring reset reads     pass, 1.85 ms
-                   00000000, expected 0301cf2e``
-=================  ==========================================================  ================
-
-The times are simulated, for the part alone. The failures were taken from
-the four runs that hold the new parts. In them ``cfgchange``,
-``main_reset`` and ``ring_reset`` end on their watchdogs, because the
-headers alone stop them, and the parts after them still run and fail as
-the table shows.
-
-On the release 1.1 RTL the first three fail through the headers alone, and
-so does every earlier part. A copy of the testbench that sends the release
-1.1 headers (the former sequences at 256) separates the other causes. With
-it, ``std_headers``, ``header_power``, ``floor`` and every earlier part other
-than the case parts pass on the release 1.1 RTL, while ``ring_poll`` and
-``ring_reset_read`` still fail on their own faults. Every read restarts the
-search, so no read shows tracking. The update after the ring reset sends a
-word of zeros, so the readback is 0, and frame 2 meets a change to PN420
-and never comes out. The other way round, the standard's sequences at a
-fixed 256 on the new RTL fail ``std_headers``, ``header_power``, ``floor``
-and ``linerate`` with wrong decisions or no lock. A copy with the former
-generator fails the header check of every part at its start (``PN420 header
-starts 80b8ef166c3ce15f, the standard gives b0a5e9fea1cf0d9a``).
-
-Coverage, mutants and the netlist runs were not repeated for this change.
-These weaknesses bear on it:
-
-* ``ring_poll`` shows that a changed word in acquisition is taken (readback
-  and status mode) and that frame 2 comes out, which a restart at the
-  stopped input gives at lag 412. A search that took the word without
-  restarting could still find frame 2 in a later trial, so the restart is
-  not shown at the ports. Only header-mode changes arrive in acquisition,
-  and a word that differs in another field or in the reserved bits alone
-  is not run (the model has both).
-* The seeding divides by the estimate, so a uniform error of the estimate
-  scale shows only through ``ACQ_MIN``, ``SYNC_MIN``, the thresholds and
-  the replica's amplitude. With one path the replica reaches only the ten
-  samples after the body, so ``std_headers`` and ``floor`` do not hold the
-  replica's amplitude.
-* Each threshold step lies at least 1.3 times above the largest floor that
-  one path leaves, so ``floor`` catches a factor one step too low only in a
-  frame whose floor passes the lower threshold, which is rare. PN595 64QAM,
-  whose lags of factor 7 carry the largest floor, is not run.
-* ``std_headers`` keeps only the first body of each mode whole and checks
-  the second up to symbol 1000, to stay shorter than ``linerate``.
-* ``std_headers``, ``header_power`` and ``floor`` rely on the first search
-  trial after a reset or a mode change finding the first header. The
-  specification leaves the time to acquire free, so a change of the
-  search's timing can fail them without a fault.
-* ``header_power`` stops the input at each header whose frame takes a new
-  word until the word has arrived, so no word reaches a frame at the full
-  input rate without that pause.
+The tree holds the source of release 2.1, and release 3.2 adds the change
+set ``changes/lp``, which holds the tap rings of the FBF and FFF lanes in
+place. The testbench runs on both sources and on their synthesized and
+routed netlists in the sign-off runs, and the sky130 reference of each
+source passes the twelve runs and equivalence with its RTL (``make
+compact-checks``, ``make lp-checks``). The testbench keeps the line rate in
+cycles (one symbol every 17.2 cycles) at any period, so at the 7.143 ns of
+release 3.2 it offers 8.1 Msymbol/s, 7.7% above the line rate, and that
+release's power figure is a little pessimistic.
 
 Known gaps
 ----------
@@ -363,8 +220,8 @@ while writing them or by reasoning:
 * Lock hold is not tested with misses pending at a header-mode change, nor
   is a sync check in the same cycle as a configuration load. Re-acquisition
   at the third miss of ``max_miss`` 3 counted from 0 is not run (two misses
-  and a held count are). ``cfgchange`` and ``main_reset`` pass on release
-  1.0 too, since no frame misses in lock hold there. The last status read
+  and a held count are). ``cfgchange`` and ``main_reset`` would pass without
+  lock hold too, since no frame misses in lock hold there. The last status read
   of ``sync_loss`` relies on the stream ending too soon after frame 20 for
   another search trial.
 * ``scan_out`` is not checked by the testbench; the scan shift simulation
@@ -383,13 +240,49 @@ while writing them or by reasoning:
   registers without reset as the part before left them. The netlist runs
   from random and all-ones starts therefore give such a start only to the
   first part of each run.
-* Two mutants of the sign-off draw survive, because no port can show them:
+* No test reads a tap register. A fault that turns a tap store's ring by a
+  place shows only through the decisions, and only while the filter has an
+  echo to cancel. The equivalence of the routed netlist with the RTL covers
+  the netlist, but the RTL itself is held only by the case runs and by the
+  store's own assertion on its pointer.
+* The pointer of each store starts at the first place after a reset and is
+  never cleared by a configuration load or a frame loss. The seeding unit
+  loads every tap before a body reads one, so a stale pointer is harmless,
+  but no test starts a body without a seeding pass.
+* ``ring_poll`` shows that a changed word in acquisition is taken (readback
+  and status mode) and that frame 2 comes out, which a restart at the
+  stopped input gives at lag 412. A search that took the word without
+  restarting could still find frame 2 in a later trial, so the restart is
+  not shown at the ports. Only header-mode changes arrive in acquisition,
+  and a word that differs in another field or in the reserved bits alone
+  is not run (the model has both).
+* The seeding divides by the estimate, so a uniform error of the estimate
+  scale shows only through ``ACQ_MIN``, ``SYNC_MIN``, the thresholds and
+  the replica's amplitude. With one path the replica reaches only the ten
+  samples after the body, so ``std_headers`` and ``floor`` do not hold the
+  replica's amplitude.
+* Each threshold step lies at least 1.25 times above the largest floor that
+  one path leaves, so ``floor`` catches a factor one step too low only in a
+  frame whose floor passes the lower threshold, which is rare. PN595 64QAM,
+  whose lags of factor 7 carry the largest floor, is not run.
+* ``std_headers`` keeps only the first body of each mode whole and checks
+  the second up to symbol 1000, to stay shorter than ``linerate``.
+* ``std_headers``, ``header_power`` and ``floor`` rely on the first search
+  trial after a reset or a mode change finding the first header. The
+  specification leaves the time to acquire free, so a change of the
+  search's timing can fail them without a fault.
+* ``header_power`` stops the input at each header whose frame takes a new
+  word until the word has arrived, so no word reaches a frame at the full
+  input rate without that pause.
+* The mutants below survived the sign-off draw on the release 3.1 source,
+  because no port can show them. The draw on the present source is in the
+  run records.
 
   - ``u_rst_main`` stage 1 stuck at 1 releases the main domain one ``clk``
     edge early. No port shows main-domain state until the configuration
     reload has crossed from the ring, and that crossing is timed by
-    ``ring_clk``, for which the interface gives only "about 10 cycles". In
-    both releases of ``main_reset`` ``sym_in_ready`` rises on the same edge
+    ``ring_clk``, for which the interface gives only a bound of 10 cycles. In
+    ``main_reset`` ``sym_in_ready`` rises on the same edge
     with and without the mutant.
   - ``u_est_bank1`` with its read enable stuck at 1 only adds a
     write-through read to every write. A bank is written only while its set

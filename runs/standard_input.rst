@@ -1,0 +1,107 @@
+Standard headers, header power, correlation floor and ring reads
+================================================================
+
+Releases 2.1 and 3.2 mend five faults that lost or spoiled data on input
+that the DTMB standard (GB 20600-2006, frame header) and the interface
+specification allow. All five change the RTL, so both current grades were
+laid out again from the mended tree, and the sky130 reference was
+synthesized again from it.
+
+Faults and fixes
+----------------
+
+* **Header sequences.** The PN945 generator ran ``x^9 + x^4 + 1``, a
+  different m-sequence, and the PN420 and PN595 generators ran the right
+  polynomials in the wrong direction, so the standard's headers appeared in
+  reverse order. A standard signal never locked (largest PN945 peak 638
+  against ``ACQ_MIN`` 3072). The generators now run the standard's
+  recurrence from its first header bits, and the testbench checks the first
+  64 header bits of each mode against the standard's.
+* **Header power.** The chip amplitude was taken as 256 in every mode and
+  constellation. The standard sends the header at twice the body's power
+  (PN595 at the body's), so with the body at odd multiples of ``D`` the
+  amplitude runs from 64 (PN595, 4QAM) to 415 (PN420 and PN945, 64QAM). 4QAM
+  never locked, and 64QAM bodies had the seeded FFF gain off by 415/256. The
+  correlator now multiplies by ``G = round(2^28/(2LA))`` of the frame's mode
+  and constellation, so 4096 stands for 1.0 everywhere, and the convolution
+  scales each term by the frame's ``A``.
+* **Correlation floor.** The far-lag threshold of four times
+  ``est_threshold`` rested on a floor bound of 630 that body data and the
+  header's partial correlation exceed. We derived the floor again for the
+  standard's header power (specification, "Channel estimation") and now
+  step the factor from 1 to 7 with the lag, each step 1.3 times or more above
+  the largest floor tap of one path in a first frame.
+* **Ring reads in acquisition.** Every configuration word restarted the
+  search, so the word that each read sends back kept a polling user from
+  ever locking. Only a word that differs from the one in use restarts it
+  now.
+* **First read after a ring reset.** The update sent the cleared
+  ``sr[31:0]`` as configuration 0. An update before the first shift after a
+  ring reset now sends nothing.
+
+Tests
+-----
+
+Each fault has a part of a testbench run that fails on the release 3.1
+source and passes on the mended one. The lines are from the simulator on
+the old source.
+
+=====================  ===============  ==============================================================
+fault                  run (part)       failure on the old source
+=====================  ===============  ==============================================================
+header sequences       std_headers      ``body of frame 1 not at symbol 1000``, ``status shows no
+                                        tracking``, in all three modes
+header power           header_power     ``body of frame 0 not at symbol 100 by cycle 152036``, then the
+                                        watchdog
+correlation floor      std_headers      ``frame 0 (PN420) never came out whole``, ``status shows no
+                       (floor)          tracking``
+ring reads             cfgchange        ``no read of 103 showed tracking by source index 3789``
+                       (ring_poll)
+ring reset and read    ring_reset       ``configuration after the ring reset reads 00000000, expected
+                       (reset_read)     0301cf2e``
+=====================  ===============  ==============================================================
+
+The first three fail on the old source because it locks on no standard
+header. A copy of the testbench that sends the old headers at 256 passes
+them on the old source, and still fails the two ring parts on their own
+faults. The other way round, standard headers at a fixed 256 fail
+std_headers, header_power, the floor part and linerate on the mended source.
+
+The model's floor check (``python3 model/check_model.py --jobs 4``, 73
+checks passed) runs 200 first frames per header mode at 64QAM and 50 at each
+other constellation with one path of gain 1.0 and no noise, and its survey
+(``--survey --floor-frames 1000``) 1,000 first frames per row. No frame had
+a tap besides lag ``P``. The largest floor taps at 64QAM against their
+thresholds, over the survey's rows at phases 0, 20 and 45 degrees:
+
+=============  =========  =========  =========  =========  =========  ===========  ===========
+mode, 64QAM    f = 1      f = 2      f = 3      f = 4      f = 5      f = 6        f = 7
+=============  =========  =========  =========  =========  =========  ===========  ===========
+PN420          70 / 192              408 / 576  615 / 768  750 / 960  809 / 1,152
+PN595                                330 / 576  464 / 768  659 / 960  784 / 1,152  794 / 1,344
+PN945          93 / 192   209 / 384  322 / 576  551 / 768
+=============  =========  =========  =========  =========  =========  ===========  ===========
+
+The smallest margin is 1.25 (PN420, f = 4, main path at 45 degrees). The
+channel of the 320-tap case (echoes of 0.315 and 0.311 at lags 127 and 198,
+word 0x0301DEBC) gives no wrong decision in four bodies, where the four-times
+rule of release 3.1 seeded a floor tap.
+
+Limits
+------
+
+* A far echo below its threshold is not seeded, and at 64QAM an unseeded
+  echo of 0.06 to 0.11 or more gives wrong decisions in every body (model
+  survey). The gap runs from about 0.1 up to the threshold of the lag (0.14
+  to 0.33 at the default). PN595 64QAM with one echo of 0.23 at delay 150 or
+  230 gives about 2,500 wrong decisions a body. A body-free estimate for the far
+  lags would close it. Correlating the last period of a cyclic header
+  circularly, for example, takes every delay up to ``Lh - L`` without body
+  data. That changes the correlator's schedule and was not done.
+* A strong far echo also brings body data into the windows of the lags of
+  factor 1. With echoes of 0.3 the margin there falls to 1.14 (PN420) and
+  1.44 (PN945), and with the earlier factors an echo of 0.4 at delay 230
+  gave ghost taps at PN420 in 651 of 1,000 first frames.
+* The ``pn595_qam32`` case, whose echo of 0.15 at delay 70 lies below its
+  threshold, makes 6 wrong decisions over two bodies (2 before), since the
+  second body no longer learns that echo.
