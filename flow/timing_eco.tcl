@@ -28,6 +28,25 @@ foreach inst [$block getInsts] {
 }
 puts "ECO $fills fill cells taken out"
 
+# SPARE FLOPS
+# A spare flop named by the level turns in place, which keeps its footprint and moves its pins, and its tie net
+# loses its wires so that the route below lays them again.
+if {![info exists turned_spares]} {
+  set turned_spares {}
+}
+foreach name $turned_spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no spare flop $name"
+  }
+  lassign [$inst getLocation] x y
+  $inst setOrient [expr {[$inst getOrient] eq "MX" ? "R180" : "MX"}]
+  $inst setLocation $x $y
+  set net [[$inst findITerm D] getNet]
+  odb::dbWire_destroy [$net getWire]
+  puts "ECO $name turned to [$inst getOrient], [$net getName] to be routed again"
+}
+
 # REPAIR
 # Only paths under the margin change, so the repair touches a few nets of a routed block.
 global_route -start_incremental
