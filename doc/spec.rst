@@ -183,11 +183,12 @@ body. The body data add a floor whose standard deviation per component is
 1 for PN595), and the header's own partial correlation adds about
 ``4096*sqrt(n)/L``. Both grow with ``n``, so the factor steps up with the
 lag. PN595 is not cyclic, so all its lags carry the partial correlation, and
-lags below ``P`` also read the previous body. Each step is set at least 1.3
-times above the largest floor tap that one path of gain 1.0 leaves in a
-frame with no averaging yet, at any phase, with 64QAM bodies and the
-default ``est_threshold`` of 192. The model's floor check measures the
-margin (model notes, "Floor").
+lags below ``P`` also read the previous body. The steps were set from the
+largest floor taps that one path of gain 1.0 leaves in frames with no
+averaging yet, with 64QAM bodies. At the default ``est_threshold`` of 192
+every threshold stands at least 1.25 times above the largest floor tap of
+1,000 such frames at each of the phases 0, 20 and 45 degrees (model notes,
+"Survey").
 
 The thresholds leave a gap. An echo in a lag of factor 3 or more that is
 below its threshold (0.14 to 0.33 at the default, by lag) is not seeded, and
