@@ -12,7 +12,3 @@ set macro_clock_advance 0.5
 set advance_buffer_delay 0.12
 set advance_tolerance 0.05
 set advance_window {0.40 0.65}
-
-# PINS
-# The west and east pins stand where release 2.0's pin placer put them, so that the grade drops into its place.
-set pin_table flow/levels/tde_140_pins.txt

@@ -15,3 +15,8 @@ set placement_density 0.75
 # CLOCK TREE
 # The SRAM pin channels stay closed, so that repair leaves them to the capture flops, the SRAM ties and the wires.
 set open_pin_channels 0
+
+# PINS
+# The west and east pins stand where release 2.0's pin placer put them, so that a new netlist keeps the place that
+# the chip gave the block.
+set pin_table flow/levels/tde_140_pins.txt
