@@ -1,17 +1,56 @@
 Kailash-TDE integration notes
 =============================
 
-Release 3.1 and release 2.0 are the two current grades of the block, at
+Release 3.2 and release 2.1 are the two current grades of the block, at
 140 MHz and 130 MHz. Both are delivered as a routed layout of 2,818.08 x
 1,769.04 um with its lower-left corner at the origin, with the same pins,
 supply straps and feed points, so either drops into the same place in the
 chip. Signals use Metal1 to Metal5, the supply grid ends on TopMetal1, and
-TopMetal2 is left empty for the chip. Release 3.1 replaces release 3.0 at
-140 MHz, with the same ports, timing and views at less power. The next
-three sections describe releases 3.1, 3.0 and 2.0. The sections after
-them describe releases 1.0 (3,043.68 x 1,912.68 um) and 1.1, whose
-figures come from the release runs named in the README
-(``runs/release.rst``, ``runs/eco1.rst``) unless a line names another.
+TopMetal2 is left empty for the chip. They replace releases 3.1 and 2.0,
+whose outline, pins, straps and port budgets they keep. The sections after
+the next one describe releases 3.1, 3.0, 2.0, 1.0 (3,043.68 x 1,912.68 um)
+and 1.1 as they were delivered, built from commit 833aea5, with figures
+from the release runs named in the README unless a line names another.
+
+Releases 3.2 and 2.1
+--------------------
+
+The block now takes the frame headers of the DTMB standard (GB 20600-2006,
+frame header) at the standard's power. The synchronizer's gain control must
+put the body at odd multiples of 64 on I and Q for every constellation, as
+before, and scale the header with it, so that a PN420 or PN945 chip arrives
+at twice the body's mean power and a PN595 chip at the body's (a chip
+amplitude of 64 to 415, specification, "Numbers and conventions"). A chip
+that sent the former headers at 256 must send the standard's.
+
+Reading the ring no longer restarts the search: only a configuration that
+differs from the one in use does, so a chip may poll the status while the
+block acquires. A read after a ring reset sends no configuration
+(interface specification, "Register ring" and "Resets at the ports").
+
+The ports, pin positions, outline, macro rows, supply straps, feed points
+and port budgets are those of releases 3.1 and 2.0, and ``make check-dropin``
+holds release 3.2's routed layout to release 2.1's DEF. The views are built
+by ``make lp`` in ``build/tde_140_lp/views`` and by ``make compact`` in
+``build/tde_compact/views``, with the files and corners below, and ``make
+lp-checks`` and ``make compact-checks`` read them back. The netlists are
+synthesized and laid out anew, so cell and net names differ from the
+releases before.
+
+=======================================  ===========  ===========  ===========
+mean ``clk`` arrival at the port          slow         typical      fast
+registers, from the pin
+=======================================  ===========  ===========  ===========
+release 3.2                              1.99 ns      1.28 ns      0.88 ns
+release 2.1                              1.67 ns      1.10 ns      0.77 ns
+=======================================  ===========  ===========  ===========
+
+Port registers lie within 0.184 ns (release 3.2) and 0.120 ns (release
+2.1) of the mean arrival at the slow corner, and the port budgets count
+from the mean arrival, so the chip sees the budgets of the releases
+before. Power at the workload is 142.6 mW for release 3.2 and 166.5 mW
+for release 2.1, which the same feed points carry with at most 0.33% and
+0.47% of static drop.
 
 Release 3.1
 -----------
@@ -321,8 +360,8 @@ exactly these points (``signoff/tde.toml``).
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/tde/views`` from the
-routed database. Each timing model is written in a session with only its
+``make lp`` and ``make compact`` write the hand-off views of each grade
+into its build folder's ``views`` from the routed database. Each timing model is written in a session with only its
 own corner loaded, from the functional constraints without the ports'
 driving cell, which the model would otherwise count into every arc. The
 parasitics are extracted as sign-off extracts them: the flow's rules, with
@@ -360,14 +399,12 @@ SPEF, not with the models.
 Rebuilding
 ----------
 
-From a clean checkout with the installed tools, ``make views`` builds
-release 1.0 as above: synthesis of both kits, the layout flow to the GDS
-and the views, in about 8 minutes on 8 threads. ``make eco`` builds
-release 1.1 on it, ``make compact`` builds release 2.0 from the patched
-source in about as long again, ``make speed`` builds release 3.0 from
-the same source, and ``make lp`` builds release 3.1 from that source with
-its change set. ``make signoff`` builds all five and runs the sign-off
-command on every level and every check of our own on every layout.
+From a clean checkout with the installed tools, ``make compact`` builds
+release 2.1 (synthesis of both kits, the layout flow to the GDS and the
+views) and ``make lp`` builds release 3.2 from the tree with its change set,
+each in about ten minutes on 8 threads. ``make signoff`` builds both and
+runs the sign-off command on every level and every check of our own on
+both layouts. The releases before are built at commit 833aea5.
 
 Not checked
 -----------

@@ -274,17 +274,23 @@ while writing them or by reasoning:
 * ``header_power`` stops the input at each header whose frame takes a new
   word until the word has arrived, so no word reaches a frame at the full
   input rate without that pause.
-* The mutants below survived the sign-off draw on the release 3.1 source,
-  because no port can show them. The draw on the present source is in the
-  run records.
+* Five mutants of the sign-off draw on the release 3.2 source survive (27 of
+  30 and 18 of 20 caught, above the bars of 85% and 70%). No better test was
+  written for them:
 
   - ``u_rst_main`` stage 1 stuck at 1 releases the main domain one ``clk``
     edge early. No port shows main-domain state until the configuration
     reload has crossed from the ring, and that crossing is timed by
-    ``ring_clk``, for which the interface gives only a bound of 10 cycles. In
-    ``main_reset`` ``sym_in_ready`` rises on the same edge
-    with and without the mutant.
-  - ``u_est_bank1`` with its read enable stuck at 1 only adds a
-    write-through read to every write. A bank is written only while its set
-    is idle and read only while it is active, so a read always reloads the
-    macro output before any user takes it.
+    ``ring_clk``, for which the interface gives only a bound of 10 cycles.
+  - ``u_ring.status_copy`` without its reset keeps the last status through a
+    ring reset alone. The interface leaves readback and status free around
+    a ring reset, so no port may show it.
+  - ``u_est_bank1``'s write enable stuck at 0 or inverted in the logic of its
+    read data (two mutants) changes only what the wrapper returns while the
+    bank is written. A bank is written only while its set is idle and read
+    only while it is active, so no user takes that data.
+  - ``u_corr.s6_valid`` stuck at 1 in the peak update lets the peak take
+    the last pipeline stage while it holds no new lag. That stage still holds
+    the previous correlation's last lag, which can win only when that lag
+    beat every lag of the new correlation. No test makes a correlation whose
+    last lag outweighs the next one's peak.

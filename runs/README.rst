@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the IHP flow on the full design at 130 MHz, or at
-140 MHz for the release 3.0 and 3.1 rows. Slacks
+140 MHz for the release 3.0, 3.1 and 3.2 rows. Slacks
 are at the slow corner for setup and over all corners for hold, in
 nanoseconds. Overflow is the global route's count of tracks over capacity,
 and DRC counts the router's violations (and, in a whole sign-off run, the
@@ -53,6 +53,13 @@ release 3.1 clock tree              clock tree    +0.26     0        +0.10      
 release 3.1 routed, ECO             routed        +0.056    0        +0.13     0           0          79%                ``low_power.rst``
 release 3.1 whole sign-off          GDS           +0.145    0        +0.100    0           0 and 0    2.52 mm2, 79.2%    ``low_power.rst``
 make signoff, fresh clone, 3.1      GDS           +0.145    0        +0.100    0           0 and 0    2.52 mm2, 79.2%    ``low_power.rst``
+release 3.2 first layout, ECO       routed        +0.19     0        +0.11     0           0          81%                ``standard_input.rst``
+release 3.2 first layout, sign-off  routed        +0.160    0        +0.084                                          ``standard_input.rst``
+release 2.1 first layout, routed    routed        +0.14     0        +0.10     0           0          78%                ``standard_input.rst``
+release 2.1 chains, sign-off slack  routed        +0.053    0        +0.081                                          ``standard_input.rst``
+release 3.2 chains, first whole     GDS           +0.162    0        +0.099    0           0 and 0    2.59 mm2           ``standard_input.rst``
+release 2.1 whole sign-off          GDS           +0.053    0        +0.081    0           0 and 0    2.46 mm2           ``standard_input.rst``
+release 2.1 on release 2.0's pins   routed        +0.23     0        +0.11     0           0          78%                ``standard_input.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:

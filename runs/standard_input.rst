@@ -87,6 +87,74 @@ channel of the 320-tap case (echoes of 0.315 and 0.311 at lags 127 and 198,
 word 0x0301DEBC) gives no wrong decision in four bodies, where the four-times
 rule of release 3.1 seeded a floor tap.
 
+Layouts
+-------
+
+Both grades were laid out from the mended tree with the flows of releases
+2.0 and 3.1. Synthesis gives 122,350 cells for release 3.2 (release 3.1:
+117,221), and the new pipeline stages add about 230 flops. The first
+layouts routed with no overflow and no router violation, at +0.19 / +0.11
+ns (release 3.2, after its timing ECO) and +0.14 / +0.10 ns (release 2.1)
+in the flow's own report. The congestion maps of their first global route
+(``runs/tde_140_lp_congestion.png``, ``runs/tde_compact_congestion.png``)
+show 306 gcells over 85% for release 3.2, worst 105% of the horizontal and
+103% of the vertical tracks (release 3.1: 89 gcells, 110%), and 87 gcells
+for release 2.1, worst 96% and 97%. The route stage's own global route
+reported no overflow in either, and the detailed router closed both
+without a violation.
+
+Sign-off's clocks check then failed release 3.2 on port skew::
+
+    fail port_skew/func/slow_1p08V_125C/clk: 1.0198 ns (at most 0.5),
+      u_fbuf.u_fb_bank2.rdata[0]$_DFF_P_/CLK at 3.151, mean 2.131
+
+The serpentine order of the scan chains had put a capture flop of
+``u_fb_bank2`` at the head of chain 0, and a capture flop hangs on its
+macro's leaf, about 1 ns later than the mean arrival. As the first flop
+after ``scan_in[0]`` it counts as a port register. The chains now start on
+the first member that is not a capture flop and end on the last one that is
+neither a capture flop nor a synchronizer's first stage. Both grades then
+passed the clocks check, 16 of 16.
+
+Release 3.2's first whole run then passed 28 checks and failed one::
+
+    fail slow_1p08V_125C: 1 of 148070 loaded nets have no or partial
+      parasitics (unrouted or open?): spare_023_low
+
+The router counted no violation and the flow's own extraction joins every
+pin of that spare tie net, but sign-off's extraction of the routed DEF left
+the spare flop's ``D``, ``CLK`` and ``RESET_B`` apart from the rest, at the
+stacked vias over the flop's pins. Extracting the DEF as sign-off does
+reproduced it. Routing the net again alone gave the same pattern. Turning
+the flop in place (same footprint) and routing the net again gave a net
+that the same extraction reads whole, with no partial net left in the
+layout, so the timing ECO stage of release 3.2 now does that for the flop
+that the level settings name. Release 2.1's layout extracted whole, and its
+whole run gave SIGNOFF PASS with 29 checks (166.5 mW, +0.053 / +0.081 ns).
+
+The first ``make signoff`` then failed two of our own checks. The drop-in
+check found 84 pins of release 3.2 away from release 2.1's::
+
+    FAIL pin eq_out_dec[2] moved or changed: ('Metal3', 2817360, 736160,
+      2818080, 736360) in the reference, ('Metal3', 2817360, 737840, 2818080,
+      738040) in the layout
+
+Release 3.2 reads release 2.0's pin table, but release 2.1 let the pin
+placer place its pins again for the new netlist. The table now sits in
+release 2.1's level settings, which release 3.2's read, so both keep
+release 2.0's pins. Release 2.1 was laid out again (+0.23 ns in the flow's
+report), the check passes, and release 3.2's routed DEF is unchanged
+byte for byte. The sky130 timing estimate of release 3.2's reference
+netlist missed by 0.213 ns::
+
+    FAIL clk setup -0.213 ns, TNS -0.214 ns over 23802 endpoints
+
+on ``sym_in_valid`` (3.1 ns input delay) into the frame buffer's fill
+pointer, through a gate of fanout 27 that takes 2.1 ns. The RTL of that path
+is unchanged, and release 2.1's reference netlist meets it by 0.796 ns. The
+reference is synthesis only and the figure an estimate without wires, so it
+stands in ``signoff/pending`` (``timing_sky130_lp``) and was not fixed.
+
 Limits
 ------
 
