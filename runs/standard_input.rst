@@ -98,8 +98,8 @@ ns (release 3.2, after its timing ECO) and +0.14 / +0.10 ns (release 2.1)
 in the flow's own report. The congestion maps of their first global route
 (``runs/tde_140_lp_congestion.png``, ``runs/tde_compact_congestion.png``)
 show 306 gcells over 85% for release 3.2, worst 105% of the horizontal and
-103% of the vertical tracks (release 3.1: 89 gcells, 110%), and 87 gcells
-for release 2.1, worst 96% and 97%. The route stage's own global route
+103% of the vertical tracks (release 3.1: 89 gcells, 110%), and 61 gcells
+for release 2.1 on release 2.0's pins, worst 93% and 97%. The route stage's own global route
 reported no overflow in either, and the detailed router closed both
 without a violation.
 
