@@ -47,11 +47,11 @@ tde_compact,core_area_um2,4.75322e+06
 tde_compact,die_area_um2,4.9853e+06
 tde_compact,excepted_endpoints,5038
 tde_compact,exceptions,14
-tde_compact,hold_slack_ns,0.08093
+tde_compact,hold_slack_ns,0.068469
 tde_compact,max_delays_ns,32.692
 tde_compact,period_ns,7.692
 tde_compact,power_mw,166.51
-tde_compact,setup_slack_ns,0.053378
+tde_compact,setup_slack_ns,0.220467
 tde_compact,synth_cells,114245
 tde_compact,timed_endpoints,93272
 tde_compact,wire_length_um,7.06809e+06
