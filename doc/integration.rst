@@ -42,15 +42,15 @@ mean ``clk`` arrival at the port          slow         typical      fast
 registers, from the pin
 =======================================  ===========  ===========  ===========
 release 3.2                              1.99 ns      1.28 ns      0.88 ns
-release 2.1                              1.67 ns      1.10 ns      0.77 ns
+release 2.1                              1.63 ns      1.09 ns      0.77 ns
 =======================================  ===========  ===========  ===========
 
-Port registers lie within 0.184 ns (release 3.2) and 0.120 ns (release
+Port registers lie within 0.184 ns (release 3.2) and 0.136 ns (release
 2.1) of the mean arrival at the slow corner, and the port budgets count
 from the mean arrival, so the chip sees the budgets of the releases
-before. Power at the workload is 142.6 mW for release 3.2 and 166.5 mW
+before. Power at the workload is 142.6 mW for release 3.2 and 166.6 mW
 for release 2.1, which the same feed points carry with at most 0.33% and
-0.47% of static drop.
+0.46% of static drop.
 
 Release 3.1
 -----------

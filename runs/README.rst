@@ -54,12 +54,14 @@ release 3.1 routed, ECO             routed        +0.056    0        +0.13     0
 release 3.1 whole sign-off          GDS           +0.145    0        +0.100    0           0 and 0    2.52 mm2, 79.2%    ``low_power.rst``
 make signoff, fresh clone, 3.1      GDS           +0.145    0        +0.100    0           0 and 0    2.52 mm2, 79.2%    ``low_power.rst``
 release 3.2 first layout, ECO       routed        +0.19     0        +0.11     0           0          81%                ``standard_input.rst``
-release 3.2 first layout, sign-off  routed        +0.160    0        +0.084                                          ``standard_input.rst``
+release 3.2 first layout, sign-off  routed        +0.160    0        +0.084                                              ``standard_input.rst``
 release 2.1 first layout, routed    routed        +0.14     0        +0.10     0           0          78%                ``standard_input.rst``
-release 2.1 chains, sign-off slack  routed        +0.053    0        +0.081                                          ``standard_input.rst``
+release 2.1 chains, sign-off slack  routed        +0.053    0        +0.081                                              ``standard_input.rst``
 release 3.2 chains, first whole     GDS           +0.162    0        +0.099    0           0 and 0    2.59 mm2           ``standard_input.rst``
 release 2.1 whole sign-off          GDS           +0.053    0        +0.081    0           0 and 0    2.46 mm2           ``standard_input.rst``
 release 2.1 on release 2.0's pins   routed        +0.23     0        +0.11     0           0          78%                ``standard_input.rst``
+release 2.1, release run            GDS           +0.220    0        +0.068    0           0 and 0    2.46 mm2           ``standard_input.rst``
+release 3.2, release run            GDS           +0.162    0        +0.099    0           0 and 0    2.59 mm2           ``standard_input.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:

@@ -155,6 +155,48 @@ is unchanged, and release 2.1's reference netlist meets it by 0.796 ns. The
 reference is synthesis only and the figure an estimate without wires, so it
 stands in ``signoff/pending`` (``timing_sky130_lp``) and was not fixed.
 
+Sign-off
+--------
+
+``make signoff`` on the main checkout of 553ed33 ran from 20:20 to 22:04
+UTC and printed 37 verdict lines with 2 failed::
+
+    build-compact          PASS            routed DEF md5 02b0219e2b35bdf8ae40d4350f6697b1
+    build-lp               PASS            routed DEF md5 391535f01fc039bf3dee639a64bf0798
+    lp-timing-sky130       PASS (pending)  pending: timing_sky130_lp ...
+    signoff-sky130         FAIL            SIGNOFF FAIL tde_sky130 (not signed off): 6 passed; failed: record; ...
+    release-compact        FAIL            SIGNOFF FAIL tde_compact (not signed off): 29 passed; failed: record; ...
+    compact-check-current  PASS            CURRENT DENSITY PASSED
+    release-lp             PASS            SIGNOFF PASS tde_140_lp: 30 passed; ...
+    lp-check-current       PASS            CURRENT DENSITY PASSED
+
+Every own check passed on both layouts. Release 2.1's release run failed
+only ``fail setup_slack_ns: 0.22047, recorded as 0.053378``, since the pin
+table moved its worst path, and the reference's run only ``fail
+synth_cells: 93318, recorded as 89947``, since its source changed. Both
+records were renewed afterwards (``--only slack --record`` and a whole
+``--record`` run of the reference), and neither release run was repeated
+in this work.
+
+=====================================  =================  =================
+figure (release run)                   release 3.2        release 2.1
+=====================================  =================  =================
+power on the workload                  142.6 mW           166.6 mW
+setup, slow corner                     +0.162 ns          +0.220 ns
+hold, fast corner                      +0.099 ns          +0.068 ns
+port skew, slow corner                 0.184 ns           0.136 ns
+static drop, VDD and VSS               0.33%, 0.30%       0.32%, 0.46%
+current density, worst                 30.4%              34.6%
+insertion delay, mean and latest       2.04, 2.35 ns      1.62, 1.79 ns
+cells (buffers and ties aside)         117,610            109,960
+coverage, lines and branches           97.9%, 96.0%       97.9%, 96.1%
+mutants caught                         27 of 30, 18/20    27 of 30, 18/20
+=====================================  =================  =================
+
+Against release 3.1 (141.6 mW, +0.145 / +0.100 ns) and release 2.0 (170.0
+mW, +0.239 / +0.096 ns), the new stages cost little power, and release 3.2
+keeps more setup slack than release 3.1.
+
 Limits
 ------
 
