@@ -174,9 +174,10 @@ Every own check passed on both layouts. Release 2.1's release run failed
 only ``fail setup_slack_ns: 0.22047, recorded as 0.053378``, since the pin
 table moved its worst path, and the reference's run only ``fail
 synth_cells: 93318, recorded as 89947``, since its source changed. Both
-records were renewed afterwards (``--only slack --record`` and a whole
-``--record`` run of the reference), and neither release run was repeated
-in this work.
+records were renewed afterwards (``--only slack --record``, and a whole
+``--record`` run of the reference, which gave SIGNOFF OPEN with exactly the
+listed checks open). Release 2.1's release run was not repeated in this
+work.
 
 =====================================  =================  =================
 figure (release run)                   release 3.2        release 2.1
