@@ -276,7 +276,8 @@ while writing them or by reasoning:
   input rate without that pause.
 * Five mutants of the sign-off draw on the release 3.2 source survive (27 of
   30 and 18 of 20 caught, above the bars of 85% and 70%). No better test was
-  written for them:
+  written for them, because none changes what the interface lets a port
+  show:
 
   - ``u_rst_main`` stage 1 stuck at 1 releases the main domain one ``clk``
     edge early. No port shows main-domain state until the configuration
@@ -289,8 +290,15 @@ while writing them or by reasoning:
     read data (two mutants) changes only what the wrapper returns while the
     bank is written. A bank is written only while its set is idle and read
     only while it is active, so no user takes that data.
-  - ``u_corr.s6_valid`` stuck at 1 in the peak update lets the peak take
-    the last pipeline stage while it holds no new lag. That stage still holds
-    the previous correlation's last lag, which can win only when that lag
-    beat every lag of the new correlation. No test makes a correlation whose
-    last lag outweighs the next one's peak.
+  - ``u_corr.s6_valid`` stuck at 1 in the peak update changes no output.
+    The result pipeline loads on every ``clk`` edge, and a slot that holds
+    no lag enters it as zero (the lane sums are masked by ``final_lane``),
+    so stage 6 carries a magnitude of 0 whenever ``s6_valid`` is low. The
+    strict compare then keeps ``peak`` and ``peak_lag`` as they are. Only a
+    main reset shorter than six edges could leave old data in the stages,
+    and the controller reads the peak only after the next ``accept`` has
+    cleared it. A copy of the RTL with two checks added (the mutant's peak
+    update would differ, and an empty stage 6 holds a nonzero magnitude)
+    ran all twelve runs on the release 2.1 source, with about 6.6 million
+    empty stage-6 cycles, and neither check fired. The mutation check's own
+    proof did not decide it.

@@ -62,6 +62,7 @@ release 2.1 whole sign-off          GDS           +0.053    0        +0.081    0
 release 2.1 on release 2.0's pins   routed        +0.23     0        +0.11     0           0          78%                ``standard_input.rst``
 release 2.1, release run            GDS           +0.220    0        +0.068    0           0 and 0    2.46 mm2           ``standard_input.rst``
 release 3.2, release run            GDS           +0.162    0        +0.099    0           0 and 0    2.59 mm2           ``standard_input.rst``
+release 2.1, release run again      GDS           +0.220    0        +0.068    0           0 and 0    2.46 mm2           ``standard_input.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:

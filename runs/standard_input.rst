@@ -176,8 +176,15 @@ table moved its worst path, and the reference's run only ``fail
 synth_cells: 93318, recorded as 89947``, since its source changed. Both
 records were renewed afterwards (``--only slack --record``, and a whole
 ``--record`` run of the reference, which gave SIGNOFF OPEN with exactly the
-listed checks open). Release 2.1's release run was not repeated in this
-work.
+listed checks open). Release 2.1's release run on the renewed record
+(``make release-compact`` on 167196d, 22:58 to 23:39 UTC, alone on the
+machine) then passed::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tde_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its current density check on the currents of that run passed (Metal1 at
+34.6% of the DC limit, the worst layer).
 
 =====================================  =================  =================
 figure (release run)                   release 3.2        release 2.1
