@@ -68,16 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=linerate",
-      "+test=backpressure",
+      "+test=backpressure,settle_pn420",
       "+test=cfgchange,ring_poll",
       "+test=sync_loss",
       "+test=main_reset,ring_reset,ring_reset_read",
       "+test=short_echo,far_echo",
-      "+test=std_headers,floor",
+      "+test=std_headers,floor,floor_echo",
       "+test=header_power",
       "+test=case_pn420_qam16",
       "+test=case_pn945_qam64",
-      "+test=case_pn595_qam32"
+      "+test=case_pn595_qam32,settle_pn595"
     ],
     "timescale": "1ns/1ps"
   },
