@@ -2,6 +2,7 @@
   "top": "tde",
   "files": [
     "rtl/tde_pkg.sv",
+    "rtl/tde_partial_pkg.sv",
     "rtl/tde.sv",
     "rtl/tde_body_reader.sv",
     "rtl/tde_conv_lanes.sv",

@@ -104,6 +104,28 @@ def adaptation_scenarios():
     ]
 
 
+# From the third body on, the estimate has averaged two frames (depth 2).
+SETTLED_BODY = 2
+
+
+def echo_scenarios():
+    # Far echoes that bring body data into the near lags, checked from the first body out
+    near = [Scenario(f"PN420 64QAM, echo {delay} at {gain}, first body", 0, 3, ((0, 1.0), (delay, gain)),
+                     frames=3, skip=0, lead=600)
+            for delay, gain in ((218, -0.485 + 0.108j), (228, 0.420 - 0.245j), (203, 0.45j), (208, -0.42),
+                                (210, 0.47 + 0.05j), (234, -0.49j))]
+    # Echoes of about 0.2 in the far lags, checked from the third body on
+    far = [Scenario(f"{tde.header_mode(mode).name} 64QAM, echo {delay} at {gain}", mode, 3,
+                    ((0, 1.0), (delay, gain)), frames=5, skip=SETTLED_BODY, lead=600)
+           for mode, delay, gain in ((1, 164, 0.202), (1, 239, 0.213j), (1, 238, -0.242), (0, 194, -0.212j),
+                                     (0, 215, 0.255j))]
+    rng = np.random.default_rng(2027)
+    drawn = [Scenario(f"{mode.name} 64QAM, random echoes {index}", mode.code, 3, random_echoes(rng, mode.code, count),
+                      frames=5, skip=SETTLED_BODY, lead=600)
+             for mode in tde.HEADER_MODES for index, count in enumerate((1, 2, 2))]
+    return near + far + drawn
+
+
 def bench_scenarios():
     # channels of the top-level testbench, checked from the first body out
     return [
@@ -145,7 +167,7 @@ def survey_scenarios():
 
 
 GROUPS = (("channels", channel_scenarios), ("sync and configuration", sync_scenarios),
-          ("adaptation", adaptation_scenarios), ("testbench channels", bench_scenarios))
+          ("adaptation", adaptation_scenarios), ("echoes", echo_scenarios), ("testbench channels", bench_scenarios))
 SURVEY_GROUPS = (("survey", survey_scenarios),)
 
 # delays in the far lags, each searched up from FAR_GAINS[0]
@@ -346,10 +368,13 @@ def evaluate(scenario):
 # first 64 header bits, a[0] as the MSB
 HEADER_CHECK_VALUES = {"PN420": 0xB0A5E9FEA1CF0D9A, "PN595": 0x004934D7CC7C8EFC, "PN945": 0xFB946DFF3259AD7E}
 BODY_POWER = (2, 10, 20, 42)    # D^2 units
-THRESHOLD_EDGES = {"PN420": ((95, 1), (96, 3), (127, 3), (128, 4), (159, 4), (160, 5), (207, 5), (208, 6), (254, 6)),
-                   "PN595": ((0, 3), (111, 3), (112, 4), (159, 4), (160, 5), (223, 5), (224, 6), (415, 6),
-                             (416, 7), (511, 7)),
-                   "PN945": ((239, 1), (240, 2), (271, 2), (272, 3), (319, 3), (320, 4), (510, 4))}
+# (lag, half factor at depths 0 to 3) on each side of every step
+THRESHOLD_EDGES = {"PN420": ((0, (5, 4, 4, 3)), (95, (5, 4, 4, 3)), (96, (6, 4, 4, 3)), (128, (8, 6, 5, 4)),
+                             (160, (10, 8, 6, 5)), (192, (10, 8, 6, 5)), (224, (10, 9, 7, 5)), (254, (10, 9, 7, 5))),
+                   "PN595": ((0, (9, 7, 5, 4)), (159, (9, 7, 5, 4)), (160, (10, 8, 6, 5)), (240, (11, 9, 7, 5)),
+                             (320, (11, 9, 7, 6)), (415, (11, 9, 7, 6)), (416, (13, 9, 8, 6)), (511, (13, 9, 8, 6))),
+                   "PN945": ((0, (2, 2, 2, 2)), (239, (2, 2, 2, 2)), (240, (4, 3, 2, 2)), (272, (6, 4, 3, 3)),
+                             (320, (8, 5, 4, 4)), (416, (10, 7, 5, 4)), (510, (10, 7, 5, 4)))}
 
 
 def header_amplitude(mode, constellation):
@@ -359,6 +384,13 @@ def header_amplitude(mode, constellation):
 
 def estimate_gain(mode, constellation):
     return round(2 ** 28 / (2 * mode.corr_len * header_amplitude(mode, constellation)))
+
+
+def direct_partial(mode, m):
+    reference = [int(c) for c in tde.corr_sequence(mode)]
+    header = [int(c) for c in tde.header_chips(mode)]
+    return sum(reference[n] * header[mode.offset + m + n] for n in range(mode.corr_len)
+               if 0 <= mode.offset + m + n < mode.header_len)
 
 
 def self_checks():
@@ -388,8 +420,12 @@ def self_checks():
         checks.append((f"{mode.name} amplitude and gain", all(
             mode.amplitudes[c] == header_amplitude(mode, c) and mode.gains[c] == estimate_gain(mode, c)
             for c in range(4))))
-        checks.append((f"{mode.name} threshold classes", all(
-            mode.threshold_factor(lag) == factor for lag, factor in THRESHOLD_EDGES[mode.name])))
+        checks.append((f"{mode.name} threshold steps", all(
+            mode.half_factor(lag, depth) == factors[depth] for lag, factors in THRESHOLD_EDGES[mode.name]
+            for depth in range(tde.DEPTH_MAX + 1))))
+        partial = tde.partial_table(mode)
+        checks.append((f"{mode.name} header partial correlation", partial[tde.EST_TAPS - 1] == 0 and all(
+            partial[m + tde.EST_TAPS - 1] == direct_partial(mode, m) for m in (1, -1, 100, -100, 300, -300, 511, -511))))
 
     default = tde.Config.from_word(tde.DEFAULT_WORD)
     checks.append(("default word", default == tde.Config() and default.word() == tde.DEFAULT_WORD))
@@ -445,101 +481,127 @@ class FloorStudy:
     mode: int
     constellation: int
     paths: tuple = ((0, 1.0),)
-    frames: int = 200
+    streams: int = 200
     judged: bool = True
+    config: tuple = ()           # register fields changed from the default
 
 
-FLOOR_LEAD = 200      # body symbols ahead of the header, so acquisition locks in its first trial
-FLOOR_BODY = 600      # past the last symbol that the correlation reads
-FACTORS = (1, 2, 3, 4, 5, 6, 7)
+FLOOR_LEAD = 600      # a body ahead of the first header, which far paths read
+FLOOR_FRAMES = 5      # estimate depths 0, 1, 2 and 3 twice
+RANDOM_ECHOES = "random"
 
 
 @dataclass
 class FloorResult:
     study: FloorStudy
-    floors: dict = field(default_factory=dict)      # threshold factor to largest floor tap (L1)
-    lags: dict = field(default_factory=dict)        # and its lag
+    floors: dict = field(default_factory=dict)      # depth to (largest floor tap over its threshold, L1, lag)
     ghost_frames: int = 0
     lost_frames: int = 0
 
-    def margin(self, threshold):
-        return min((threshold * factor / floor for factor, floor in self.floors.items() if floor),
-                   default=None)
+    @property
+    def margin(self):
+        return min((1 / ratio for ratio, _, _ in self.floors.values() if ratio), default=None)
 
     @property
     def clean(self):
         return self.ghost_frames == 0 and self.lost_frames == 0
 
 
-def floor_studies(frames):
-    return [FloorStudy(f"{mode.name} {name}", mode.code, constellation,
-                       frames=frames if constellation == 3 else max(frames // 4, 50))
-            for mode in tde.HEADER_MODES for constellation, name in enumerate(tde.CONSTELLATION_NAMES)]
+def random_echoes(rng, mode, count):
+    """A main path at a random phase and echoes of 0.19 to 0.5 at random lags of the feedback span."""
+    main = cmath.exp(1j * rng.uniform(0, 2 * np.pi))
+    paths = [(0, complex(round(main.real, 3), round(main.imag, 3)))]
+    span = min(tde.header_mode(mode).window - tde.LAG_P, tde.FB_TAPS + 1)
+    while len(paths) <= count:
+        delay = int(rng.integers(1, span))
+        if all(abs(delay - other) > 2 for other, _ in paths):
+            gain = rng.uniform(0.19, 0.5) * cmath.exp(1j * rng.uniform(0, 2 * np.pi))
+            paths.append((delay, complex(round(gain.real, 3), round(gain.imag, 3))))
+    return tuple(paths)
 
 
-def floor_survey(frames):
-    echoes = {0: (40, 150), 1: (40, 200), 2: (100, 350)}    # one lag of the lowest factor, one far lag
-    strong = {0: (150, 230), 1: (200,), 2: (350,)}
+def floor_studies(streams):
+    studies = [FloorStudy(f"{mode.name} {name}, one path", mode.code, constellation,
+                          streams=streams if constellation == 3 else max(streams // 4, 10))
+               for mode in tde.HEADER_MODES for constellation, name in enumerate(tde.CONSTELLATION_NAMES)]
+    studies += [FloorStudy(f"{mode.name} 64QAM, random echoes, {count}", mode.code, 3, RANDOM_ECHOES + str(count),
+                           streams=streams)
+                for mode in tde.HEADER_MODES for count in (1, 2)]
+    studies += [FloorStudy(f"{mode.name} 64QAM, random echoes, 2, avg_shift {shift}", mode.code, 3,
+                           RANDOM_ECHOES + "2", streams=streams // 2, config=(("avg_shift", shift),))
+                for mode in tde.HEADER_MODES for shift in (0, 1, 3)]
+    return studies
+
+
+def floor_survey(streams):
     studies = []
     for mode in tde.HEADER_MODES:
         for degrees in (0, 20, 45):
             studies.append(FloorStudy(f"{mode.name} 64QAM, main path at {degrees} deg", mode.code, 3,
-                                      ((0, cmath.exp(1j * np.radians(degrees))),), frames, judged=False))
-        near, far = echoes[mode.code]
-        studies.append(FloorStudy(f"{mode.name} 64QAM, echoes {near} and {far} at 0.3", mode.code, 3,
-                                  ((0, 1.0), (near, 0.3), (far, 0.3)), frames, judged=False))
-        studies += [FloorStudy(f"{mode.name} 64QAM, echo {delay} at 0.4", mode.code, 3, ((0, 1.0), (delay, 0.4)),
-                               frames, judged=False) for delay in strong[mode.code]]
+                                      ((0, cmath.exp(1j * np.radians(degrees))),), streams, judged=False))
     return studies
+
+
+class EstimateReceiver(tde.Receiver):
+    """The receiver up to the seeding, for the floor check."""
+
+    def equalize(self, u_i, u_q, fff, fbf, config):
+        return [], None
 
 
 def evaluate_floor(study):
     mode = tde.header_mode(study.mode)
     config = tde.Config.from_word(tde.DEFAULT_WORD).changed(header_mode=study.mode,
-                                                            constellation=study.constellation)
-    true_lags = {tde.LAG_P + delay for delay, _ in study.paths}
-    factors = tde.threshold_factors(mode)[:mode.window]
+                                                            constellation=study.constellation, **dict(study.config))
     result = FloorResult(study)
-    for frame in range(study.frames):
-        tx = tde.transmit(study.mode, [study.constellation], zlib.crc32(f"{study.name} {frame}".encode()),
-                          FLOOR_LEAD)
-        r_i, r_q = tde.channel(tx.i, tx.q, study.paths)
-        end = FLOOR_LEAD + mode.header_len + FLOOR_BODY
-        receiver = tde.Receiver(config)
+    rng = np.random.default_rng(zlib.crc32(study.name.encode()))
+    for stream in range(study.streams):
+        if isinstance(study.paths, str):
+            paths = random_echoes(rng, study.mode, int(study.paths[len(RANDOM_ECHOES):]))
+        else:
+            paths = study.paths
+        true_lags = {tde.LAG_P + delay for delay, _ in paths}
+        tx = tde.transmit(study.mode, [study.constellation] * (FLOOR_FRAMES + 1),
+                          zlib.crc32(f"{study.name} {stream}".encode()), FLOOR_LEAD)
+        r_i, r_q = tde.channel(tx.i, tx.q, paths)
+        end = tx.header_starts[FLOOR_FRAMES] + 40
+        receiver = EstimateReceiver(config)
         receiver.run(r_i[:end], r_q[:end])
-        if not receiver.frames or receiver.frames[0].header_start != FLOOR_LEAD or not receiver.frames[0].hit:
+        records = [record for record in receiver.frames if record.hit]
+        if len(records) < FLOOR_FRAMES or records[0].header_start != FLOOR_LEAD:
             result.lost_frames += 1
             continue
 
-        record = receiver.frames[0]
-        level = np.abs(record.average[0][:mode.window]) + np.abs(record.average[1][:mode.window])
-        hq_i, hq_q = record.estimate
-        used = set(int(lag) for lag in np.nonzero((hq_i != 0) | (hq_q != 0))[0])
-        if used - true_lags or tde.LAG_P not in used:
-            result.ghost_frames += 1
-        for factor in FACTORS:
-            lags = [lag for lag in np.nonzero(factors == factor)[0] if lag not in true_lags]
-            if not lags:
-                continue
-            lag = lags[int(np.argmax(level[lags]))]
-            if int(level[lag]) > result.floors.get(factor, -1):
-                result.floors[factor] = int(level[lag])
-                result.lags[factor] = int(lag)
+        for record in records[:FLOOR_FRAMES]:
+            limits = (config.est_threshold * tde.half_factors(mode, record.depth)) >> 1
+            level = np.abs(record.average[0]) + np.abs(record.average[1])
+            floor = np.array([lag not in true_lags for lag in range(mode.window)])
+            ratio = np.where(floor, level[:mode.window] / limits[:mode.window], 0)
+            lag = int(np.argmax(ratio))
+            if ratio[lag] > result.floors.get(record.depth, (-1,))[0]:
+                result.floors[record.depth] = (float(ratio[lag]), int(level[lag]), lag)
+            hq_i, hq_q = record.estimate
+            used = set(int(tap) for tap in np.nonzero((hq_i != 0) | (hq_q != 0))[0])
+            if used - true_lags or tde.LAG_P not in used:
+                result.ghost_frames += 1
     return result
 
 
 def header_floor(mode):
-    # The header alone, with silence around it, gives the part of the floor that averaging keeps.
+    # The header alone, with silence around it, gives the part of the floor that the correction removes.
     constellation = 3
-    stream = np.zeros(FLOOR_LEAD + mode.header_len + FLOOR_BODY, dtype=np.int64)
+    stream = np.zeros(FLOOR_LEAD + mode.header_len + 600, dtype=np.int64)
     stream[FLOOR_LEAD:FLOOR_LEAD + mode.header_len] = tde.header_chips(mode) * mode.amplitudes[constellation]
     receiver = tde.Receiver()
     receiver.r_i, receiver.r_q = stream, stream.copy()
     h_i, h_q = receiver.correlate(FLOOR_LEAD + mode.offset - tde.LAG_P, mode, constellation)
     level = (np.abs(h_i) + np.abs(h_q))[:mode.window]
     level[tde.LAG_P] = 0
-    factors = tde.threshold_factors(mode)[:mode.window]
-    return {factor: int(level[factors == factor].max()) for factor in FACTORS if np.any(factors == factor)}
+    slots = tde.Receiver.strongest_taps(h_i, h_q, mode)
+    floor_i, floor_q = tde.Receiver.header_floor(slots, mode)
+    corrected = (np.abs(h_i - floor_i) + np.abs(h_q - floor_q))[:mode.window]
+    corrected[tde.LAG_P] = 0
+    return int(level.max()), int(level.argmax()), int(corrected.max())
 
 
 # REPORT
@@ -555,18 +617,19 @@ def print_table(header, rows):
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
 
 
-def floor_rows(results, threshold):
+def floor_rows(results, depths):
     rows = []
     for r in results:
         cells = []
-        for factor in FACTORS:
-            if factor in r.floors:
-                cells.append(f"{r.floors[factor]} at {r.lags[factor]} / {threshold * factor}")
+        for depth in depths:
+            if depth in r.floors:
+                ratio, level, lag = r.floors[depth]
+                cells.append(f"{level} at {lag} / {round(level / ratio)}")
             else:
                 cells.append("-")
-        margin = r.margin(threshold)
+        margin = r.margin
         verdict = ("pass" if r.clean else "FAIL") if r.study.judged else "-"
-        rows.append((r.study.name, str(r.study.frames - r.lost_frames), *cells,
+        rows.append((r.study.name, str(r.study.streams - r.lost_frames), *cells,
                      "-" if margin is None else f"{margin:.2f}", str(r.ghost_frames), verdict))
     return rows
 
@@ -575,8 +638,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="run scenarios whose name contains one of these")
     parser.add_argument("--jobs", type=int, default=min(15, os.cpu_count() or 1))
-    parser.add_argument("--floor-frames", type=int, default=200,
-                        help="first frames per header mode at 64QAM in the floor check")
+    parser.add_argument("--floor-streams", type=int, default=200,
+                        help="streams of five frames per header mode and channel at 64QAM in the floor check")
     parser.add_argument("--survey", action="store_true",
                         help="also measure the floor on phases and echoes, the survey channels and far echoes")
     args = parser.parse_args()
@@ -592,7 +655,7 @@ def main():
     groups = [(title, [scenario for scenario in make() if wanted(scenario.name)])
               for title, make in GROUPS + (SURVEY_GROUPS if args.survey else ())]
     groups = [(title, scenarios) for title, scenarios in groups if scenarios]
-    studies = [study for study in floor_studies(args.floor_frames) + (floor_survey(args.floor_frames)
+    studies = [study for study in floor_studies(args.floor_streams) + (floor_survey(args.floor_streams)
                if args.survey else []) if wanted(study.name)]
     far_tasks = [(code, delay) for code, delays in FAR_DELAYS.items() for delay in delays] if args.survey else []
     if not groups and not studies:
@@ -615,15 +678,14 @@ def main():
     if rows:
         print_table(header, rows)
 
-    threshold = tde.Config.from_word(tde.DEFAULT_WORD).est_threshold
     if floors:
-        print_table(("first frame after acquisition", "frames",
-                     *[f"f = {factor} floor at lag / threshold" if factor == 1 else f"f = {factor}" for factor in FACTORS],
-                     "margin", "ghost frames", "result"), floor_rows(floors, threshold))
+        depths = range(tde.DEPTH_MAX + 1)
+        print_table(("floor, frames 1 to 5 after acquisition", "streams",
+                     *[f"depth {depth}: floor at lag / threshold" for depth in depths],
+                     "margin", "ghost frames", "result"), floor_rows(floors, depths))
     if args.survey:
-        floors_alone = [(mode.name, header_floor(mode)) for mode in tde.HEADER_MODES]
-        print_table(("header alone, 64QAM", *[f"f = {factor}" for factor in FACTORS]),
-                    [(name, *[str(floor.get(factor, "-")) for factor in FACTORS]) for name, floor in floors_alone])
+        print_table(("header alone, 64QAM", "largest floor tap", "at lag", "after the correction"),
+                    [(mode.name, *[str(value) for value in header_floor(mode)]) for mode in tde.HEADER_MODES])
     if far:
         print_table(("far echo, 64QAM, first body", "delay", "lag", "smallest gain with errors", "errors"),
                     [(tde.header_mode(code).name, str(delay), str(delay + tde.LAG_P),

@@ -15,6 +15,9 @@ SYNC_MIN = 2048
 ACQ_MIN = 3072
 FB_DEPTH = 5120
 EST_TAPS = 512
+SLOTS = 4          # strongest taps kept per estimate set
+DEPTH_MAX = 3
+FRAMES_MAX = 15   # averaged frames counted per estimate set
 FFF_TAPS = 32
 REPLICA_TAIL = 512
 HEAD_LEN = LAG_P + CURSOR_C
@@ -92,7 +95,8 @@ class HeaderMode:
     corr_len: int
     offset: int
     window: int
-    factor_steps: tuple  # (first lag, factor of est_threshold) for each step of the threshold
+    factor_lags: tuple   # first lag of each step of the threshold
+    half_factors: tuple  # by estimate depth, threshold over est_threshold / 2 for each step
     amplitudes: tuple    # A by constellation
     gains: tuple         # G by constellation
 
@@ -108,24 +112,33 @@ class HeaderMode:
     def frame_len(self):
         return self.header_len + NB
 
-    def threshold_factor(self, lag):
-        factor = self.factor_steps[0][1]
-        for first, step_factor in self.factor_steps:
-            if lag >= first:
-                factor = step_factor
-        return factor
+    def half_factor(self, lag, depth):
+        step = sum(1 for first in self.factor_lags if lag >= first) - 1
+        return self.half_factors[depth][step]
 
 
 HEADER_MODES = (
     HeaderMode(0, "PN420", (1, 5, 6, 8), (1, 0, 1, 1, 0, 0, 0, 0), 420, 255, 82, 255,
-               ((0, 1), (96, 3), (128, 4), (160, 5), (208, 6)),
+               (0, 96, 128, 160, 192, 224),
+               ((5, 6, 8, 10, 10, 10),
+                (4, 4, 6, 8, 8, 9),
+                (4, 4, 5, 6, 6, 7),
+                (3, 3, 4, 5, 5, 5)),
                (91, 202, 286, 415), (5784, 2606, 1840, 1268)),
     # A PN595 window holds half a period, so no lag is free of the floor.
     HeaderMode(1, "PN595", (3, 10), (0, 0, 0, 0, 0, 0, 0, 0, 0, 1), 595, 511, 0, 512,
-               ((0, 3), (112, 4), (160, 5), (224, 6), (416, 7)),
+               (0, 160, 240, 320, 416),
+               ((9, 10, 11, 11, 13),
+                (7, 8, 9, 9, 9),
+                (5, 6, 7, 7, 8),
+                (4, 5, 5, 6, 6)),
                (64, 143, 202, 293), (4104, 1837, 1300, 896)),
     HeaderMode(2, "PN945", (2, 7, 8, 9), (1, 1, 1, 1, 1, 0, 1, 1, 1), 945, 511, 217, 511,
-               ((0, 1), (240, 2), (272, 3), (320, 4)),
+               (0, 240, 272, 320, 416),
+               ((2, 4, 6, 8, 10),
+                (2, 3, 4, 5, 7),
+                (2, 2, 3, 4, 5),
+                (2, 2, 3, 4, 4)),
                (91, 202, 286, 415), (2886, 1300, 918, 633)),
 )
 
@@ -186,10 +199,38 @@ def corr_sequence(mode):
     return _chip_cache[key]
 
 
-def threshold_factors(mode):
-    key = ("factors", mode.code)
+def half_factors(mode, depth):
+    key = ("factors", mode.code, depth)
     if key not in _chip_cache:
-        _chip_cache[key] = np.array([mode.threshold_factor(lag) for lag in range(EST_TAPS)], dtype=np.int64)
+        _chip_cache[key] = np.array([mode.half_factor(lag, depth) for lag in range(EST_TAPS)], dtype=np.int64)
+    return _chip_cache[key]
+
+
+def estimate_depth(averaged, avg_shift):
+    """The floor of the body data falls with the weight of the first frame, (1 - 2^-avg_shift)
+    per frame, so a longer average takes more frames for each step of the threshold."""
+    if avg_shift == 0:
+        return 0
+    return min(averaged >> max(avg_shift - 2, 0), DEPTH_MAX)
+
+
+def partial_table(mode):
+    """P(m) at index m + 511: the header's correlation with the reference at a path offset m,
+    over the part of the window that the header fills, and 0 at m = 0."""
+    key = ("partial", mode.code)
+    if key not in _chip_cache:
+        reference = corr_sequence(mode)
+        header = header_chips(mode)
+        table = np.zeros(2 * EST_TAPS - 1, dtype=np.int64)
+        for m in range(-(EST_TAPS - 1), EST_TAPS):
+            if m == 0:
+                continue
+            first = max(0, -(mode.offset + m))
+            last = min(mode.corr_len, mode.header_len - mode.offset - m)
+            if last > first:
+                start = mode.offset + m
+                table[m + EST_TAPS - 1] = int(reference[first:last] @ header[start + first:start + last])
+        _chip_cache[key] = table
     return _chip_cache[key]
 
 
@@ -327,6 +368,7 @@ class FrameRecord:
     peak: int
     peak_lag: int
     average: tuple = None        # estimate set before the threshold, I and Q
+    depth: int = 0               # threshold depth of that set
     estimate: tuple = None       # hq, I and Q
     reciprocal: tuple = None     # g, I and Q
     levels: np.ndarray = None    # decisions, (NB, 2)
@@ -384,10 +426,38 @@ class Receiver:
         return int(l1[lag]), lag
 
     @staticmethod
-    def threshold(est_i, est_q, mode, est_threshold):
-        limit = est_threshold * threshold_factors(mode)
+    def threshold(est_i, est_q, mode, est_threshold, depth):
+        limit = (est_threshold * half_factors(mode, depth)) >> 1
         used = (np.abs(est_i) + np.abs(est_q)) >= limit
         return np.where(used, est_i, 0), np.where(used, est_q, 0)
+
+    # FLOOR CORRECTION
+    @staticmethod
+    def strongest_taps(est_i, est_q, mode):
+        """Four slots, filled in lag order: a tap replaces the weakest slot (the lowest slot
+        on a tie) when its L1 norm is larger."""
+        magnitudes = [0] * SLOTS
+        slots = [(0, 0, 0)] * SLOTS
+        l1 = np.abs(est_i) + np.abs(est_q)
+        for lag in np.nonzero(l1[:mode.window])[0]:
+            weakest = min(range(SLOTS), key=lambda n: (magnitudes[n], n))
+            if l1[lag] > magnitudes[weakest]:
+                magnitudes[weakest] = int(l1[lag])
+                slots[weakest] = (int(lag), int(est_i[lag]), int(est_q[lag]))
+        return slots
+
+    @staticmethod
+    def header_floor(slots, mode):
+        table = partial_table(mode)
+        shift = 8 if mode.corr_len == 255 else 9
+        lags = np.arange(mode.window)
+        floor_i = np.zeros(EST_TAPS, dtype=np.int64)
+        floor_q = np.zeros(EST_TAPS, dtype=np.int64)
+        for lag, value_i, value_q in slots:
+            partial = table[lags - lag + EST_TAPS - 1]
+            floor_i[:mode.window] += (value_i * partial) >> shift
+            floor_q[:mode.window] += (value_q * partial) >> shift
+        return floor_i, floor_q
 
     # REPLICA
     @staticmethod
@@ -538,6 +608,9 @@ class Receiver:
         sets_i = [np.zeros(EST_TAPS, dtype=np.int64) for _ in range(2)]
         sets_q = [np.zeros(EST_TAPS, dtype=np.int64) for _ in range(2)]
         valid = [False, False]
+        averaged = [0, 0]
+        depth = [0, 0]
+        slots = [[], []]
         active = 0
         tracking = False
         search_base = 0
@@ -637,19 +710,28 @@ class Receiver:
 
             idle = 1 - active
             if valid[active]:
+                floor_i, floor_q = self.header_floor(slots[active], mode)
+                corrected_i = sat_array(h_i - floor_i, 16)
+                corrected_q = sat_array(h_q - floor_q, 16)
                 shift = record_config.avg_shift
-                sets_i[idle] = sets_i[active] + ((h_i - sets_i[active]) >> shift)
-                sets_q[idle] = sets_q[active] + ((h_q - sets_q[active]) >> shift)
+                sets_i[idle] = sets_i[active] + ((corrected_i - sets_i[active]) >> shift)
+                sets_q[idle] = sets_q[active] + ((corrected_q - sets_q[active]) >> shift)
+                averaged[idle] = min(averaged[active] + 1, FRAMES_MAX)
+                depth[idle] = estimate_depth(averaged[idle], shift)
             else:
                 sets_i[idle] = h_i.copy()
                 sets_q[idle] = h_q.copy()
+                averaged[idle] = 0
+                depth[idle] = 0
+            slots[idle] = self.strongest_taps(sets_i[idle], sets_q[idle], mode)
             valid[idle] = True
             active = idle
             record.average = (sets_i[active], sets_q[active])
+            record.depth = depth[active]
 
             # CONV AND SEED
             hq_i, hq_q = self.threshold(sets_i[active], sets_q[active], mode,
-                                        record_config.est_threshold)
+                                        record_config.est_threshold, depth[active])
             record.estimate = (hq_i, hq_q)
             rep_i, rep_q = self.replica(hq_i, hq_q, mode, record_config.constellation)
             record.reciprocal, fff, fbf = self.seed(hq_i, hq_q, mode)

@@ -201,6 +201,7 @@ module tde
   logic        est_rd_req;
   logic [8:0]  est_rd_tap;
   logic [31:0] est_rd_data;
+  logic [1:0]  est_depth;
   logic        conv_est_req;
   logic [8:0]  conv_est_tap;
   logic        seed_est_req;
@@ -233,7 +234,8 @@ module tde
     .fb_rd_data    (corr_rd_data),
     .est_rd_req    (est_rd_req),
     .est_rd_tap    (est_rd_tap),
-    .est_rd_data   (est_rd_data)
+    .est_rd_data   (est_rd_data),
+    .est_depth     (est_depth)
   );
 
   // TAIL CANCELLATION
@@ -251,6 +253,7 @@ module tde
     .conv_mode          (conv_mode),
     .conv_constellation (conv_constellation),
     .conv_threshold     (conv_threshold),
+    .est_depth          (est_depth),
     .conv_busy          (conv_busy),
     .conv_done          (conv_done),
     .est_rd_req         (conv_est_req),
@@ -287,6 +290,7 @@ module tde
     .start         (seed_start),
     .mode          (seed_mode),
     .threshold     (seed_threshold),
+    .est_depth     (est_depth),
     .busy          (seed_busy),
     .done          (seed_done),
     .est_rd_req    (seed_est_req),

@@ -55,44 +55,99 @@ package tde_pkg;
     endcase
   endfunction
 
-  // factor of est_threshold by lag, stepped with the floor that body data leave
-  function automatic logic [2:0] threshold_factor(input logic [1:0] mode, input logic [8:0] lag);
+  // THRESHOLD FACTORS
+  // A threshold is est_threshold times a half factor over 2. The factor steps up with the lag and down with the
+  // depth of the estimate, as the floor that body data leave does.
+  function automatic logic [2:0] threshold_step(input logic [1:0] mode, input logic [8:0] lag);
     case (mode)
       MODE_PN420: begin
         if (lag < 9'd96)
-          threshold_factor = 3'd1;
+          threshold_step = 3'd0;
         else if (lag < 9'd128)
-          threshold_factor = 3'd3;
+          threshold_step = 3'd1;
         else if (lag < 9'd160)
-          threshold_factor = 3'd4;
-        else if (lag < 9'd208)
-          threshold_factor = 3'd5;
+          threshold_step = 3'd2;
+        else if (lag < 9'd192)
+          threshold_step = 3'd3;
+        else if (lag < 9'd224)
+          threshold_step = 3'd4;
         else
-          threshold_factor = 3'd6;
+          threshold_step = 3'd5;
       end
       MODE_PN595: begin
-        if (lag < 9'd112)
-          threshold_factor = 3'd3;
-        else if (lag < 9'd160)
-          threshold_factor = 3'd4;
-        else if (lag < 9'd224)
-          threshold_factor = 3'd5;
+        if (lag < 9'd160)
+          threshold_step = 3'd0;
+        else if (lag < 9'd240)
+          threshold_step = 3'd1;
+        else if (lag < 9'd320)
+          threshold_step = 3'd2;
         else if (lag < 9'd416)
-          threshold_factor = 3'd6;
+          threshold_step = 3'd3;
         else
-          threshold_factor = 3'd7;
+          threshold_step = 3'd4;
       end
       default: begin
         if (lag < 9'd240)
-          threshold_factor = 3'd1;
+          threshold_step = 3'd0;
         else if (lag < 9'd272)
-          threshold_factor = 3'd2;
+          threshold_step = 3'd1;
         else if (lag < 9'd320)
-          threshold_factor = 3'd3;
+          threshold_step = 3'd2;
+        else if (lag < 9'd416)
+          threshold_step = 3'd3;
         else
-          threshold_factor = 3'd4;
+          threshold_step = 3'd4;
       end
     endcase
+  endfunction
+
+  typedef logic [0:5][3:0] factor_row_t;  // half factor by step
+
+  function automatic factor_row_t factor_row(input logic [1:0] mode, input logic [1:0] depth);
+    case (mode)
+      MODE_PN420: begin
+        case (depth)
+          2'd0:    factor_row = '{4'd5, 4'd6, 4'd8, 4'd10, 4'd10, 4'd10};
+          2'd1:    factor_row = '{4'd4, 4'd4, 4'd6, 4'd8, 4'd8, 4'd9};
+          2'd2:    factor_row = '{4'd4, 4'd4, 4'd5, 4'd6, 4'd6, 4'd7};
+          default: factor_row = '{4'd3, 4'd3, 4'd4, 4'd5, 4'd5, 4'd5};
+        endcase
+      end
+      MODE_PN595: begin
+        case (depth)
+          2'd0:    factor_row = '{4'd9, 4'd10, 4'd11, 4'd11, 4'd13, 4'd13};
+          2'd1:    factor_row = '{4'd7, 4'd8, 4'd9, 4'd9, 4'd9, 4'd9};
+          2'd2:    factor_row = '{4'd5, 4'd6, 4'd7, 4'd7, 4'd8, 4'd8};
+          default: factor_row = '{4'd4, 4'd5, 4'd5, 4'd6, 4'd6, 4'd6};
+        endcase
+      end
+      default: begin
+        case (depth)
+          2'd0:    factor_row = '{4'd2, 4'd4, 4'd6, 4'd8, 4'd10, 4'd10};
+          2'd1:    factor_row = '{4'd2, 4'd3, 4'd4, 4'd5, 4'd7, 4'd7};
+          2'd2:    factor_row = '{4'd2, 4'd2, 4'd3, 4'd4, 4'd5, 4'd5};
+          default: factor_row = '{4'd2, 4'd2, 4'd3, 4'd4, 4'd4, 4'd4};
+        endcase
+      end
+    endcase
+  endfunction
+
+  function automatic logic [3:0] half_factor(input logic [1:0] mode, input logic [8:0] lag, input logic [1:0] depth);
+    factor_row_t row;
+    row = factor_row(mode, depth);
+    half_factor = row[threshold_step(mode, lag)];
+  endfunction
+
+  // depth of an estimate set from the frames averaged into it and the shift that wrote it
+  function automatic logic [1:0] estimate_depth(input logic [3:0] averaged, input logic [2:0] shift);
+    logic [3:0] scaled;
+    scaled = (shift > 3'd2) ? averaged >> (shift - 3'd2) : averaged;
+    if (shift == 3'd0)
+      estimate_depth = 2'd0;
+    else if (scaled > 4'd3)
+      estimate_depth = 2'd3;
+    else
+      estimate_depth = scaled[1:0];
   endfunction
 
   function automatic logic [12:0] frame_len(input logic [1:0] mode);

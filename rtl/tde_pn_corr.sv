@@ -24,7 +24,8 @@ module tde_pn_corr
   input  logic [23:0] fb_rd_data,
   input  logic        est_rd_req,
   input  logic [8:0]  est_rd_tap,
-  output logic [31:0] est_rd_data
+  output logic [31:0] est_rd_data,
+  output logic [1:0]  est_depth
 );
 
   localparam int LANES = 16;
@@ -43,6 +44,14 @@ module tde_pn_corr
     magnitude = value[15] ? 16'(-value) : value;
   endfunction
 
+  // strongest tap of an estimate set
+  typedef struct packed {
+    logic [8:0]         lag;
+    logic signed [15:0] value_i;
+    logic signed [15:0] value_q;
+    logic [16:0]        mag;
+  } slot_t;
+
   // JOB SETUP
   logic        launch;
   logic        accept;
@@ -54,6 +63,7 @@ module tde_pn_corr
   logic [2:0]  job_shift;         // 0 unless averaging
   logic        job_stale;         // est_clear seen since the start
   logic        active;            // set B active
+  logic        write_set;         // idle set at the start, which the job writes
   logic [1:0]  set_valid;
 
   assign accept = start && !busy;
@@ -68,10 +78,12 @@ module tde_pn_corr
       job_average <= 1'b0;
       job_shift   <= 3'd0;
       job_stale   <= 1'b0;
+      write_set   <= 1'b1;
     end else begin
       launch <= accept;
       if (accept) begin
         busy        <= 1'b1;
+        write_set   <= !active;
         job_mode    <= mode;
         job_gain    <= est_gain(mode, constellation);
         job_acq     <= acq;
@@ -293,6 +305,8 @@ module tde_pn_corr
   logic                s3_outside;    // lag at or above the window
   logic signed [15:0]  s4_i;
   logic signed [15:0]  s4_q;
+  logic signed [15:0]  s4_floor_i;    // floor of the lag, 0 unless averaging
+  logic signed [15:0]  s4_floor_q;
   logic                s4_outside;
   logic [15:0]         s5_abs_i;
   logic [15:0]         s5_abs_q;
@@ -310,7 +324,13 @@ module tde_pn_corr
   logic signed [15:0]  old_q;
   logic signed [15:0]  shifted_i;
   logic signed [15:0]  shifted_q;
+  logic signed [16:0]  floor_diff_i;
+  logic signed [16:0]  floor_diff_q;
+  logic signed [15:0]  corrected_i;
+  logic signed [15:0]  corrected_q;
   logic [3:0][31:0]    bank_rdata;
+  logic signed [15:0]  floor_i [LANES];
+  logic signed [15:0]  floor_q [LANES];
 
   assign product_i = s2_sum * $signed({1'b0, job_gain});
   assign product_q = s2_diff * $signed({1'b0, job_gain});
@@ -319,6 +339,11 @@ module tde_pn_corr
   assign old_q     = (job_average && !s4_outside) ? old_word[31:16] : 16'sd0;
   assign shifted_i = 16'(s5_delta_i >>> job_shift);
   assign shifted_q = 16'(s5_delta_q >>> job_shift);
+
+  assign floor_diff_i = 17'(s4_i) - 17'(s4_floor_i);
+  assign floor_diff_q = 17'(s4_q) - 17'(s4_floor_q);
+  assign corrected_i  = sat16(floor_diff_i);
+  assign corrected_q  = sat16(floor_diff_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -359,16 +384,18 @@ module tde_pn_corr
     s4_lag     <= s3_lag;
     s4_i       <= s3_outside ? 16'sd0 : sat16(s3_i);
     s4_q       <= s3_outside ? 16'sd0 : sat16(s3_q);
+    s4_floor_i <= (job_average && !s3_outside) ? floor_i[s3_lag[3:0]] : 16'sd0;
+    s4_floor_q <= (job_average && !s3_outside) ? floor_q[s3_lag[3:0]] : 16'sd0;
     s4_outside <= s3_outside;
 
-    // magnitude and averaging step
+    // magnitude of the raw estimate, and averaging step on the corrected one
     s5_lag     <= s4_lag;
     s5_abs_i   <= magnitude(s4_i);
     s5_abs_q   <= magnitude(s4_q);
     s5_old_i   <= old_i;
     s5_old_q   <= old_q;
-    s5_delta_i <= {s4_i[15], s4_i} - {old_i[15], old_i};
-    s5_delta_q <= {s4_q[15], s4_q} - {old_q[15], old_q};
+    s5_delta_i <= {corrected_i[15], corrected_i} - {old_i[15], old_i};
+    s5_delta_q <= {corrected_q[15], corrected_q} - {old_q[15], old_q};
 
     s6_lag  <= s5_lag;
     s6_mag  <= {1'b0, s5_abs_i} + {1'b0, s5_abs_q};
@@ -411,15 +438,192 @@ module tde_pn_corr
 
   // SET SWAP
   // A job that saw est_clear leaves the flags cleared, because its averaging used a set that is no longer valid.
+  logic [1:0][3:0] set_averaged;  // frames averaged into the set, at most 15
+  logic [1:0][1:0] set_depth;     // threshold depth of the set
+  logic [3:0]      next_averaged;
+
+  assign next_averaged = !job_average ? 4'd0 : (set_averaged[active] == 4'd15) ? 4'd15 : set_averaged[active] + 4'd1;
+  assign est_depth     = set_depth[active];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active    <= 1'b0;
-      set_valid <= 2'b00;
+      active       <= 1'b0;
+      set_valid    <= 2'b00;
+      set_averaged <= '0;
+      set_depth    <= '0;
     end else if (est_clear) begin
       set_valid <= 2'b00;
     end else if (finish && winner_hit && !job_stale) begin
-      active             <= !active;
-      set_valid[!active] <= 1'b1;
+      active                <= !active;
+      set_valid[!active]    <= 1'b1;
+      set_averaged[!active] <= next_averaged;
+      set_depth[!active]    <= estimate_depth(next_averaged, job_shift);
+    end
+  end
+
+  // SLOT CAPTURE
+  // One stage after s6 a written word replaces the weakest slot of the written set when it is stronger. The
+  // written set is held for the job, because the last lag arrives here after the swap.
+  slot_t       slot [2][4];
+  logic        s7_write;
+  logic [8:0]  s7_lag;
+  logic [31:0] s7_word;
+  logic [16:0] s7_mag;
+  logic [3:0]  weakest;           // smallest magnitude, the lowest slot on a tie
+  logic [3:0]  replace;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s7_write <= 1'b0;
+    end else begin
+      s7_write <= s6_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s7_lag  <= s6_lag;
+    s7_word <= s6_word;
+    s7_mag  <= {1'b0, magnitude(s6_word[15:0])} + {1'b0, magnitude(s6_word[31:16])};
+  end
+
+  // Every compare takes the later slot first, so that each pair needs one comparator.
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      weakest[n] = 1'b1;
+      for (int other = 0; other < 4; other++) begin
+        if (other < n && !(slot[write_set][n].mag < slot[write_set][other].mag)) begin
+          weakest[n] = 1'b0;
+        end
+        if (other > n && slot[write_set][other].mag < slot[write_set][n].mag) begin
+          weakest[n] = 1'b0;
+        end
+      end
+      replace[n] = s7_write && weakest[n] && s7_mag > slot[write_set][n].mag;
+    end
+  end
+
+  // A new job clears the slots of its idle set. The capture of the previous job's last lag can land in the same
+  // cycle, in the other set after a swap.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int set = 0; set < 2; set++) begin
+        for (int n = 0; n < 4; n++) begin
+          slot[set][n] <= '0;
+        end
+      end
+    end else begin
+      for (int set = 0; set < 2; set++) begin
+        for (int n = 0; n < 4; n++) begin
+          if (accept && set == int'(!active)) begin
+            slot[set][n] <= '0;
+          end else if (replace[n] && set == int'(write_set)) begin
+            slot[set][n] <= '{lag: s7_lag, value_i: s7_word[15:0], value_q: s7_word[31:16], mag: s7_mag};
+          end
+        end
+      end
+    end
+  end
+
+  // FLOOR ENGINE
+  // Before a pass reaches s4 the floor of its sixteen lags is summed over the four slots of the active set, one
+  // slot a step, into the floor buffer. The engine starts at launch for pass 0 and when s4 takes the last lag
+  // of a pass for the next one. Its 68 cycles fit the L cycles or more that pass between those lags at s4.
+  logic               floor_start;
+  logic               floor_run;
+  logic [4:0]         floor_pass;
+  logic [3:0]         floor_tap;
+  logic [1:0]         floor_slot;
+  logic               f1_valid;
+  logic [3:0]         f1_tap;
+  logic [1:0]         f1_slot;
+  logic [9:0]         f1_offset;     // lag minus slot lag
+  logic               f2_valid;
+  logic [3:0]         f2_tap;
+  logic [1:0]         f2_slot;
+  logic signed [6:0]  f2_partial;
+  logic               f3_valid;
+  logic [3:0]         f3_tap;
+  logic [1:0]         f3_slot;
+  logic signed [14:0] f3_term_i;
+  logic signed [14:0] f3_term_q;
+  logic signed [15:0] floor_acc_i;
+  logic signed [15:0] floor_acc_q;
+  logic signed [22:0] floor_product_i;
+  logic signed [22:0] floor_product_q;
+  logic signed [15:0] floor_sum_i;
+  logic signed [15:0] floor_sum_q;
+
+  assign floor_start = job_average && (launch || (s3_valid && s3_lag[3:0] == 4'hf && s3_lag[8:4] != pass_last));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_run  <= 1'b0;
+      floor_pass <= 5'd0;
+      floor_tap  <= 4'd0;
+      floor_slot <= 2'd0;
+    end else if (floor_start) begin
+      floor_run  <= 1'b1;
+      floor_pass <= launch ? 5'd0 : s3_lag[8:4] + 5'd1;
+      floor_tap  <= 4'd0;
+      floor_slot <= 2'd0;
+    end else if (floor_run) begin
+      {floor_tap, floor_slot} <= {floor_tap, floor_slot} + 6'd1;
+      if (floor_tap == 4'hf && floor_slot == 2'd3) begin
+        floor_run <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f1_valid <= 1'b0;
+      f2_valid <= 1'b0;
+      f3_valid <= 1'b0;
+    end else begin
+      f1_valid <= floor_run;
+      f2_valid <= f1_valid;
+      f3_valid <= f2_valid;
+    end
+  end
+
+  // table offset
+  always_ff @(posedge clk) begin
+    f1_tap    <= floor_tap;
+    f1_slot   <= floor_slot;
+    f1_offset <= {1'b0, floor_pass, floor_tap} - {1'b0, slot[active][floor_slot].lag};
+  end
+
+  // table lookup
+  always_ff @(posedge clk) begin
+    f2_tap     <= f1_tap;
+    f2_slot    <= f1_slot;
+    f2_partial <= tde_partial_pkg::header_partial(job_mode, f1_offset);
+  end
+
+  // The slot values stay put while the job runs, so they are read here and not carried down the pipeline.
+  assign floor_product_i = slot[active][f2_slot].value_i * f2_partial;
+  assign floor_product_q = slot[active][f2_slot].value_q * f2_partial;
+
+  always_ff @(posedge clk) begin
+    f3_tap    <= f2_tap;
+    f3_slot   <= f2_slot;
+    f3_term_i <= (job_mode == MODE_PN420) ? 15'(floor_product_i >>> 8) : 15'(floor_product_i >>> 9);
+    f3_term_q <= (job_mode == MODE_PN420) ? 15'(floor_product_q >>> 8) : 15'(floor_product_q >>> 9);
+  end
+
+  // FLOOR BUFFER
+  // The partial table stays within 63, so four terms fit in 16 bits.
+  assign floor_sum_i = ((f3_slot == 2'd0) ? 16'sd0 : floor_acc_i) + 16'(f3_term_i);
+  assign floor_sum_q = ((f3_slot == 2'd0) ? 16'sd0 : floor_acc_q) + 16'(f3_term_q);
+
+  always_ff @(posedge clk) begin
+    if (f3_valid) begin
+      floor_acc_i <= floor_sum_i;
+      floor_acc_q <= floor_sum_q;
+      if (f3_slot == 2'd3) begin
+        floor_i[f3_tap] <= floor_sum_i;
+        floor_q[f3_tap] <= floor_sum_q;
+      end
     end
   end
 

@@ -10,6 +10,7 @@ module tde_tail_cancel
   input  logic [1:0]  conv_mode,
   input  logic [1:0]  conv_constellation,
   input  logic [11:0] conv_threshold,
+  input  logic [1:0]  est_depth,
   output logic        conv_busy,
   output logic        conv_done,
   output logic        est_rd_req,
@@ -50,6 +51,7 @@ module tde_tail_cancel
   logic [1:0]  mode;
   logic [8:0]  amplitude;
   logic [11:0] threshold;
+  logic [1:0]  depth;
   logic [9:0]  header_length;
   logic [9:0]  period;
 
@@ -98,6 +100,7 @@ module tde_tail_cancel
       mode            <= MODE_PN945;
       amplitude       <= '0;
       threshold       <= '0;
+      depth           <= '0;
       pass            <= '0;
       step            <= '0;
       pass_first_chip <= '0;
@@ -113,6 +116,7 @@ module tde_tail_cancel
             mode            <= conv_mode;
             amplitude       <= header_amp(conv_mode, conv_constellation);
             threshold       <= conv_threshold;
+            depth           <= est_depth;
             pass            <= '0;
             pass_first_chip <= $signed({2'b00, header_len(conv_mode)}) - TAIL_REACH;
             conv_busy       <= 1'b1;
@@ -203,7 +207,7 @@ module tde_tail_cancel
   // ESTIMATE READ
   logic [5:0]      lane_token;
   logic [5:0]      lane_first;
-  logic [2:0][2:0] lag_factor;  // threshold factor of the tap in flight
+  logic [2:0][3:0] lag_factor;  // threshold half factor of the tap in flight
 
   assign est_rd_req = (state == RUN) & (step >= 10'(READ_FIRST)) & (step <= 10'(READ_LAST));
   assign est_rd_tap = 9'(10'(READ_LAST) - step);
@@ -219,11 +223,14 @@ module tde_tail_cancel
   end
 
   // The limit is formed a cycle ahead, so that the compare sees a register.
+  logic [15:0] product;
   logic [14:0] limit;
 
+  assign product = 16'(threshold) * 16'(lag_factor[2]);
+
   always_ff @(posedge clk) begin
-    lag_factor <= {lag_factor[1:0], threshold_factor(mode, est_rd_tap)};
-    limit      <= 15'(threshold) * 15'(lag_factor[2]);
+    lag_factor <= {lag_factor[1:0], half_factor(mode, est_rd_tap, depth)};
+    limit      <= product[15:1];
   end
 
   // THRESHOLD

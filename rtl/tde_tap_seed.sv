@@ -10,6 +10,7 @@ module tde_tap_seed
   input  logic        start,
   input  logic [1:0]  mode,
   input  logic [11:0] threshold,
+  input  logic [1:0]  est_depth,
   output logic        busy,
   output logic        done,
   output logic        est_rd_req,
@@ -47,7 +48,7 @@ module tde_tap_seed
   typedef struct packed {
     pass_t      kind;
     logic       outside;
-    logic [2:0] factor;   // threshold factor of the lag
+    logic [3:0] factor;   // threshold half factor of the lag
   } read_tag_t;
 
   function automatic logic signed [15:0] sat16(input logic signed [26:0] value);
@@ -215,6 +216,7 @@ module tde_tap_seed
   logic       subtract;
   logic [1:0] job_mode;
   logic [11:0] job_threshold;
+  logic [1:0]  job_depth;
 
   assign square_ready  = pass_valid[2] && pass_kind[2] == SQUARE;
   assign precursor_out = pass_valid[3] && pass_kind[3] == PRE_SECOND;
@@ -241,18 +243,21 @@ module tde_tap_seed
     end
   end
 
-  logic [14:0] limit;   // est_threshold times the factor of the lag in tag_t2
+  logic [15:0] product;
+  logic [14:0] limit;   // est_threshold times the half factor of the lag in tag_t2, over 2
+
+  assign product = 16'(job_threshold) * 16'(tag_t1.factor);
 
   always_ff @(posedge seed_clk) begin
     tag_d1 <= '{
       kind:    read_kind(est_rd_tap),
       outside: {1'b0, est_rd_tap} >= window_len(job_mode),
-      factor:  threshold_factor(job_mode, est_rd_tap)
+      factor:  half_factor(job_mode, est_rd_tap, job_depth)
     };
     tag_d2 <= tag_d1;
     tag_t1 <= tag_d2;
     tag_t2 <= tag_t1;
-    limit  <= 15'(job_threshold) * 15'(tag_t1.factor);
+    limit  <= product[15:1];
 
     pass_kind[0] <= t2_valid ? tag_t2.kind : PRE_SECOND;
     pass_kind[1] <= pass_kind[0];
@@ -281,6 +286,7 @@ module tde_tap_seed
     if (state == IDLE) begin
       job_mode      <= mode;
       job_threshold <= threshold;
+      job_depth     <= est_depth;
     end
     if (read_d2) begin
       raw_i <= est_rd_data[15:0];
