@@ -123,7 +123,17 @@ def echo_scenarios():
     drawn = [Scenario(f"{mode.name} 64QAM, random echoes {index}", mode.code, 3, random_echoes(rng, mode.code, count),
                       frames=5, skip=SETTLED_BODY, lead=600)
              for mode in tde.HEADER_MODES for index, count in enumerate((1, 2, 2))]
-    return near + far + drawn
+    # A shorter average after a long one must not count the long one's frames. The bodies before the change have
+    # an estimate of depth 0 and are not judged.
+    shift = [Scenario(f"{tde.header_mode(mode).name} 64QAM, avg_shift 7 then 2, {name}", mode, 3, paths, frames=8,
+                      skip=5, lead=600, config=(("avg_shift", 7),),
+                      changes=((4, tde.header_mode(mode).frame_len - 100, (("avg_shift", 2),)),))
+             for mode, name, paths in SHIFT_CHANNELS]
+    return near + far + drawn + shift
+
+
+SHIFT_CHANNELS = ((0, "11", ((0, -0.714 + 0.7j), (26, 0.151 + 0.411j), (47, -0.32 + 0.298j))),
+                  (1, "0", ((0, -0.229 - 0.973j), (94, 0.354 - 0.138j), (163, 0.15 - 0.386j))))
 
 
 def bench_scenarios():
@@ -184,6 +194,51 @@ def far_echo_search(task):
         if result.bodies and result.bodies[0]:
             return mode_code, delay, gain, result.bodies[0]
     return mode_code, delay, None, 0
+
+
+# echo coverage: channels per header mode and population, six frames each
+COVERAGE_FRAMES = 6
+COVERAGE_POPULATIONS = ("one or two echoes of 0.19 to 0.5", "one echo of 0.19 to 0.22 at 90 degree steps",
+                        "the same and one of 0.5")
+
+
+def coverage_paths(rng, mode, population):
+    if population == 0:
+        return random_echoes(rng, mode, int(rng.integers(1, 3)))
+    span = min(tde.header_mode(mode).window - tde.LAG_P, tde.FB_TAPS + 1)
+    delay = int(rng.integers(1, span))
+    gain = rng.uniform(0.19, 0.22) * (1j ** int(rng.integers(4)))
+    paths = [(0, 1.0), (delay, complex(round(gain.real, 3), round(gain.imag, 3)))]
+    while population == 2 and len(paths) < 3:
+        other = int(rng.integers(1, span))
+        if abs(other - delay) > 2:
+            strong = 0.5 * cmath.exp(1j * rng.uniform(0, 2 * np.pi))
+            paths.append((other, complex(round(strong.real, 3), round(strong.imag, 3))))
+    return tuple(paths)
+
+
+def coverage_run(task):
+    mode, population, index = task
+    rng = np.random.default_rng(zlib.crc32(f"coverage {mode} {population} {index}".encode()))
+    scenario = Scenario(f"coverage {mode} {population} {index}", mode, 3, coverage_paths(rng, mode, population),
+                        frames=COVERAGE_FRAMES, skip=0, lead=600, judged=False)
+    result = evaluate(scenario)
+    return mode, population, result.bodies, result.ghosts
+
+
+def coverage_rows(runs):
+    rows = []
+    for mode in tde.HEADER_MODES:
+        for population, name in enumerate(COVERAGE_POPULATIONS):
+            found = [(bodies, ghosts) for code, kind, bodies, ghosts in runs if code == mode.code and kind == population]
+            if not found:
+                continue
+            wrong = [sum(1 for bodies, _ in found if len(bodies) > body and bodies[body])
+                     for body in range(COVERAGE_FRAMES)]
+            lost = sum(1 for bodies, _ in found if len(bodies) < COVERAGE_FRAMES)
+            rows.append((mode.name, name, str(len(found)), *[str(count) for count in wrong], str(lost),
+                         str(sum(1 for _, ghosts in found if ghosts))))
+    return rows
 
 
 # STREAM
@@ -369,10 +424,10 @@ def evaluate(scenario):
 HEADER_CHECK_VALUES = {"PN420": 0xB0A5E9FEA1CF0D9A, "PN595": 0x004934D7CC7C8EFC, "PN945": 0xFB946DFF3259AD7E}
 BODY_POWER = (2, 10, 20, 42)    # D^2 units
 # (lag, half factor at depths 0 to 3) on each side of every step
-THRESHOLD_EDGES = {"PN420": ((0, (5, 4, 4, 3)), (95, (5, 4, 4, 3)), (96, (6, 4, 4, 3)), (128, (8, 6, 5, 4)),
-                             (160, (10, 8, 6, 5)), (192, (10, 8, 6, 5)), (224, (10, 9, 7, 5)), (254, (10, 9, 7, 5))),
-                   "PN595": ((0, (9, 7, 5, 4)), (159, (9, 7, 5, 4)), (160, (10, 8, 6, 5)), (240, (11, 9, 7, 5)),
-                             (320, (11, 9, 7, 6)), (415, (11, 9, 7, 6)), (416, (13, 9, 8, 6)), (511, (13, 9, 8, 6))),
+THRESHOLD_EDGES = {"PN420": ((0, (7, 6, 5, 4)), (95, (7, 6, 5, 4)), (96, (7, 5, 4, 3)), (128, (8, 6, 5, 4)),
+                             (160, (10, 8, 6, 5)), (192, (10, 8, 6, 5)), (224, (11, 9, 7, 5)), (254, (11, 9, 7, 5))),
+                   "PN595": ((0, (10, 8, 5, 5)), (159, (10, 8, 5, 5)), (160, (11, 8, 6, 5)), (240, (12, 9, 7, 5)),
+                             (320, (12, 9, 7, 6)), (415, (12, 9, 7, 6)), (416, (14, 11, 8, 6)), (511, (14, 11, 8, 6))),
                    "PN945": ((0, (2, 2, 2, 2)), (239, (2, 2, 2, 2)), (240, (4, 3, 2, 2)), (272, (6, 4, 3, 3)),
                              (320, (8, 5, 4, 4)), (416, (10, 7, 5, 4)), (510, (10, 7, 5, 4)))}
 
@@ -489,6 +544,7 @@ class FloorStudy:
 FLOOR_LEAD = 600      # a body ahead of the first header, which far paths read
 FLOOR_FRAMES = 5      # estimate depths 0, 1, 2 and 3 twice
 RANDOM_ECHOES = "random"
+FAR_ECHOES = "far"
 
 
 @dataclass
@@ -520,6 +576,18 @@ def random_echoes(rng, mode, count):
     return tuple(paths)
 
 
+def far_echoes(rng, mode):
+    """Two strong echoes late in the feedback span, whose body data reach the near lags."""
+    main = cmath.exp(1j * rng.uniform(0, 2 * np.pi))
+    paths = [(0, complex(round(main.real, 3), round(main.imag, 3)))]
+    while len(paths) < 3:
+        delay = int(rng.integers(180, tde.FB_TAPS + 1))
+        if all(abs(delay - other) > 2 for other, _ in paths):
+            gain = rng.uniform(0.45, 0.5) * cmath.exp(1j * rng.uniform(0, 2 * np.pi))
+            paths.append((delay, complex(round(gain.real, 3), round(gain.imag, 3))))
+    return tuple(paths)
+
+
 def floor_studies(streams):
     studies = [FloorStudy(f"{mode.name} {name}, one path", mode.code, constellation,
                           streams=streams if constellation == 3 else max(streams // 4, 10))
@@ -527,6 +595,8 @@ def floor_studies(streams):
     studies += [FloorStudy(f"{mode.name} 64QAM, random echoes, {count}", mode.code, 3, RANDOM_ECHOES + str(count),
                            streams=streams)
                 for mode in tde.HEADER_MODES for count in (1, 2)]
+    studies += [FloorStudy(f"{mode.name} 64QAM, two strong far echoes", mode.code, 3, FAR_ECHOES, streams=streams)
+                for mode in tde.HEADER_MODES]
     studies += [FloorStudy(f"{mode.name} 64QAM, random echoes, 2, avg_shift {shift}", mode.code, 3,
                            RANDOM_ECHOES + "2", streams=streams // 2, config=(("avg_shift", shift),))
                 for mode in tde.HEADER_MODES for shift in (0, 1, 3)]
@@ -556,7 +626,9 @@ def evaluate_floor(study):
     result = FloorResult(study)
     rng = np.random.default_rng(zlib.crc32(study.name.encode()))
     for stream in range(study.streams):
-        if isinstance(study.paths, str):
+        if study.paths == FAR_ECHOES:
+            paths = far_echoes(rng, study.mode)
+        elif isinstance(study.paths, str):
             paths = random_echoes(rng, study.mode, int(study.paths[len(RANDOM_ECHOES):]))
         else:
             paths = study.paths
@@ -640,6 +712,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=min(15, os.cpu_count() or 1))
     parser.add_argument("--floor-streams", type=int, default=200,
                         help="streams of five frames per header mode and channel at 64QAM in the floor check")
+    parser.add_argument("--coverage", type=int, default=0,
+                        help="channels per header mode and population in the echo coverage survey")
     parser.add_argument("--survey", action="store_true",
                         help="also measure the floor on phases and echoes, the survey channels and far echoes")
     args = parser.parse_args()
@@ -658,13 +732,16 @@ def main():
     studies = [study for study in floor_studies(args.floor_streams) + (floor_survey(args.floor_streams)
                if args.survey else []) if wanted(study.name)]
     far_tasks = [(code, delay) for code, delays in FAR_DELAYS.items() for delay in delays] if args.survey else []
-    if not groups and not studies:
+    if not groups and not studies and not args.coverage:
         print("no scenario matches")
         return 1
     with ProcessPoolExecutor(args.jobs) as pool:
         results = {title: list(pool.map(evaluate, scenarios)) for title, scenarios in groups}
         floors = list(pool.map(evaluate_floor, studies))
         far = list(pool.map(far_echo_search, far_tasks))
+        coverage = list(pool.map(coverage_run, [(mode.code, population, index) for mode in tde.HEADER_MODES
+                                                for population in range(len(COVERAGE_POPULATIONS))
+                                                for index in range(args.coverage)]))
 
     header = ("scenario", "frames", "checked", "errors", "tail", "end", "rest", "frame 0",
               "frame 1", "later", "ghosts", "mse dB", "notes", "result")
@@ -686,6 +763,10 @@ def main():
     if args.survey:
         print_table(("header alone, 64QAM", "largest floor tap", "at lag", "after the correction"),
                     [(mode.name, *[str(value) for value in header_floor(mode)]) for mode in tde.HEADER_MODES])
+    if coverage:
+        print_table(("echo coverage, 64QAM, no noise", "population", "channels",
+                     *[f"wrong in body {body + 1}" for body in range(COVERAGE_FRAMES)], "bodies lost",
+                     "with a floor tap"), coverage_rows(coverage))
     if far:
         print_table(("far echo, 64QAM, first body", "delay", "lag", "smallest gain with errors", "errors"),
                     [(tde.header_mode(code).name, str(delay), str(delay + tde.LAG_P),

@@ -120,18 +120,18 @@ class HeaderMode:
 HEADER_MODES = (
     HeaderMode(0, "PN420", (1, 5, 6, 8), (1, 0, 1, 1, 0, 0, 0, 0), 420, 255, 82, 255,
                (0, 96, 128, 160, 192, 224),
-               ((5, 6, 8, 10, 10, 10),
-                (4, 4, 6, 8, 8, 9),
-                (4, 4, 5, 6, 6, 7),
-                (3, 3, 4, 5, 5, 5)),
+               ((7, 7, 8, 10, 10, 11),
+                (6, 5, 6, 8, 8, 9),
+                (5, 4, 5, 6, 6, 7),
+                (4, 3, 4, 5, 5, 5)),
                (91, 202, 286, 415), (5784, 2606, 1840, 1268)),
     # A PN595 window holds half a period, so no lag is free of the floor.
     HeaderMode(1, "PN595", (3, 10), (0, 0, 0, 0, 0, 0, 0, 0, 0, 1), 595, 511, 0, 512,
                (0, 160, 240, 320, 416),
-               ((9, 10, 11, 11, 13),
-                (7, 8, 9, 9, 9),
+               ((10, 11, 12, 12, 14),
+                (8, 8, 9, 9, 11),
                 (5, 6, 7, 7, 8),
-                (4, 5, 5, 6, 6)),
+                (5, 5, 5, 6, 6)),
                (64, 143, 202, 293), (4104, 1837, 1300, 896)),
     HeaderMode(2, "PN945", (2, 7, 8, 9), (1, 1, 1, 1, 1, 0, 1, 1, 1), 945, 511, 217, 511,
                (0, 240, 272, 320, 416),
@@ -609,6 +609,7 @@ class Receiver:
         sets_q = [np.zeros(EST_TAPS, dtype=np.int64) for _ in range(2)]
         valid = [False, False]
         averaged = [0, 0]
+        shifts = [0, 0]
         depth = [0, 0]
         slots = [[], []]
         active = 0
@@ -716,12 +717,18 @@ class Receiver:
                 shift = record_config.avg_shift
                 sets_i[idle] = sets_i[active] + ((corrected_i - sets_i[active]) >> shift)
                 sets_q[idle] = sets_q[active] + ((corrected_q - sets_q[active]) >> shift)
-                averaged[idle] = min(averaged[active] + 1, FRAMES_MAX)
+                # A new shift restarts the count, since the older frames were weighted otherwise.
+                if shift == shifts[active]:
+                    averaged[idle] = min(averaged[active] + 1, FRAMES_MAX)
+                else:
+                    averaged[idle] = 1
+                shifts[idle] = shift
                 depth[idle] = estimate_depth(averaged[idle], shift)
             else:
                 sets_i[idle] = h_i.copy()
                 sets_q[idle] = h_q.copy()
                 averaged[idle] = 0
+                shifts[idle] = 0
                 depth[idle] = 0
             slots[idle] = self.strongest_taps(sets_i[idle], sets_q[idle], mode)
             valid[idle] = True

@@ -107,18 +107,18 @@ package tde_pkg;
     case (mode)
       MODE_PN420: begin
         case (depth)
-          2'd0:    factor_row = '{4'd5, 4'd6, 4'd8, 4'd10, 4'd10, 4'd10};
-          2'd1:    factor_row = '{4'd4, 4'd4, 4'd6, 4'd8, 4'd8, 4'd9};
-          2'd2:    factor_row = '{4'd4, 4'd4, 4'd5, 4'd6, 4'd6, 4'd7};
-          default: factor_row = '{4'd3, 4'd3, 4'd4, 4'd5, 4'd5, 4'd5};
+          2'd0:    factor_row = '{4'd7, 4'd7, 4'd8, 4'd10, 4'd10, 4'd11};
+          2'd1:    factor_row = '{4'd6, 4'd5, 4'd6, 4'd8, 4'd8, 4'd9};
+          2'd2:    factor_row = '{4'd5, 4'd4, 4'd5, 4'd6, 4'd6, 4'd7};
+          default: factor_row = '{4'd4, 4'd3, 4'd4, 4'd5, 4'd5, 4'd5};
         endcase
       end
       MODE_PN595: begin
         case (depth)
-          2'd0:    factor_row = '{4'd9, 4'd10, 4'd11, 4'd11, 4'd13, 4'd13};
-          2'd1:    factor_row = '{4'd7, 4'd8, 4'd9, 4'd9, 4'd9, 4'd9};
+          2'd0:    factor_row = '{4'd10, 4'd11, 4'd12, 4'd12, 4'd14, 4'd14};
+          2'd1:    factor_row = '{4'd8, 4'd8, 4'd9, 4'd9, 4'd11, 4'd11};
           2'd2:    factor_row = '{4'd5, 4'd6, 4'd7, 4'd7, 4'd8, 4'd8};
-          default: factor_row = '{4'd4, 4'd5, 4'd5, 4'd6, 4'd6, 4'd6};
+          default: factor_row = '{4'd5, 4'd5, 4'd5, 4'd6, 4'd6, 4'd6};
         endcase
       end
       default: begin

@@ -439,17 +439,30 @@ module tde_pn_corr
   // SET SWAP
   // A job that saw est_clear leaves the flags cleared, because its averaging used a set that is no longer valid.
   logic [1:0][3:0] set_averaged;  // frames averaged into the set, at most 15
+  logic [1:0][2:0] set_shift;     // avg_shift of the job that wrote the set
   logic [1:0][1:0] set_depth;     // threshold depth of the set
   logic [3:0]      next_averaged;
 
-  assign next_averaged = !job_average ? 4'd0 : (set_averaged[active] == 4'd15) ? 4'd15 : set_averaged[active] + 4'd1;
-  assign est_depth     = set_depth[active];
+  // A new shift restarts the count, since the older frames were weighted otherwise.
+  always_comb begin
+    if (!job_average)
+      next_averaged = 4'd0;
+    else if (job_shift != set_shift[active])
+      next_averaged = 4'd1;
+    else if (set_averaged[active] == 4'd15)
+      next_averaged = 4'd15;
+    else
+      next_averaged = set_averaged[active] + 4'd1;
+  end
+
+  assign est_depth = set_depth[active];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active       <= 1'b0;
       set_valid    <= 2'b00;
       set_averaged <= '0;
+      set_shift    <= '0;
       set_depth    <= '0;
     end else if (est_clear) begin
       set_valid <= 2'b00;
@@ -457,6 +470,7 @@ module tde_pn_corr
       active                <= !active;
       set_valid[!active]    <= 1'b1;
       set_averaged[!active] <= next_averaged;
+      set_shift[!active]    <= job_shift;
       set_depth[!active]    <= estimate_depth(next_averaged, job_shift);
     end
   end
