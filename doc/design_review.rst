@@ -354,3 +354,58 @@ review also found that the whole tree rose with the new branches (mean
 insertion 1.64 to 2.05 ns on the first layout), where the plan expected
 only the tap branches to, and the specification now gives the released
 layout's figures.
+
+Header floor review
+-------------------
+
+The header floor correction and the thresholds by estimate depth
+(specification, "Header floor", "Threshold" and "Coverage") were worked
+through by a reader who had no part in them, with the requirements, the
+specification, the RTL of the correlator, the canceller and the seeding
+unit, and the reference model, on which every case below was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - medium
+     - A change of ``avg_shift`` in tracking set the depth too high. The frame count went up on every averaged frame whatever the shift, and the depth was then worked out with the new shift. PN420 64QAM, paths (0, 0.987+0.16j), (24, 0.365+0.213j), (41, -0.009+0.287j), five frames at ``avg_shift`` 7, then a word with 2: the sixth frame had depth 3 while the first frame still weighed about 0.73, a floor tap at lag 232 (L1 567 against 480) and 140 wrong decisions. Of 300 random streams per case, 6 to 56 had a floor tap in the frame after the change.
+     - Each set keeps the shift that wrote it, and a frame whose shift differs from the active set's starts the count again at 1.
+     - model scenarios "avg_shift 7 then 2" (echo group), which fail on the model without the fix
+   * - H2
+     - medium
+     - Two strong echoes late in the span (0.45 to 0.5 at delays 180 to 240) put floor taps into the first two frames at the PN420 near lags: 12 of 3,000 first frames, the worst a tap at lag 20 of L1 545 against 480, with 76 wrong decisions, and L1 408 against 384 in the next frame.
+     - The half factors were fitted again with that population added. PN420's lags 0 to 95 now take 7, 6, 5 and 4 at depths 0 to 3, and a few other ranges of PN420 and PN595 went up by one or two steps. The floor check holds the population.
+     - floor check "two strong far echoes" per header mode (``model/check_model.py``)
+   * - H3
+     - low
+     - The specification's slot rule compared the raw estimate's norm, while the RTL and the model compare the written, averaged value, which gives other slots (a PN420 case differed at 253 lags).
+     - The specification gives the written value.
+     - the test cases, bit-exact against the model
+   * - H4
+     - low
+     - The register table said that ``avg_shift`` 0 takes each frame alone, which no longer holds: the floor of the previous estimate is still removed.
+     - The interface specification says so.
+     - reading
+   * - H5
+     - low
+     - The model notes still described the former factors and a first-frame floor check, and their survey command named a removed option.
+     - The model notes were written again, with the echo coverage survey.
+     - ``python3 model/check_model.py --survey --coverage 100``
+
+Checked without a fault: the floor engine finishes 68 cycles after its
+start, against at least ``L`` symbol arrivals between a pass's last lag and
+the next pass's first whether grants stall or not; the slot capture's tie
+rule, the written set after a swap, a clear in the cycle of the last
+capture, acquisition jobs, ``est_clear`` and a missed frame; the table's
+range and the 16-bit sum of four terms; lags at the window's edge and
+header mode 3; the depth rule against the model; CONV and SEED latching the
+depth while the next CORR waits for SEED; and the change set of release
+3.2, which still applies. The timing of the new paths was left to the
+layouts.

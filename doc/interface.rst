@@ -124,13 +124,15 @@ bits     field              default  meaning
 =======  =================  =======  ======================================================================
 1:0      ``header_mode``    2        0 PN420, 1 PN595, 2 PN945, 3 as PN945
 3:2      ``constellation``  3        0 4QAM, 1 16QAM, 2 32QAM, 3 64QAM
-6:4      ``avg_shift``      2        estimate averaging, 0 takes each frame alone
+6:4      ``avg_shift``      2        estimate averaging, 0 takes each frame alone, less the header floor of
+                                     the previous estimate
 10:7     ``mu_ff``          14       FFF step as a shift, 0 stops adaptation. Stable from 7 at 4QAM,
                                      9 at 16QAM, 11 at 32QAM and 12 at 64QAM, up to 15
 14:11    ``mu_fb``          9        FBF step as a shift, 0 stops adaptation. Stable from 3 at 4QAM,
                                      5 at 16QAM, 6 at 32QAM and 8 at 64QAM, up to 15
 17:15    ``max_miss``       3        misses before re-acquisition, 0 holds lock
-29:18    ``est_threshold``  192      least ``|h_I|+|h_Q|`` of a used tap
+29:18    ``est_threshold``  192      scale of the threshold that a used tap's ``|h_I|+|h_Q|`` reaches, by
+                                     lag and estimate depth
 31:30    reserved           0        write 0, read as written
 =======  =================  =======  ======================================================================
 
@@ -207,8 +209,8 @@ two ``ring_update`` before the first is sent       the newest shadow is sent; th
                                                    4 ``ring_clk`` and 6 ``clk`` cycles after the update edge), the
                                                    update may be lost or applied only at the next main reset;
                                                    write the word again after the ring reset
-configuration arriving in the cycle a header       applies from the next header start
-starts
+configuration arriving in the cycle a header       applies to that frame or from the next header start; which
+starts                                             one is free
 configuration with a new header mode               bodies in progress finish; acquisition in the new mode
                                                    starts at that header start
 configuration arriving in acquisition              a word that differs from ``cfg_pending`` in any bit applies at

@@ -154,49 +154,131 @@ The estimate is kept in two sets of 512 taps, A (banks 0 and 1) and B
 I in bits 15:0 and Q in bits 31:16. One set is active. The averaging reads
 ``old`` from the active set and writes the idle set:
 
-``new = old + ((h - old) >>> avg_shift)`` when the active set is valid, else ``new = h``.
+``new = old + ((h' - old) >>> avg_shift)`` when the active set is valid, else ``new = h``.
 
-After the last tap the idle set becomes active and valid. Both valid flags
-are cleared by the main reset, by every entry into acquisition, and so by a
-header-mode change.
+Here ``h'`` is ``h`` less the header floor, below. After the last tap the
+idle set becomes active and valid. Both valid flags are cleared by the main
+reset, by every entry into acquisition, and so by a header-mode change.
 
-The peak of a correlation is the largest ``|h_I| + |h_Q|`` over the window,
-at the lowest lag that has it. Users of the estimate read it through a
-threshold: a tap whose ``|h_I| + |h_Q|`` is below the threshold of its lag
-reads as zero. We write ``hq`` for the thresholded estimate.
+The peak of a correlation is the largest ``|h_I| + |h_Q|`` of the raw
+estimate ``h`` over the window, at the lowest lag that has it. Users of the
+estimate read it through a threshold: a tap whose ``|h_I| + |h_Q|`` is below
+the threshold of its lag reads as zero. We write ``hq`` for the thresholded
+estimate.
 
-The threshold of lag ``k`` is ``est_threshold`` times a factor ``f``:
+Header floor
+~~~~~~~~~~~~
 
-=============  =========  ===========  ===========  ===========  ===========  ===========  ========
-header mode    f = 1      f = 2        f = 3        f = 4        f = 5        f = 6        f = 7
-=============  =========  ===========  ===========  ===========  ===========  ===========  ========
-PN420          k < 96                  96 to 127    128 to 159   160 to 207   k >= 208
-PN595                                  k < 112      112 to 159   160 to 223   224 to 415   k >= 416
-PN945          k < 240    240 to 271   272 to 319   k >= 320
-=============  =========  ===========  ===========  ===========  ===========  ===========  ========
+Away from the paths, a lag's window holds two other terms. The header
+correlates partly with the reference at every path offset where the window
+runs past the header's ends, and the window reads body data through every
+path whose delay takes it past those ends. The first term is fixed for a
+given channel, so averaging keeps it. The second changes with the data and
+averaging lowers it. Up to lag ``Lh - offset - L + P`` (93 for PN420 and 227
+for PN945) the main path's window lies inside the header, but a path at
+delay ``d`` reads the previous body in the windows of lags below
+``d + P - offset``, so a strong far echo reaches the near lags as well.
 
-Up to lag ``Lh - offset - L + P`` (93 for PN420 and 227 for PN945) the
-correlation window lies inside the header, and a single path leaves below
-25 at the other lags. Beyond that lag the window runs ``n`` symbols into the
-body. The body data add a floor whose standard deviation per component is
-``4096*sqrt(n/(2R))/L``, with ``R`` the header's power over the body's (2, or
-1 for PN595), and the header's own partial correlation adds about
-``4096*sqrt(n)/L``. Both grow with ``n``, so the factor steps up with the
-lag. PN595 is not cyclic, so all its lags carry the partial correlation, and
-lags below ``P`` also read the previous body. The steps were set from the
-largest floor taps that one path of gain 1.0 leaves in frames with no
-averaging yet, with 64QAM bodies. At the default ``est_threshold`` of 192
-every threshold stands at least 1.25 times above the largest floor tap of
-1,000 such frames at each of the phases 0, 20 and 45 degrees (model notes,
-"Survey").
+When the active set is valid, CORR removes the header term before the
+averaging, using the four strongest taps of the active set:
 
-The thresholds leave a gap. An echo in a lag of factor 3 or more that is
-below its threshold (0.14 to 0.33 at the default, by lag) is not seeded, and
-at 64QAM an unseeded echo of about 0.1 or more gives wrong decisions in every
-body, since the FBF's adaptation cannot learn it while its decisions are
-wrong. An echo just above its threshold is seeded with the floor's error.
-A far echo also brings body data into the windows of the lags of factor 1,
-which lowers their margin. The model notes give the measured limits.
+``D(k) = sum_s ((t_s * P(k - k_s)) >>> S)``, for I and Q, with ``S`` = 8 for PN420 and 9 otherwise
+
+``h' = sat_16(h - D)`` for ``k < W``, and ``h' = h`` beyond the window.
+
+``P(m)`` is the correlation of the reference with the header when the header
+is offset by ``m`` lags, counted only where the window overlaps the header:
+
+``P(m) = sum c[n] * a[offset + m + n]`` over the ``n`` from 0 to L-1 with ``0 <= offset + m + n < Lh``, and ``P(0) = 0``
+
+with chips ``c`` of the reference and ``a`` of the header, both +1 or -1. A
+path of estimate ``t`` at lag ``k_s`` adds about ``t * P(m) / L`` at lag
+``k_s + m``, and ``2^S`` stands for ``L``. Within the window ``P`` lies within
++-17 (PN420), +-42 (PN595) and +-27 (PN945). The table is generated from the
+reference model (``model/gen_partial_table.py``).
+
+Each set keeps four slots ``(k_s, t_s)`` of its strongest taps. A job that
+writes a set first clears that set's slots to zero. Each tap it writes, in
+lag order, then replaces the slot with the smallest ``|t_I| + |t_Q|`` (the
+lowest slot on a tie) if the same norm of the value it writes is larger.
+The slots count as the set's when it becomes active.
+
+Threshold
+~~~~~~~~~
+
+The threshold of lag ``k`` is ``(est_threshold * f) >> 1``. The half factor
+``f`` depends on the header mode, the lag and the depth of the active set.
+The depth counts the floor's decay. Each set records the ``avg_shift`` of
+the job that wrote it (0 without averaging) and ``n``, the number of frames
+averaged into it: 0 when it was written without averaging, the active
+set's ``n`` plus one (at most 15) when the job's ``avg_shift`` equals the
+active set's, and 1 when it differs, because the older frames were weighted
+otherwise. Its depth is 0 when ``avg_shift`` is 0, else
+``min(n >> max(avg_shift - 2, 0), 3)``. At the default ``avg_shift`` of 2 the depth is
+therefore 0, 1 and 2 for the first three frames after acquisition and 3
+after that. A longer average gives the first frame more weight for longer,
+so it steps the depth more slowly.
+
+=================  ======  ======  =======  =======  =======  =======
+PN420, lag ``k``   0-95    96-127  128-159  160-191  192-223  224-254
+=================  ======  ======  =======  =======  =======  =======
+depth 0            7       7       8        10       10       11
+depth 1            6       5       6        8        8        9
+depth 2            5       4       5        6        6        7
+depth 3            4       3       4        5        5        5
+=================  ======  ======  =======  =======  =======  =======
+
+=================  =======  =======  =======  =======  =======
+PN595, lag ``k``   0-159    160-239  240-319  320-415  416-511
+=================  =======  =======  =======  =======  =======
+depth 0            10       11       12       12       14
+depth 1            8        8        9        9        11
+depth 2            5        6        7        7        8
+depth 3            5        5        5        6        6
+=================  =======  =======  =======  =======  =======
+
+=================  =======  =======  =======  =======  =======
+PN945, lag ``k``   0-239    240-271  272-319  320-415  416-510
+=================  =======  =======  =======  =======  =======
+depth 0            2        4        6        8        10
+depth 1            2        3        4        5        7
+depth 2            2        2        3        4        5
+depth 3            2        2        3        4        4
+=================  =======  =======  =======  =======  =======
+
+The half factors were set from the largest floor taps that the reference
+model finds in streams of five frames after acquisition at 64QAM with no
+noise, each with a body ahead of its first header: one path of 1.0, one or
+two echoes of 0.19 to 0.5 at random lags of the feedback span and random
+phases, and two strong echoes (0.45 to 0.5) late in the span, whose body
+data reach the near lags. In the model's floor check with 2,000 streams of
+each (model notes, "Survey") no tap away from a path passes its threshold
+at any depth. The smallest margins, the threshold over the largest floor
+tap, are 1.01 (PN420, depth 2, lag 222) and 1.03 (PN595, depth 2, lag 3),
+and every other channel's is 1.08 or more.
+
+Coverage
+~~~~~~~~
+
+With a main path and up to two echoes of 0.19 to 0.5 at any lag of the
+feedback span, no noise, the default configuration and 64QAM, the model's
+echo coverage survey (model notes, "Survey") gives:
+
+* no tap away from a path above its threshold in any frame,
+* at PN945, no wrong decision from the first body after acquisition,
+* at PN420, no wrong decision from the third body on. An echo below its
+  depth-0 or depth-1 threshold (0.16 to 0.26 and 0.12 to 0.21 of the main
+  path, by lag) is not seeded in the first or second body, which can then
+  have most of its decisions wrong,
+* at PN595, no wrong decision from the fourth body on. The thresholds of
+  depths 0 to 2 stand at 0.23 to 0.33, 0.19 to 0.26 and 0.12 to 0.19 of the
+  main path, and in one of the 100 channels with one echo of 0.19 to 0.22
+  the third body had wrong decisions.
+
+An echo below 0.19 of the main path may stay below the threshold of its lag
+at every depth (0.05 to 0.14 at depth 3). At 64QAM an unseeded echo of about
+0.1 or more gives wrong decisions in every body, since the FBF's adaptation
+cannot learn it while its decisions are wrong.
 
 Frame sync
 ----------

@@ -15,8 +15,8 @@ Reference model
 exact integer arithmetic: PN generators, transmitter, channel, frame sync,
 correlation with averaging, threshold, replica, body samples, seeding, the
 equalizer with its delayed LMS and the slicer. ``model/check_model.py``
-runs 73 self-checks, a floor check and channel, sync, configuration and
-testbench scenarios, and fails on any wrong decision where none is expected. ``model/gen_cases.py`` writes
+runs 79 self-checks, a floor check and channel, sync, configuration, echo
+and testbench scenarios, and fails on any wrong decision where none is expected. ``model/gen_cases.py`` writes
 the three bit-exact cases in ``tests/cases`` and ``--check`` compares them
 with the committed files.
 
@@ -37,7 +37,7 @@ failing scenario. The specification now carries the fixes:
 Testbench runs
 --------------
 
-The testbench holds seventeen tests, called parts below. The sign-off
+The testbench holds twenty tests, called parts below. The sign-off
 command allows a bench at most twelve runs, so a run names its parts in
 order with commas between them (``+test=cfgchange,ring_poll``). Every part
 can also run alone under its own name, and ``+test=cases`` runs the three
@@ -81,6 +81,14 @@ header_power        PN595 4QAM and 16QAM, PN420 4QAM, PN945 4QAM and 64QAM in tu
 floor               PN420 64QAM (``0x0301CF2C`` written during the main reset) from
                     the first frame at the full input rate on one path; three bodies
                     with no wrong decision, the first on an estimate without averaging
+floor_echo          as ``floor`` with an echo of -0.485+0.108j at lag 228, whose body
+                    data reach the windows of the near lags; no wrong decision from
+                    the first body
+settle_pn595        PN595 64QAM (``0x0301CF2D`` written during the main reset), five
+                    frames at the full input rate, an echo of 0.202 at lag 174;
+                    every body whole, no wrong decision from the third body on
+settle_pn420        the same with PN420 (``0x0301CF2C``) and an echo of 0.255j at lag
+                    225
 ring_poll           PN945 64QAM at the line rate under status reads back to back from
                     the first symbol, each sending the word in use again; lock seen
                     by a read and bodies out; PN420 sent by the reads in a body, then
@@ -116,16 +124,20 @@ fails if it sees no saturated output or no corner.
 
 The channels of ``short_echo`` and ``far_echo`` are scenarios of
 ``check_model.py`` (testbench group), with no wrong decision in any body.
-The echo of ``linerate`` at lag 250 lies where the threshold is six times
-``est_threshold`` (1,152 at the default). At its former gain of 0.25+0.1j the
-tap fell below that in 9% of 1,000 simulated frames without averaging, and
-the reference model gave wrong decisions in the first two bodies, so the
-gain was raised to 0.4+0.2j, whose tap stayed above 1,900 in all of them.
-The reference model run on this channel, on the channel of
+The echo of ``linerate`` (0.4+0.2j at lag 250) lies where the PN420
+threshold is 960 at depth 0 and 480 at depth 3, against a tap of about
+2,450. The reference model run on this channel, on the channel of
 ``header_power`` in each of its five pairs and on the single PN420 64QAM
 path of ``floor`` gives no wrong decision from the first body out and no tap
 away from a true path. The model's testbench group does not hold the
-``linerate`` channel.
+``linerate`` channel. The channels of ``floor_echo``, ``settle_pn595`` and
+``settle_pn420`` are scenarios of its echo group.
+
+On the source before the header floor correction, ``floor_echo`` gave 5
+wrong decisions in its first body, and ``settle_pn595`` and ``settle_pn420``
+about 2,300 and 2,700 in each judged body. In ``settle_pn595`` the first
+body, which is not judged, has 2,265 wrong decisions, because the echo lies
+below its threshold at depth 0.
 
 Runs and parts
 ~~~~~~~~~~~~~~
@@ -135,19 +147,19 @@ The design files list twelve runs:
 =============================================  =========  =========
 run (``+test=``)                               simulated  processor
 =============================================  =========  =========
-``workload``                                   2.32 ms    2.7 s
-``linerate``                                   4.41 ms    5.0 s
-``backpressure``                               3.36 ms    2.9 s
-``cfgchange,ring_poll``                        4.01 ms    4.1 s
-``sync_loss``                                  4.00 ms    3.6 s
-``main_reset,ring_reset,ring_reset_read``      5.70 ms    6.2 s
-``short_echo,far_echo``                        4.44 ms    5.1 s
-``std_headers,floor``                          4.61 ms    5.0 s
+``workload``                                   2.32 ms    2.6 s
+``linerate``                                   4.41 ms    4.5 s
+``backpressure,settle_pn420``                  6.00 ms    5.6 s
+``cfgchange,ring_poll``                        4.01 ms    4.0 s
+``sync_loss``                                  4.00 ms    3.4 s
+``main_reset,ring_reset,ring_reset_read``      5.70 ms    5.8 s
+``short_echo,far_echo``                        4.44 ms    4.8 s
+``std_headers,floor,floor_echo``               6.30 ms    6.8 s
 ``header_power``                               2.79 ms    3.4 s
-``case_pn420_qam16``                           5.03 ms    4.0 s
-``case_pn945_qam64``                           3.67 ms    3.3 s
-``case_pn595_qam32``                           3.67 ms    2.9 s
-all twelve                                     48.0 ms    48.2 s
+``case_pn420_qam16``                           5.03 ms    4.2 s
+``case_pn945_qam64``                           3.67 ms    3.1 s
+``case_pn595_qam32,settle_pn595``              6.46 ms    6.1 s
+all twelve                                     55.1 ms    54.3 s
 =============================================  =========  =========
 
 The processor times are from the sign-off command's bench check with four
@@ -205,11 +217,12 @@ while writing them or by reasoning:
 * Bit-exact values of ``eq_out_i`` and ``eq_out_q`` are checked only in the
   three case runs. Elsewhere an error in the output value that does not flip
   a decision goes unseen.
-* No run targets ``avg_shift`` 0, extreme thresholds or
-  step sizes other than 0, a configuration arriving in the exact cycle a
-  header starts, or two ring updates in tracking before the first has been
-  sent. Output saturation and the corner rule are reached only in
-  ``far_echo``, with adaptation off.
+* No run targets ``avg_shift`` 0 or a change of ``avg_shift`` in tracking
+  (the model has the latter), extreme thresholds or step sizes other than
+  0, a configuration arriving in the exact cycle a header starts, or two
+  ring updates in tracking before the first has been sent. Output
+  saturation is reached only in ``far_echo``, with adaptation off, and the
+  corner rule there and in ``case_pn595_qam32``.
 * ``main_reset`` and ``sync_loss`` re-acquire from wherever the search
   lands. A peak below lag ``P`` (about one search in fifty) would skip a
   frame by design and fail the run, so a timing change in the controller can
@@ -230,9 +243,15 @@ while writing them or by reasoning:
   checked: the channel changes there, and the next header's chips that reach
   them through the new pre-echo are outside what the frame's own estimate
   can cancel.
-* An echo in a lag of factor 3 or more that lies below its threshold is
-  never seeded and is left to the adaptation, which at 64QAM cannot learn
-  it (specification, Channel estimation). No run has such an echo.
+* An echo below its threshold at every depth (under 0.05 to 0.14 of the
+  main path at depth 3, by header mode and lag) is never seeded and is left
+  to the adaptation, which at 64QAM cannot learn one of about 0.1 or more
+  (specification, Coverage). No run has such an echo. ``settle_pn595`` has
+  one that is below its threshold at depth 0 only.
+* The settle parts take a body that matches no sent frame by its first
+  1,024 decisions as the next frame, so the alignment of an unjudged body
+  with many wrong decisions is assumed, not shown. Judged bodies are
+  compared symbol by symbol.
 * The acquisition search samples the stream. At the line rate a trial covers
   512 positions while about 990 symbols arrive, so lock took about five
   PN945 frames in a full-design simulation.
@@ -261,10 +280,12 @@ while writing them or by reasoning:
   the replica's amplitude. With one path the replica reaches only the ten
   samples after the body, so ``std_headers`` and ``floor`` do not hold the
   replica's amplitude.
-* Each threshold step lies at least 1.25 times above the largest floor that
-  one path leaves, so ``floor`` catches a factor one step too low only in a
-  frame whose floor passes the lower threshold, which is rare. PN595 64QAM,
-  whose lags of factor 7 carry the largest floor, is not run.
+* The thresholds lie at least 1.01 times above the largest floor tap of
+  the model's floor check (specification, Threshold), so a half factor one
+  step too low shows in ``floor``, ``floor_echo`` or the settle parts only
+  in a frame whose floor passes the lower threshold. The table of half
+  factors is held to the model bit for bit by the three case parts only
+  where their channels reach it.
 * ``std_headers`` keeps only the first body of each mode whole and checks
   the second up to symbol 1000, to stay shorter than ``linerate``.
 * ``std_headers``, ``header_power`` and ``floor`` rely on the first search
