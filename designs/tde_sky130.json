@@ -77,7 +77,7 @@
       "+test=std_headers,floor,floor_echo",
       "+test=header_power",
       "+test=case_pn420_qam16",
-      "+test=case_pn945_qam64",
+      "+test=case_pn945_qam64,depth_schedule",
       "+test=case_pn595_qam32,settle_pn595"
     ],
     "timescale": "1ns/1ps"
