@@ -1,7 +1,7 @@
 include = ["signoff/tde_compact.limits.toml", "signoff/tde.common.toml", "signoff/tde_compact.power.toml"]
 
 # DESIGN
-# Release 2.1 is the tree as it stands at 130 MHz.
+# Release 2.2 is the tree as it stands at 130 MHz.
 design = "$design_file"
 
 [vars]

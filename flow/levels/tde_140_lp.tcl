@@ -1,4 +1,4 @@
-# Release 3.2: the low-power 140 MHz grade keeps the outline, pins, macro rows, placement density and clock tree
+# The low-power 140 MHz grade keeps the outline, pins, macro rows, placement density and clock tree
 # settings of flow/levels/tde_140.tcl.
 source flow/levels/tde_140.tcl
 
