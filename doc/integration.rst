@@ -1,36 +1,46 @@
 Kailash-TDE integration notes
 =============================
 
-Release 3.2 and release 2.1 are the two current grades of the block, at
+Release 3.3 and release 2.2 are the two current grades of the block, at
 140 MHz and 130 MHz. Both are delivered as a routed layout of 2,818.08 x
 1,769.04 um with its lower-left corner at the origin, with the same pins,
 supply straps and feed points, so either drops into the same place in the
 chip. Signals use Metal1 to Metal5, the supply grid ends on TopMetal1, and
-TopMetal2 is left empty for the chip. They replace releases 3.1 and 2.0,
-whose outline, pins, straps and port budgets they keep. The sections after
-the next one describe releases 3.1, 3.0, 2.0, 1.0 (3,043.68 x 1,912.68 um)
-and 1.1 as they were delivered, built from commit 833aea5, with figures
-from the release runs named in the README unless a line names another.
+TopMetal2 is left empty for the chip. They replace releases 3.2 and 2.1
+(built from commit 84a066e), whose ports, outline, pins, straps and port
+budgets they keep. The sections after the next one describe releases 3.1,
+3.0, 2.0, 1.0 (3,043.68 x 1,912.68 um) and 1.1 as they were delivered,
+built from commit 833aea5, with figures from the release runs named in the
+README unless a line names another.
 
-Releases 3.2 and 2.1
+Releases 3.3 and 2.2
 --------------------
 
-The block now takes the frame headers of the DTMB standard (GB 20600-2006,
+The block takes the frame headers of the DTMB standard (GB 20600-2006,
 frame header) at the standard's power. The synchronizer's gain control must
-put the body at odd multiples of 64 on I and Q for every constellation, as
-before, and scale the header with it, so that a PN420 or PN945 chip arrives
-at twice the body's mean power and a PN595 chip at the body's (a chip
-amplitude of 64 to 415, specification, "Numbers and conventions"). A chip
-that sent the former headers at 256 must send the standard's.
+put the body at odd multiples of 64 on I and Q for every constellation and
+scale the header with it, so that a PN420 or PN945 chip arrives at twice
+the body's mean power and a PN595 chip at the body's (a chip amplitude of
+64 to 415, specification, "Numbers and conventions").
 
-Reading the ring no longer restarts the search: only a configuration that
+Reading the ring does not restart the search: only a configuration that
 differs from the one in use does, so a chip may poll the status while the
 block acquires. A read after a ring reset sends no configuration
 (interface specification, "Register ring" and "Resets at the ports").
 
+Releases 3.3 and 2.2 remove the header's partial correlation from the
+channel estimate and step the threshold down as the averaging settles
+(specification, "Header floor", "Threshold" and "Coverage"). Echoes of 0.19
+to 0.5 of the main path are seeded from the first body at PN945, the third
+at PN420 and the fourth at PN595, on noise-free channels at the default
+configuration. The bodies before can lose decisions where an echo lies below
+the first frames' thresholds, so a chip that needs the first bodies after
+acquisition should not rely on them at PN420 and PN595. Nothing changes at
+the ports.
+
 The ports, pin positions, outline, macro rows, supply straps, feed points
 and port budgets are those of releases 3.1 and 2.0, and ``make check-dropin``
-holds release 3.2's routed layout to release 2.1's DEF. The views are built
+holds release 3.3's routed layout to release 2.2's DEF. The views are built
 by ``make lp`` in ``build/tde_140_lp/views`` and by ``make compact`` in
 ``build/tde_compact/views``, with the files and corners below, and ``make
 lp-checks`` and ``make compact-checks`` read them back. The netlists are
@@ -41,16 +51,17 @@ releases before.
 mean ``clk`` arrival at the port          slow         typical      fast
 registers, from the pin
 =======================================  ===========  ===========  ===========
-release 3.2                              1.99 ns      1.28 ns      0.88 ns
-release 2.1                              1.63 ns      1.09 ns      0.77 ns
+release 3.3                              1.96 ns      1.27 ns      0.87 ns
+release 2.2                              1.66 ns      1.09 ns      0.75 ns
 =======================================  ===========  ===========  ===========
 
-Port registers lie within 0.184 ns (release 3.2) and 0.136 ns (release
-2.1) of the mean arrival at the slow corner, and the port budgets count
+Port registers lie within 0.178 ns (release 3.3) and 0.062 ns (release
+2.2) of the mean arrival at the slow corner, and the port budgets count
 from the mean arrival, so the chip sees the budgets of the releases
-before. Power at the workload is 142.6 mW for release 3.2 and 166.6 mW
-for release 2.1, which the same feed points carry with at most 0.33% and
-0.46% of static drop.
+before. Power at the workload is 149.9 mW for release 3.3 and 175.1 mW
+for release 2.2, which the same feed points carry with at most 0.48% and
+0.54% of static drop (the whole runs of ``make signoff-lp`` and ``make
+signoff-compact``).
 
 Release 3.1
 -----------
@@ -400,11 +411,12 @@ Rebuilding
 ----------
 
 From a clean checkout with the installed tools, ``make compact`` builds
-release 2.1 (synthesis of both kits, the layout flow to the GDS and the
-views) and ``make lp`` builds release 3.2 from the tree with its change set,
+release 2.2 (synthesis of both kits, the layout flow to the GDS and the
+views) and ``make lp`` builds release 3.3 from the tree with its change set,
 each in about ten minutes on 8 threads. ``make signoff`` builds both and
 runs the sign-off command on every level and every check of our own on
-both layouts. The releases before are built at commit 833aea5.
+both layouts. Releases 3.2 and 2.1 are built at commit 84a066e and the
+releases before at commit 833aea5.
 
 Not checked
 -----------

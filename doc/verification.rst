@@ -37,7 +37,7 @@ failing scenario. The specification now carries the fixes:
 Testbench runs
 --------------
 
-The testbench holds twenty tests, called parts below. The sign-off
+The testbench holds twenty-one tests, called parts below. The sign-off
 command allows a bench at most twelve runs, so a run names its parts in
 order with commas between them (``+test=cfgchange,ring_poll``). Every part
 can also run alone under its own name, and ``+test=cases`` runs the three
@@ -89,6 +89,9 @@ settle_pn595        PN595 64QAM (``0x0301CF2D`` written during the main reset), 
                     every body whole, no wrong decision from the third body on
 settle_pn420        the same with PN420 (``0x0301CF2C``) and an echo of 0.255j at lag
                     225
+depth_schedule      PN420 64QAM at ``avg_shift`` 3, eight frames, an echo of -0.18 at
+                    lag 230 between the thresholds of depths 2 and 3; bodies 5 and 6
+                    must have wrong decisions, bodies 7 and 8 none
 ring_poll           PN945 64QAM at the line rate under status reads back to back from
                     the first symbol, each sending the word in use again; lock seen
                     by a read and bodies out; PN420 sent by the reads in a body, then
@@ -157,13 +160,14 @@ run (``+test=``)                               simulated  processor
 ``std_headers,floor,floor_echo``               6.30 ms    6.8 s
 ``header_power``                               2.79 ms    3.4 s
 ``case_pn420_qam16``                           5.03 ms    4.2 s
-``case_pn945_qam64``                           3.67 ms    3.1 s
+``case_pn945_qam64,depth_schedule``            7.71 ms    7.8 s
 ``case_pn595_qam32,settle_pn595``              6.46 ms    6.1 s
-all twelve                                     55.1 ms    54.3 s
+all twelve                                     59.2 ms    59.0 s
 =============================================  =========  =========
 
-The processor times are from the sign-off command's bench check with four
-cores on a shared machine, and they grow with its load.
+The processor times are from the sign-off command's bench check on a
+shared machine (the run with ``depth_schedule`` from a later one), and they
+grow with its load.
 
 Each part after the first in a run starts from a full power-up. Both
 resets fall together and the testbench's source, scoreboard, ring and
@@ -198,14 +202,14 @@ than a ``clk`` cycle.
 Source and netlists
 -------------------
 
-The tree holds the source of release 2.1, and release 3.2 adds the change
+The tree holds the source of release 2.2, and release 3.3 adds the change
 set ``changes/lp``, which holds the tap rings of the FBF and FFF lanes in
 place. The testbench runs on both sources and on their synthesized and
 routed netlists in the sign-off runs, and the sky130 reference of each
 source passes the twelve runs and equivalence with its RTL (``make
 compact-checks``, ``make lp-checks``). The testbench keeps the line rate in
 cycles (one symbol every 17.2 cycles) at any period, so at the 7.143 ns of
-release 3.2 it offers 8.1 Msymbol/s, 7.7% above the line rate, and that
+release 3.3 it offers 8.1 Msymbol/s, 7.7% above the line rate, and that
 release's power figure is a little pessimistic.
 
 Known gaps
@@ -295,10 +299,10 @@ while writing them or by reasoning:
 * ``header_power`` stops the input at each header whose frame takes a new
   word until the word has arrived, so no word reaches a frame at the full
   input rate without that pause.
-* Five mutants of the sign-off draw on the release 3.2 source survive (27 of
-  30 and 18 of 20 caught, above the bars of 85% and 70%). No better test was
-  written for them, because none changes what the interface lets a port
-  show:
+* Five mutants of the sign-off draw survive on both grades, and a sixth on
+  release 2.2 (27 of 30 and 17 of 20 caught there, above the bars of 85%
+  and 70%). No better test was written for the five, because none changes
+  what the interface lets a port show:
 
   - ``u_rst_main`` stage 1 stuck at 1 releases the main domain one ``clk``
     edge early. No port shows main-domain state until the configuration
@@ -323,3 +327,13 @@ while writing them or by reasoning:
     ran all twelve runs on the release 2.1 source, with about 6.6 million
     empty stage-6 cycles, and neither check fired. The mutation check's own
     proof did not decide it.
+
+  The sixth inverts the write enable of bit 2 of estimate set 0's frame
+  count (``set_averaged``). That bit then takes the next count in every
+  cycle in which set 0 is not being written, so it toggles while set 0 is
+  active, and a later swap reads either value. At ``avg_shift`` 2 the depth
+  is 3 from the fourth frame on either way. At 3 or more the depth can step
+  up early on some timings, which a port shows as an echo seeded a frame or
+  two early. ``depth_schedule`` was written for it and catches a count that
+  runs ahead and stays ahead, but in the testbench's timing the toggling bit
+  read the right value at each swap, so the mutant survives and is listed.

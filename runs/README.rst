@@ -63,6 +63,12 @@ release 2.1 on release 2.0's pins   routed        +0.23     0        +0.11     0
 release 2.1, release run            GDS           +0.220    0        +0.068    0           0 and 0    2.46 mm2           ``standard_input.rst``
 release 3.2, release run            GDS           +0.162    0        +0.099    0           0 and 0    2.59 mm2           ``standard_input.rst``
 release 2.1, release run again      GDS           +0.220    0        +0.068    0           0 and 0    2.46 mm2           ``standard_input.rst``
+release 2.2 first layout, routed    routed        +0.23     0        +0.13     0           0          80%                ``header_floor.rst``
+release 3.3 first layout, routed    routed        +0.18     0        +0.13     0           0                             ``header_floor.rst``
+release 2.2 routed                  routed        +0.23     0        +0.11     0           0          80%                ``header_floor.rst``
+release 3.3 routed, ECO             routed        +0.19     0        +0.12     0           0          84%                ``header_floor.rst``
+release 2.2 whole sign-off          GDS           +0.216    0        +0.107    0           0 and 0    2.61 mm2           ``header_floor.rst``
+release 3.3 whole sign-off          GDS           +0.152    0        +0.100    0           0 and 0    2.74 mm2           ``header_floor.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:
