@@ -70,4 +70,4 @@ tde_eco1,synth_cells,109196
 tde_eco1,timed_endpoints,92086
 tde_eco1,wire_length_um,7.20898e+06
 tde_sky130,bench_cycles_per_symbol,16
-tde_sky130,synth_cells,93318
+tde_sky130,synth_cells,100357
