@@ -69,6 +69,8 @@ release 2.2 routed                  routed        +0.23     0        +0.11     0
 release 3.3 routed, ECO             routed        +0.19     0        +0.12     0           0          84%                ``header_floor.rst``
 release 2.2 whole sign-off          GDS           +0.216    0        +0.107    0           0 and 0    2.61 mm2           ``header_floor.rst``
 release 3.3 whole sign-off          GDS           +0.152    0        +0.100    0           0 and 0    2.74 mm2           ``header_floor.rst``
+release 2.2, release run            GDS           +0.216    0        +0.107    0           0 and 0    2.61 mm2           ``header_floor.rst``
+release 3.3, release run            GDS           +0.152    0        +0.100    0           0 and 0    2.74 mm2           ``header_floor.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:
