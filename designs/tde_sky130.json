@@ -14,6 +14,7 @@
     "rtl/tde_feedthrough.sv",
     "rtl/tde_ff_filter.sv",
     "rtl/tde_ff_lane.sv",
+    "rtl/tde_floor_bound.sv",
     "rtl/tde_frame_buffer.sv",
     "rtl/tde_level_multiply.sv",
     "rtl/tde_pn_corr.sv",

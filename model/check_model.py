@@ -424,12 +424,35 @@ def evaluate(scenario):
 HEADER_CHECK_VALUES = {"PN420": 0xB0A5E9FEA1CF0D9A, "PN595": 0x004934D7CC7C8EFC, "PN945": 0xFB946DFF3259AD7E}
 BODY_POWER = (2, 10, 20, 42)    # D^2 units
 # (lag, half factor at depths 0 to 3) on each side of every step
-THRESHOLD_EDGES = {"PN420": ((0, (7, 6, 5, 4)), (95, (7, 6, 5, 4)), (96, (7, 5, 4, 3)), (128, (8, 6, 5, 4)),
-                             (160, (10, 8, 6, 5)), (192, (10, 8, 6, 5)), (224, (11, 9, 7, 5)), (254, (11, 9, 7, 5))),
-                   "PN595": ((0, (10, 8, 5, 5)), (159, (10, 8, 5, 5)), (160, (11, 8, 6, 5)), (240, (12, 9, 7, 5)),
-                             (320, (12, 9, 7, 6)), (415, (12, 9, 7, 6)), (416, (14, 11, 8, 6)), (511, (14, 11, 8, 6))),
-                   "PN945": ((0, (2, 2, 2, 2)), (239, (2, 2, 2, 2)), (240, (4, 3, 2, 2)), (272, (6, 4, 3, 3)),
-                             (320, (8, 5, 4, 4)), (416, (10, 7, 5, 4)), (510, (10, 7, 5, 4)))}
+def floor_bound_check(mode):
+    """The vector floor bound against a plain loop that counts the body symbols of each window directly."""
+    header_weights, body_weights = tde.floor_weights(mode)
+    table = tde.partial_table(mode)
+    shift = 8 if mode.corr_len == 255 else 9
+    slots = [(3, -700, 250), (tde.LAG_P, 3900, -1200), (mode.window - 20, 300, 900), (120, 0, -150)]
+    for depth in range(tde.DEPTH_MAX + 1):
+        vector = tde.floor_bound(slots, mode, depth)
+        for lag in (0, 2, 9, 10, 57, 93, 94, 95, 130, 200, mode.window - 1):
+            header = body = 0
+            for n, (slot_lag, value_i, value_q) in enumerate(slots):
+                if lag == slot_lag:
+                    continue
+                count = sum(1 for chip in range(mode.corr_len)
+                            if not 0 <= lag - slot_lag + mode.offset + chip < mode.header_len)
+                bucket = count if count < 16 else (count >> 3) + 14
+                norm = abs(value_i) + abs(value_q)
+                if depth == 0:
+                    if n == 1:
+                        header += (norm * abs(int(table[lag - slot_lag + tde.EST_TAPS - 1]))) >> shift
+                    else:
+                        header += (norm * header_weights[bucket]) >> 8
+                big, small = max(abs(value_i), abs(value_q)), min(abs(value_i), abs(value_q))
+                part = ((big + (small >> 2) + (small >> 3)) * body_weights[depth][bucket]) >> 8
+                high, low = max(body, part), min(body, part)
+                body = high + (low >> 2) + (low >> 3)
+            if vector[lag] != header + body:
+                return False
+    return True
 
 
 def header_amplitude(mode, constellation):
@@ -475,9 +498,7 @@ def self_checks():
         checks.append((f"{mode.name} amplitude and gain", all(
             mode.amplitudes[c] == header_amplitude(mode, c) and mode.gains[c] == estimate_gain(mode, c)
             for c in range(4))))
-        checks.append((f"{mode.name} threshold steps", all(
-            mode.half_factor(lag, depth) == factors[depth] for lag, factors in THRESHOLD_EDGES[mode.name]
-            for depth in range(tde.DEPTH_MAX + 1))))
+        checks.append((f"{mode.name} floor bound", floor_bound_check(mode)))
         partial = tde.partial_table(mode)
         checks.append((f"{mode.name} header partial correlation", partial[tde.EST_TAPS - 1] == 0 and all(
             partial[m + tde.EST_TAPS - 1] == direct_partial(mode, m) for m in (1, -1, 100, -100, 300, -300, 511, -511))))
@@ -645,7 +666,8 @@ def evaluate_floor(study):
             continue
 
         for record in records[:FLOOR_FRAMES]:
-            limits = (config.est_threshold * tde.half_factors(mode, record.depth)) >> 1
+            slots = tde.Receiver.strongest_taps(record.average[0], record.average[1], mode)
+            limits = config.est_threshold + tde.floor_bound(slots, mode, record.depth)
             level = np.abs(record.average[0]) + np.abs(record.average[1])
             floor = np.array([lag not in true_lags for lag in range(mode.window)])
             ratio = np.where(floor, level[:mode.window] / limits[:mode.window], 0)

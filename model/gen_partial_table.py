@@ -59,13 +59,55 @@ def package_text():
                   "      end"]
     lines += ["    endcase",
               "  endfunction",
-              "",
-              "endpackage"]
+              ""]
+    lines += weight_functions()
+    lines += ["endpackage"]
     return "\n".join(lines) + "\n"
 
 
+HEADER_WEIGHT_BITS = 5
+BODY_WEIGHT_BITS = 7
+BUCKET_BITS = 7
+
+
+def weight_functions():
+    """The floor bound's weights by bucket of the body count: the header weight (depth 0) and the body weight by
+    depth, in 1/256 of a slot's L1 norm and modulus."""
+    lines = [f"  function automatic logic [{HEADER_WEIGHT_BITS - 1}:0] floor_header_weight(input logic [1:0] mode, "
+             f"input logic [{BUCKET_BITS - 1}:0] bucket);",
+             "    floor_header_weight = '0;",
+             "    case (mode)"]
+    for label, code in BRANCHES:
+        mode = tde.HEADER_MODES[code]
+        header, _ = tde.floor_weights(mode)
+        if max(header) >= 1 << HEADER_WEIGHT_BITS:
+            raise ValueError(f"{mode.name}: header weight {max(header)} needs more than {HEADER_WEIGHT_BITS} bits")
+        lines += [f"      {label}: begin  // {mode.name}", "        case (bucket)"]
+        lines += [f"          {BUCKET_BITS}'d{bucket}: floor_header_weight = {HEADER_WEIGHT_BITS}'d{value};"
+                  for bucket, value in enumerate(header) if value]
+        lines += ["          default: floor_header_weight = '0;", "        endcase", "      end"]
+    lines += ["    endcase", "  endfunction", ""]
+    lines += [f"  function automatic logic [{BODY_WEIGHT_BITS - 1}:0] floor_body_weight(input logic [1:0] mode, "
+              f"input logic [1:0] depth, input logic [{BUCKET_BITS - 1}:0] bucket);",
+              "    floor_body_weight = '0;",
+              "    case (mode)"]
+    for label, code in BRANCHES:
+        mode = tde.HEADER_MODES[code]
+        _, body = tde.floor_weights(mode)
+        lines += [f"      {label}: begin  // {mode.name}", "        case ({depth, bucket})"]
+        for depth, row in enumerate(body):
+            if max(row) >= 1 << BODY_WEIGHT_BITS:
+                raise ValueError(f"{mode.name}: body weight {max(row)} needs more than {BODY_WEIGHT_BITS} bits")
+            lines += [f"          {{2'd{depth}, {BUCKET_BITS}'d{bucket}}}: floor_body_weight = "
+                      f"{BODY_WEIGHT_BITS}'d{value};" for bucket, value in enumerate(row) if value]
+        lines += ["          default: floor_body_weight = '0;", "        endcase", "      end"]
+    lines += ["    endcase", "  endfunction", ""]
+    return lines
+
+
 def main():
-    parser = argparse.ArgumentParser(description="write the header partial correlation table as an SV package")
+    parser = argparse.ArgumentParser(description="write the header partial correlation table and the floor bound's "
+                                                 "weights as an SV package")
     parser.add_argument("--check", action="store_true",
                         help="compare with the package in rtl instead of writing it")
     args = parser.parse_args()

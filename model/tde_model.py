@@ -95,8 +95,6 @@ class HeaderMode:
     corr_len: int
     offset: int
     window: int
-    factor_lags: tuple   # first lag of each step of the threshold
-    half_factors: tuple  # by estimate depth, threshold over est_threshold / 2 for each step
     amplitudes: tuple    # A by constellation
     gains: tuple         # G by constellation
 
@@ -112,33 +110,14 @@ class HeaderMode:
     def frame_len(self):
         return self.header_len + NB
 
-    def half_factor(self, lag, depth):
-        step = sum(1 for first in self.factor_lags if lag >= first) - 1
-        return self.half_factors[depth][step]
-
 
 HEADER_MODES = (
     HeaderMode(0, "PN420", (1, 5, 6, 8), (1, 0, 1, 1, 0, 0, 0, 0), 420, 255, 82, 255,
-               (0, 96, 128, 160, 192, 224),
-               ((7, 7, 8, 10, 10, 11),
-                (6, 5, 6, 8, 8, 9),
-                (5, 4, 5, 6, 6, 7),
-                (4, 3, 4, 5, 5, 5)),
                (91, 202, 286, 415), (5784, 2606, 1840, 1268)),
     # A PN595 window holds half a period, so no lag is free of the floor.
     HeaderMode(1, "PN595", (3, 10), (0, 0, 0, 0, 0, 0, 0, 0, 0, 1), 595, 511, 0, 512,
-               (0, 160, 240, 320, 416),
-               ((10, 11, 12, 12, 14),
-                (8, 8, 9, 9, 11),
-                (5, 6, 7, 7, 8),
-                (5, 5, 5, 6, 6)),
                (64, 143, 202, 293), (4104, 1837, 1300, 896)),
     HeaderMode(2, "PN945", (2, 7, 8, 9), (1, 1, 1, 1, 1, 0, 1, 1, 1), 945, 511, 217, 511,
-               (0, 240, 272, 320, 416),
-               ((2, 4, 6, 8, 10),
-                (2, 3, 4, 5, 7),
-                (2, 2, 3, 4, 5),
-                (2, 2, 3, 4, 4)),
                (91, 202, 286, 415), (2886, 1300, 918, 633)),
 )
 
@@ -199,13 +178,6 @@ def corr_sequence(mode):
     return _chip_cache[key]
 
 
-def half_factors(mode, depth):
-    key = ("factors", mode.code, depth)
-    if key not in _chip_cache:
-        _chip_cache[key] = np.array([mode.half_factor(lag, depth) for lag in range(EST_TAPS)], dtype=np.int64)
-    return _chip_cache[key]
-
-
 def estimate_depth(averaged, avg_shift):
     """The floor of the body data falls with the weight of the first frame, (1 - 2^-avg_shift)
     per frame, so a longer average takes more frames for each step of the threshold."""
@@ -232,6 +204,105 @@ def partial_table(mode):
                 table[m + EST_TAPS - 1] = int(reference[first:last] @ header[start + first:start + last])
         _chip_cache[key] = table
     return _chip_cache[key]
+
+
+# FLOOR BOUND
+# Away from the paths, a tap holds what the header and the body data leave in its window. Through a path at lag
+# k_s, the window of lag k reads nb(k - k_s) body symbols. Their sum has a spread per component of
+# |t| * sqrt(nb) * floor_sigma(mode) (t the path's estimate), which averaging lowers by FLOOR_DECAY[depth]. At
+# depth 0 the header term t * P(m) / L is still in the estimate as well, whose L1 norm is |P(m)| / L times the
+# path's. Each slot's bound is read from two tables by its bucket of nb: the header weight times the slot's L1
+# norm (depth 0 only) and the body weight, FLOOR_Z spreads, times its modulus.
+FLOOR_Z = 7.0
+FLOOR_DECAY = (1.0, 0.791, 0.644, 0.587)   # largest spread left by the averaging, over avg_shift, per depth
+FLOOR_SAFETY = 1.03                        # the modulus estimate reads up to 2.8 % low
+FLOOR_FINE = 16                            # body counts below this have a bucket each, the others 8 to one
+
+
+def body_count(mode, m):
+    """Body symbols in the window of lag k read through a path at lag k - m."""
+    high = mode.header_len - mode.offset - mode.corr_len
+    return np.clip(-m - mode.offset, 0, mode.corr_len) + np.clip(m - high, 0, mode.corr_len)
+
+
+def floor_bucket(count):
+    return np.where(count < FLOOR_FINE, count, (count >> 3) + FLOOR_FINE - 2)
+
+
+def bucket_top(mode, bucket):
+    """the largest body count of a bucket"""
+    if bucket < FLOOR_FINE:
+        return bucket
+    return min(((bucket - FLOOR_FINE + 2) << 3) + 7, mode.corr_len)
+
+
+def floor_sigma(mode):
+    """Spread per component of the body term for one body symbol and a path of modulus 1, largest over the
+    constellations: the body's power over the header's 2A^2, and 1 / L of the correlation, over sqrt(2)."""
+    ratios = [body_power(c) / (2 * mode.amplitudes[c] ** 2) for c in range(len(CONSTELLATION_NAMES))]
+    return np.sqrt(max(ratios)) / (np.sqrt(2) * mode.corr_len)
+
+
+def floor_weights(mode):
+    """(header weights by bucket, body weights by depth and bucket), in 1/256 of the slot's L1 norm and modulus"""
+    key = ("weights", mode.code)
+    if key not in _chip_cache:
+        table = partial_table(mode)
+        reach = np.arange(-(mode.window - 1), mode.window)
+        buckets = floor_bucket(body_count(mode, reach))
+        count = int(floor_bucket(np.array(mode.corr_len))) + 1
+        header = np.zeros(count)
+        for bucket in range(count):
+            chosen = (buckets == bucket) & (reach != 0)
+            if chosen.any():
+                header[bucket] = np.abs(table[reach[chosen] + EST_TAPS - 1]).max()
+        top = np.array([bucket_top(mode, bucket) for bucket in range(count)])
+        header_weights = tuple(int(np.ceil(256 * value / mode.corr_len)) for value in header)
+        body_weights = tuple(
+            tuple(int(np.ceil(256 * FLOOR_SAFETY * FLOOR_Z * FLOOR_DECAY[depth] * floor_sigma(mode) * np.sqrt(n)))
+                  for n in top)
+            for depth in range(DEPTH_MAX + 1))
+        _chip_cache[key] = (header_weights, body_weights)
+    return _chip_cache[key]
+
+
+def modulus(value_i, value_q):
+    """max + 3/8 min of the magnitudes"""
+    a, b = abs(value_i), abs(value_q)
+    big, small = max(a, b), min(a, b)
+    return big + (small >> 2) + (small >> 3)
+
+
+def floor_bound(slots, mode, depth):
+    """The floor bound of every lag. At depth 0 the header terms are added: the strongest slot's from P itself,
+    (L1 * |P(m)|) >> S, and each other slot's from the header weight of its bucket. The body bounds of the slots
+    are combined as a root of a sum of squares by max + 3/8 min, slot 0 first. A slot's own lag takes nothing
+    from it."""
+    header_weights, body_weights = floor_weights(mode)
+    header_weights = np.array(header_weights, dtype=np.int64)
+    body_weights = np.array(body_weights[depth], dtype=np.int64)
+    table = partial_table(mode)
+    shift = 8 if mode.corr_len == 255 else 9
+    norms = [abs(value_i) + abs(value_q) for _, value_i, value_q in slots]
+    strongest = max(range(len(slots)), key=lambda n: (norms[n], -n))
+    lags = np.arange(EST_TAPS)
+    header = np.zeros(EST_TAPS, dtype=np.int64)
+    body = np.zeros(EST_TAPS, dtype=np.int64)
+    for n, (lag, value_i, value_q) in enumerate(slots):
+        m = lags - lag
+        bucket = floor_bucket(body_count(mode, m))
+        own = m == 0
+        if depth == 0:
+            if n == strongest:
+                inside = np.abs(m) < mode.window
+                partial = np.where(inside, np.abs(table[np.where(inside, m, 0) + EST_TAPS - 1]), 0)
+                header += (norms[n] * partial) >> shift
+            else:
+                header += np.where(own, 0, (norms[n] * header_weights[bucket]) >> 8)
+        part = np.where(own, 0, (modulus(value_i, value_q) * body_weights[bucket]) >> 8)
+        big, small = np.maximum(body, part), np.minimum(body, part)
+        body = big + (small >> 2) + (small >> 3)
+    return header + body
 
 
 # TRANSMITTER
@@ -426,8 +497,8 @@ class Receiver:
         return int(l1[lag]), lag
 
     @staticmethod
-    def threshold(est_i, est_q, mode, est_threshold, depth):
-        limit = (est_threshold * half_factors(mode, depth)) >> 1
+    def threshold(est_i, est_q, mode, est_threshold, depth, slots):
+        limit = est_threshold + floor_bound(slots, mode, depth)
         used = (np.abs(est_i) + np.abs(est_q)) >= limit
         return np.where(used, est_i, 0), np.where(used, est_q, 0)
 
@@ -715,8 +786,15 @@ class Receiver:
                 corrected_i = sat_array(h_i - floor_i, 16)
                 corrected_q = sat_array(h_q - floor_q, 16)
                 shift = record_config.avg_shift
-                sets_i[idle] = sets_i[active] + ((corrected_i - sets_i[active]) >> shift)
-                sets_q[idle] = sets_q[active] + ((corrected_q - sets_q[active]) >> shift)
+                old_i, old_q = sets_i[active], sets_q[active]
+                if averaged[active] == 0:
+                    # A set written without averaging still holds the header term, so the first average takes
+                    # it out of the old value too: (old - D) + ((h - D) - (old - D)) >>> avg_shift.
+                    sets_i[idle] = old_i + ((h_i - old_i) >> shift) - floor_i
+                    sets_q[idle] = old_q + ((h_q - old_q) >> shift) - floor_q
+                else:
+                    sets_i[idle] = old_i + ((corrected_i - old_i) >> shift)
+                    sets_q[idle] = old_q + ((corrected_q - old_q) >> shift)
                 # A new shift restarts the count, since the older frames were weighted otherwise.
                 if shift == shifts[active]:
                     averaged[idle] = min(averaged[active] + 1, FRAMES_MAX)
@@ -738,7 +816,7 @@ class Receiver:
 
             # CONV AND SEED
             hq_i, hq_q = self.threshold(sets_i[active], sets_q[active], mode,
-                                        record_config.est_threshold, depth[active])
+                                        record_config.est_threshold, depth[active], slots[active])
             record.estimate = (hq_i, hq_q)
             rep_i, rep_q = self.replica(hq_i, hq_q, mode, record_config.constellation)
             record.reciprocal, fff, fbf = self.seed(hq_i, hq_q, mode)

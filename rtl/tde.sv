@@ -201,7 +201,7 @@ module tde
   logic        est_rd_req;
   logic [8:0]  est_rd_tap;
   logic [31:0] est_rd_data;
-  logic [1:0]  est_depth;
+  logic [16:0] est_rd_floor;
   logic        conv_est_req;
   logic [8:0]  conv_est_tap;
   logic        seed_est_req;
@@ -235,7 +235,7 @@ module tde
     .est_rd_req    (est_rd_req),
     .est_rd_tap    (est_rd_tap),
     .est_rd_data   (est_rd_data),
-    .est_depth     (est_depth)
+    .est_rd_floor  (est_rd_floor)
   );
 
   // TAIL CANCELLATION
@@ -253,12 +253,12 @@ module tde
     .conv_mode          (conv_mode),
     .conv_constellation (conv_constellation),
     .conv_threshold     (conv_threshold),
-    .est_depth          (est_depth),
     .conv_busy          (conv_busy),
     .conv_done          (conv_done),
     .est_rd_req         (conv_est_req),
     .est_rd_tap         (conv_est_tap),
     .est_rd_data        (est_rd_data),
+    .est_rd_floor       (est_rd_floor),
     .body_start         (body_start),
     .body_base          (body_base),
     .body_active        (body_active),
@@ -290,12 +290,12 @@ module tde
     .start         (seed_start),
     .mode          (seed_mode),
     .threshold     (seed_threshold),
-    .est_depth     (est_depth),
     .busy          (seed_busy),
     .done          (seed_done),
     .est_rd_req    (seed_est_req),
     .est_rd_tap    (seed_est_tap),
     .est_rd_data   (est_rd_data),
+    .est_rd_floor  (est_rd_floor),
     .ff_load_valid (ff_load_valid),
     .ff_load_i     (ff_load_i),
     .ff_load_q     (ff_load_q),

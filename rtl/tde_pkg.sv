@@ -55,87 +55,28 @@ package tde_pkg;
     endcase
   endfunction
 
-  // THRESHOLD FACTORS
-  // A threshold is est_threshold times a half factor over 2. The factor steps up with the lag and down with the
-  // depth of the estimate, as the floor that body data leave does.
-  function automatic logic [2:0] threshold_step(input logic [1:0] mode, input logic [8:0] lag);
+  // FLOOR BOUND
+  // Through a path at lag k - m the window of lag k reads body symbols where it runs past the header: m below
+  // -offset reads the body before it, m above Lh - offset - L the body after it.
+  function automatic logic [8:0] body_before(input logic [1:0] mode);  // offset
     case (mode)
-      MODE_PN420: begin
-        if (lag < 9'd96)
-          threshold_step = 3'd0;
-        else if (lag < 9'd128)
-          threshold_step = 3'd1;
-        else if (lag < 9'd160)
-          threshold_step = 3'd2;
-        else if (lag < 9'd192)
-          threshold_step = 3'd3;
-        else if (lag < 9'd224)
-          threshold_step = 3'd4;
-        else
-          threshold_step = 3'd5;
-      end
-      MODE_PN595: begin
-        if (lag < 9'd160)
-          threshold_step = 3'd0;
-        else if (lag < 9'd240)
-          threshold_step = 3'd1;
-        else if (lag < 9'd320)
-          threshold_step = 3'd2;
-        else if (lag < 9'd416)
-          threshold_step = 3'd3;
-        else
-          threshold_step = 3'd4;
-      end
-      default: begin
-        if (lag < 9'd240)
-          threshold_step = 3'd0;
-        else if (lag < 9'd272)
-          threshold_step = 3'd1;
-        else if (lag < 9'd320)
-          threshold_step = 3'd2;
-        else if (lag < 9'd416)
-          threshold_step = 3'd3;
-        else
-          threshold_step = 3'd4;
-      end
+      MODE_PN420: body_before = 9'd82;
+      MODE_PN595: body_before = 9'd0;
+      default:    body_before = 9'd217;
     endcase
   endfunction
 
-  typedef logic [0:5][3:0] factor_row_t;  // half factor by step
-
-  function automatic factor_row_t factor_row(input logic [1:0] mode, input logic [1:0] depth);
+  function automatic logic [8:0] body_after(input logic [1:0] mode);   // Lh - offset - L
     case (mode)
-      MODE_PN420: begin
-        case (depth)
-          2'd0:    factor_row = '{4'd7, 4'd7, 4'd8, 4'd10, 4'd10, 4'd11};
-          2'd1:    factor_row = '{4'd6, 4'd5, 4'd6, 4'd8, 4'd8, 4'd9};
-          2'd2:    factor_row = '{4'd5, 4'd4, 4'd5, 4'd6, 4'd6, 4'd7};
-          default: factor_row = '{4'd4, 4'd3, 4'd4, 4'd5, 4'd5, 4'd5};
-        endcase
-      end
-      MODE_PN595: begin
-        case (depth)
-          2'd0:    factor_row = '{4'd10, 4'd11, 4'd12, 4'd12, 4'd14, 4'd14};
-          2'd1:    factor_row = '{4'd8, 4'd8, 4'd9, 4'd9, 4'd11, 4'd11};
-          2'd2:    factor_row = '{4'd5, 4'd6, 4'd7, 4'd7, 4'd8, 4'd8};
-          default: factor_row = '{4'd5, 4'd5, 4'd5, 4'd6, 4'd6, 4'd6};
-        endcase
-      end
-      default: begin
-        case (depth)
-          2'd0:    factor_row = '{4'd2, 4'd4, 4'd6, 4'd8, 4'd10, 4'd10};
-          2'd1:    factor_row = '{4'd2, 4'd3, 4'd4, 4'd5, 4'd7, 4'd7};
-          2'd2:    factor_row = '{4'd2, 4'd2, 4'd3, 4'd4, 4'd5, 4'd5};
-          default: factor_row = '{4'd2, 4'd2, 4'd3, 4'd4, 4'd4, 4'd4};
-        endcase
-      end
+      MODE_PN420: body_after = 9'd83;
+      MODE_PN595: body_after = 9'd84;
+      default:    body_after = 9'd217;
     endcase
   endfunction
 
-  function automatic logic [3:0] half_factor(input logic [1:0] mode, input logic [8:0] lag, input logic [1:0] depth);
-    factor_row_t row;
-    row = factor_row(mode, depth);
-    half_factor = row[threshold_step(mode, lag)];
+  // bucket of a body count: one a count below 16, eight counts to a bucket above
+  function automatic logic [6:0] floor_bucket(input logic [8:0] count);
+    floor_bucket = (count < 9'd16) ? 7'(count) : 7'(count >> 3) + 7'd14;
   endfunction
 
   // depth of an estimate set from the frames averaged into it and the shift that wrote it

@@ -25,7 +25,7 @@ module tde_pn_corr
   input  logic        est_rd_req,
   input  logic [8:0]  est_rd_tap,
   output logic [31:0] est_rd_data,
-  output logic [1:0]  est_depth
+  output logic [16:0] est_rd_floor    // floor bound of the lag read, three cycles after the request
 );
 
   localparam int LANES = 16;
@@ -60,6 +60,7 @@ module tde_pn_corr
   logic [13:0] job_gain;
   logic        job_acq;
   logic        job_average;       // active set valid at the start
+  logic        job_raw;           // and written without averaging, so that it still holds the header term
   logic [2:0]  job_shift;         // 0 unless averaging
   logic        job_stale;         // est_clear seen since the start
   logic        active;            // set B active
@@ -76,6 +77,7 @@ module tde_pn_corr
       job_gain    <= '0;
       job_acq     <= 1'b0;
       job_average <= 1'b0;
+      job_raw     <= 1'b0;
       job_shift   <= 3'd0;
       job_stale   <= 1'b0;
       write_set   <= 1'b1;
@@ -88,6 +90,7 @@ module tde_pn_corr
         job_gain    <= est_gain(mode, constellation);
         job_acq     <= acq;
         job_average <= !acq && set_valid[active] && !est_clear;
+        job_raw     <= set_averaged[active] == 4'd0;
         job_shift   <= (!acq && set_valid[active] && !est_clear) ? avg_shift : 3'd0;
         job_stale   <= 1'b0;
       end else begin
@@ -314,6 +317,8 @@ module tde_pn_corr
   logic signed [15:0]  s5_old_q;
   logic signed [16:0]  s5_delta_i;
   logic signed [16:0]  s5_delta_q;
+  logic signed [15:0]  s5_floor_i;    // floor taken from the old value, 0 unless it holds the header term
+  logic signed [15:0]  s5_floor_q;
   logic [16:0]         s6_mag;
   logic [31:0]         s6_word;
 
@@ -328,6 +333,8 @@ module tde_pn_corr
   logic signed [16:0]  floor_diff_q;
   logic signed [15:0]  corrected_i;
   logic signed [15:0]  corrected_q;
+  logic signed [15:0]  new_i;         // the value that the step is taken towards, less the old value's floor
+  logic signed [15:0]  new_q;
   logic [3:0][31:0]    bank_rdata;
   logic signed [15:0]  floor_i [LANES];
   logic signed [15:0]  floor_q [LANES];
@@ -344,6 +351,10 @@ module tde_pn_corr
   assign floor_diff_q = 17'(s4_q) - 17'(s4_floor_q);
   assign corrected_i  = sat16(floor_diff_i);
   assign corrected_q  = sat16(floor_diff_q);
+
+  // Over an old value that holds the header term the step is (h - D) - (old - D), and D leaves the result.
+  assign new_i = job_raw ? s4_i : corrected_i;
+  assign new_q = job_raw ? s4_q : corrected_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -394,12 +405,14 @@ module tde_pn_corr
     s5_abs_q   <= magnitude(s4_q);
     s5_old_i   <= old_i;
     s5_old_q   <= old_q;
-    s5_delta_i <= {corrected_i[15], corrected_i} - {old_i[15], old_i};
-    s5_delta_q <= {corrected_q[15], corrected_q} - {old_q[15], old_q};
+    s5_delta_i <= {new_i[15], new_i} - {old_i[15], old_i};
+    s5_delta_q <= {new_q[15], new_q} - {old_q[15], old_q};
+    s5_floor_i <= job_raw ? s4_floor_i : 16'sd0;
+    s5_floor_q <= job_raw ? s4_floor_q : 16'sd0;
 
     s6_lag  <= s5_lag;
     s6_mag  <= {1'b0, s5_abs_i} + {1'b0, s5_abs_q};
-    s6_word <= {s5_old_q + shifted_q, s5_old_i + shifted_i};
+    s6_word <= {s5_old_q + shifted_q - s5_floor_q, s5_old_i + shifted_i - s5_floor_i};
   end
 
   // PEAK
@@ -440,7 +453,7 @@ module tde_pn_corr
   // A job that saw est_clear leaves the flags cleared, because its averaging used a set that is no longer valid.
   logic [1:0][3:0] set_averaged;  // frames averaged into the set, at most 15
   logic [1:0][2:0] set_shift;     // avg_shift of the job that wrote the set
-  logic [1:0][1:0] set_depth;     // threshold depth of the set
+  logic [1:0][1:0] set_depth;     // depth of the set, for its floor bound
   logic [3:0]      next_averaged;
 
   // A new shift restarts the count, since the older frames were weighted otherwise.
@@ -454,8 +467,6 @@ module tde_pn_corr
     else
       next_averaged = set_averaged[active] + 4'd1;
   end
-
-  assign est_depth = set_depth[active];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -551,6 +562,7 @@ module tde_pn_corr
   logic [3:0]         f1_tap;
   logic [1:0]         f1_slot;
   logic [9:0]         f1_offset;     // lag minus slot lag
+  logic [8:0]         main_lag;      // lag of the active set's strongest slot
   logic               f2_valid;
   logic [3:0]         f2_tap;
   logic [1:0]         f2_slot;
@@ -604,7 +616,9 @@ module tde_pn_corr
   always_ff @(posedge clk) begin
     f1_tap    <= floor_tap;
     f1_slot   <= floor_slot;
-    f1_offset <= {1'b0, floor_pass, floor_tap} - {1'b0, slot[active][floor_slot].lag};
+    // Between jobs the table serves the floor bound of the estimate's read port.
+    f1_offset <= floor_run ? {1'b0, floor_pass, floor_tap} - {1'b0, slot[active][floor_slot].lag}
+                           : {1'b0, est_rd_tap} - {1'b0, main_lag};
   end
 
   // table lookup
@@ -740,5 +754,34 @@ module tde_pn_corr
   end
 
   assign est_rd_data = bank_rdata[read_bank_d2];
+
+  // FLOOR BOUND
+  logic [3:0][8:0]  bound_lag;
+  logic [3:0][15:0] bound_i;
+  logic [3:0][15:0] bound_q;
+  logic [3:0][16:0] bound_norm;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      bound_lag[n]  = slot[active][n].lag;
+      bound_i[n]    = slot[active][n].value_i;
+      bound_q[n]    = slot[active][n].value_q;
+      bound_norm[n] = slot[active][n].mag;
+    end
+  end
+
+  tde_floor_bound u_floor_bound (
+    .clk       (clk),
+    .mode      (job_mode),
+    .depth     (set_depth[active]),
+    .slot_lag  (bound_lag),
+    .slot_i    (bound_i),
+    .slot_q    (bound_q),
+    .slot_norm (bound_norm),
+    .tap       (est_rd_tap),
+    .main_lag  (main_lag),
+    .partial   (f2_partial),
+    .floor     (est_rd_floor)
+  );
 
 endmodule

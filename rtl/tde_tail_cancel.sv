@@ -10,12 +10,12 @@ module tde_tail_cancel
   input  logic [1:0]  conv_mode,
   input  logic [1:0]  conv_constellation,
   input  logic [11:0] conv_threshold,
-  input  logic [1:0]  est_depth,
   output logic        conv_busy,
   output logic        conv_done,
   output logic        est_rd_req,
   output logic [8:0]  est_rd_tap,
   input  logic [31:0] est_rd_data,
+  input  logic [16:0] est_rd_floor,   // floor bound of the lag, three cycles after the request
 
   input  logic        body_start,
   input  logic [12:0] body_base,
@@ -51,7 +51,6 @@ module tde_tail_cancel
   logic [1:0]  mode;
   logic [8:0]  amplitude;
   logic [11:0] threshold;
-  logic [1:0]  depth;
   logic [9:0]  header_length;
   logic [9:0]  period;
 
@@ -100,7 +99,6 @@ module tde_tail_cancel
       mode            <= MODE_PN945;
       amplitude       <= '0;
       threshold       <= '0;
-      depth           <= '0;
       pass            <= '0;
       step            <= '0;
       pass_first_chip <= '0;
@@ -116,7 +114,6 @@ module tde_tail_cancel
             mode            <= conv_mode;
             amplitude       <= header_amp(conv_mode, conv_constellation);
             threshold       <= conv_threshold;
-            depth           <= est_depth;
             pass            <= '0;
             pass_first_chip <= $signed({2'b00, header_len(conv_mode)}) - TAIL_REACH;
             conv_busy       <= 1'b1;
@@ -207,7 +204,6 @@ module tde_tail_cancel
   // ESTIMATE READ
   logic [5:0]      lane_token;
   logic [5:0]      lane_first;
-  logic [2:0][3:0] lag_factor;  // threshold half factor of the tap in flight
 
   assign est_rd_req = (state == RUN) & (step >= 10'(READ_FIRST)) & (step <= 10'(READ_LAST));
   assign est_rd_tap = 9'(10'(READ_LAST) - step);
@@ -222,15 +218,12 @@ module tde_tail_cancel
     end
   end
 
-  // The limit is formed a cycle ahead, so that the compare sees a register.
-  logic [15:0] product;
-  logic [14:0] limit;
-
-  assign product = 16'(threshold) * 16'(lag_factor[2]);
+  // The limit, est_threshold and the floor bound of the tap in flight, is formed a cycle ahead, so that the
+  // compare sees a register.
+  logic [17:0] limit;
 
   always_ff @(posedge clk) begin
-    lag_factor <= {lag_factor[1:0], half_factor(mode, est_rd_tap, depth)};
-    limit      <= product[15:1];
+    limit <= 18'(threshold) + 18'(est_rd_floor);
   end
 
   // THRESHOLD
@@ -244,7 +237,7 @@ module tde_tail_cancel
   logic signed [16:0] term_sum;
   logic               keep;
 
-  assign keep  = {1'b0, magnitude_i} + {1'b0, magnitude_q} >= {2'd0, limit};
+  assign keep  = 18'(magnitude_i) + 18'(magnitude_q) >= limit;
 
   always_ff @(posedge clk) begin
     raw_i        <= est_rd_data[15:0];

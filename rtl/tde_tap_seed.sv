@@ -10,12 +10,12 @@ module tde_tap_seed
   input  logic        start,
   input  logic [1:0]  mode,
   input  logic [11:0] threshold,
-  input  logic [1:0]  est_depth,
   output logic        busy,
   output logic        done,
   output logic        est_rd_req,
   output logic [8:0]  est_rd_tap,
   input  logic [31:0] est_rd_data,
+  input  logic [16:0] est_rd_floor,   // floor bound of the lag, three cycles after the request
   output logic        ff_load_valid,
   output logic [15:0] ff_load_i,
   output logic [15:0] ff_load_q,
@@ -48,7 +48,6 @@ module tde_tap_seed
   typedef struct packed {
     pass_t      kind;
     logic       outside;
-    logic [3:0] factor;   // threshold half factor of the lag
   } read_tag_t;
 
   function automatic logic signed [15:0] sat16(input logic signed [26:0] value);
@@ -216,7 +215,6 @@ module tde_tap_seed
   logic       subtract;
   logic [1:0] job_mode;
   logic [11:0] job_threshold;
-  logic [1:0]  job_depth;
 
   assign square_ready  = pass_valid[2] && pass_kind[2] == SQUARE;
   assign precursor_out = pass_valid[3] && pass_kind[3] == PRE_SECOND;
@@ -243,21 +241,17 @@ module tde_tap_seed
     end
   end
 
-  logic [15:0] product;
-  logic [14:0] limit;   // est_threshold times the half factor of the lag in tag_t2, over 2
-
-  assign product = 16'(job_threshold) * 16'(tag_t1.factor);
+  logic [17:0] limit;   // threshold of the lag in tag_t2: est_threshold and the floor bound
 
   always_ff @(posedge seed_clk) begin
     tag_d1 <= '{
       kind:    read_kind(est_rd_tap),
-      outside: {1'b0, est_rd_tap} >= window_len(job_mode),
-      factor:  half_factor(job_mode, est_rd_tap, job_depth)
+      outside: {1'b0, est_rd_tap} >= window_len(job_mode)
     };
     tag_d2 <= tag_d1;
     tag_t1 <= tag_d2;
     tag_t2 <= tag_t1;
-    limit  <= product[15:1];
+    limit  <= 18'(job_threshold) + 18'(est_rd_floor);
 
     pass_kind[0] <= t2_valid ? tag_t2.kind : PRE_SECOND;
     pass_kind[1] <= pass_kind[0];
@@ -278,7 +272,7 @@ module tde_tap_seed
   logic signed [15:0] hq_q;
 
   // lags that read body symbols see a floor
-  assign zero_tap = level_mag < {2'd0, limit} || tag_t2.outside;
+  assign zero_tap = {1'b0, level_mag} < limit || tag_t2.outside;
   assign hq_i     = zero_tap ? 16'sd0 : level_i;
   assign hq_q     = zero_tap ? 16'sd0 : level_q;
 
@@ -286,7 +280,6 @@ module tde_tap_seed
     if (state == IDLE) begin
       job_mode      <= mode;
       job_threshold <= threshold;
-      job_depth     <= est_depth;
     end
     if (read_d2) begin
       raw_i <= est_rd_data[15:0];
