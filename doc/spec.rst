@@ -203,82 +203,69 @@ lag order, then replaces the slot with the smallest ``|t_I| + |t_Q|`` (the
 lowest slot on a tie) if the same norm of the value it writes is larger.
 The slots count as the set's when it becomes active.
 
+A set written without averaging (the first after acquisition) still holds
+the header term. The first average over it takes ``D`` out of the old value
+as well:
+
+``new = old + ((h - old) >>> avg_shift) - D`` when the active set was written without averaging,
+
+so that from the second frame on the estimate holds no header term, and
+what remains of the floor is body data.
+
 Threshold
 ~~~~~~~~~
 
-The threshold of lag ``k`` is ``(est_threshold * f) >> 1``. The half factor
-``f`` depends on the header mode, the lag and the depth of the active set.
-The depth counts the floor's decay. Each set records the ``avg_shift`` of
-the job that wrote it (0 without averaging) and ``n``, the number of frames
-averaged into it: 0 when it was written without averaging, the active
-set's ``n`` plus one (at most 15) when the job's ``avg_shift`` equals the
-active set's, and 1 when it differs, because the older frames were weighted
-otherwise. Its depth is 0 when ``avg_shift`` is 0, else
-``min(n >> max(avg_shift - 2, 0), 3)``. At the default ``avg_shift`` of 2 the depth is
-therefore 0, 1 and 2 for the first three frames after acquisition and 3
-after that. A longer average gives the first frame more weight for longer,
-so it steps the depth more slowly.
+The threshold of lag ``k`` is ``est_threshold + F(k)``, where ``F`` bounds
+what the header and the body data can leave at ``k`` through the four
+slots of the active set. ``est_threshold`` is the allowance for noise.
 
-=================  ======  ======  =======  =======  =======  =======
-PN420, lag ``k``   0-95    96-127  128-159  160-191  192-223  224-254
-=================  ======  ======  =======  =======  =======  =======
-depth 0            7       7       8        10       10       11
-depth 1            6       5       6        8        8        9
-depth 2            5       4       5        6        6        7
-depth 3            4       3       4        5        5        5
-=================  ======  ======  =======  =======  =======  =======
+Through a slot at lag ``k_s`` the window of lag ``k`` reads ``nb`` body
+symbols, with ``m = k - k_s``:
 
-=================  =======  =======  =======  =======  =======
-PN595, lag ``k``   0-159    160-239  240-319  320-415  416-511
-=================  =======  =======  =======  =======  =======
-depth 0            10       11       12       12       14
-depth 1            8        8        9        9        11
-depth 2            5        6        7        7        8
-depth 3            5        5        5        6        6
-=================  =======  =======  =======  =======  =======
+``nb(m) = min(max(-m - offset, 0) + max(m - (Lh - offset - L), 0), L)``
 
-=================  =======  =======  =======  =======  =======
-PN945, lag ``k``   0-239    240-271  272-319  320-415  416-510
-=================  =======  =======  =======  =======  =======
-depth 0            2        4        6        8        10
-depth 1            2        3        4        5        7
-depth 2            2        2        3        4        5
-depth 3            2        2        3        4        4
-=================  =======  =======  =======  =======  =======
+Their sum has a spread of ``|t_s| * sqrt(nb) * sigma`` per component, with
+``sigma = sqrt(E|x|^2 / 2A^2) / (sqrt(2) L)`` (``1/(2L)`` for PN420 and
+PN945, ``1/(sqrt(2) L)`` for PN595 at every constellation). Averaging
+lowers it by ``rho`` of the set's depth, the largest spread that the
+first frame and the later ones leave over every ``avg_shift``: 1, 0.791,
+0.644 and 0.587 for depths 0 to 3. At depth 0 the estimate also holds the
+header term ``t_s * P(m) / L``.
 
-The half factors were set from the largest floor taps that the reference
-model finds in streams of five frames after acquisition at 64QAM with no
-noise, each with a body ahead of its first header: one path of 1.0, one or
-two echoes of 0.19 to 0.5 at random lags of the feedback span and random
-phases, and two strong echoes (0.45 to 0.5) late in the span, whose body
-data reach the near lags. In the model's floor check with 2,000 streams of
-each (model notes, "Survey") no tap away from a path passes its threshold
-at any depth. The smallest margins, the threshold over the largest floor
-tap, are 1.01 (PN420, depth 2, lag 222) and 1.03 (PN595, depth 2, lag 3),
-and every other channel's is 1.08 or more.
+Counts ``nb`` below 16 have a bucket each, and above that eight counts
+share one (bucket ``(nb >> 3) + 14``, 77 at most). Each bucket has two
+weights in 1/256, taken at the bucket's largest count:
+
+* the body weight, ``ceil(256 * 1.03 * z * rho * sigma * sqrt(nb))`` with
+  ``z = 6``, by depth. The factor 1.03 covers the modulus estimate below,
+* the header weight, ``ceil(256 * max|P(m)| / L)`` over the ``m`` of the
+  bucket inside the window (``|m| < W``, ``m`` not 0).
+
+For each slot ``s`` and lag ``k`` other than ``k_s``:
+
+* body bound ``b_s = (mod_s * body weight) >> 8``, with the modulus
+  estimate ``mod = max(|t_I|, |t_Q|) + (min >> 2) + (min >> 3)``,
+* header bound at depth 0 ``h_s = (n_s * header weight) >> 8``, with
+  ``n_s = |t_I| + |t_Q|``. The strongest slot (largest ``n_s``, the lowest
+  on a tie) takes ``(n_s * |P(m)|) >> S`` from the partial table instead,
+  for ``|m| < W``. At depths 1 to 3 ``h_s`` is 0.
+
+``F(k)`` is the sum of the ``h_s`` plus the ``b_s`` combined as a root of
+a sum of squares: ``B = 0``, then for slots 0 to 3 in turn ``B = max(B, b_s)
++ (min(B, b_s) >> 2) + (min(B, b_s) >> 3)``. A slot's own lag takes
+nothing from it. The weights are generated from the reference model
+(``model/gen_partial_table.py``).
+
+The body term of a window is a sum of bounded symbols, whose tail is no
+heavier than a Gaussian's of the same spread. Seven spreads are exceeded by
+``|h_I| + |h_Q|`` of such a sum with a probability of about 1.5e-6, and
+the bound is larger than the spread wherever more than one slot reads body
+data, or the count lies below the top of its bucket.
 
 Coverage
 ~~~~~~~~
 
-With a main path and up to two echoes of 0.19 to 0.5 at any lag of the
-feedback span, no noise, the default configuration and 64QAM, the model's
-echo coverage survey (model notes, "Survey") gives:
-
-* no tap away from a path above its threshold in any frame,
-* at PN945, no wrong decision from the first body after acquisition,
-* at PN420, no wrong decision from the third body on. An echo below its
-  depth-0 or depth-1 threshold (0.16 to 0.26 and 0.12 to 0.21 of the main
-  path, by lag) is not seeded in the first or second body, which can then
-  have most of its decisions wrong,
-* at PN595, no wrong decision from the fourth body on. The thresholds of
-  depths 0 to 2 stand at 0.23 to 0.33, 0.19 to 0.26 and 0.12 to 0.19 of the
-  main path, and in one of the 100 channels with one echo of 0.19 to 0.22
-  the third body had wrong decisions.
-
-An echo below 0.19 of the main path may stay below the threshold of its lag
-at every depth (0.05 to 0.14 at depth 3). At 64QAM an unseeded echo of about
-0.1 or more gives wrong decisions in every body, since the FBF's adaptation
-cannot learn it while its decisions are wrong.
+To be measured.
 
 Frame sync
 ----------

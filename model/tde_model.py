@@ -213,7 +213,7 @@ def partial_table(mode):
 # depth 0 the header term t * P(m) / L is still in the estimate as well, whose L1 norm is |P(m)| / L times the
 # path's. Each slot's bound is read from two tables by its bucket of nb: the header weight times the slot's L1
 # norm (depth 0 only) and the body weight, FLOOR_Z spreads, times its modulus.
-FLOOR_Z = 7.0
+FLOOR_Z = 6.0
 FLOOR_DECAY = (1.0, 0.791, 0.644, 0.587)   # largest spread left by the averaging, over avg_shift, per depth
 FLOOR_SAFETY = 1.03                        # the modulus estimate reads up to 2.8 % low
 FLOOR_FINE = 16                            # body counts below this have a bucket each, the others 8 to one
