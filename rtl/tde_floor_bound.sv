@@ -1,5 +1,5 @@
 // Floor bound of the estimate's read port: for the lag read at cycle 0, what the header and the body data can
-// leave there through the four strongest taps of the active set, on floor from cycle 3.
+// leave there through the four strongest taps of the active set, on floor in cycle 4.
 module tde_floor_bound
   import tde_pkg::*;
 (
@@ -79,47 +79,60 @@ module tde_floor_bound
     end
   end
 
-  // CYCLE 1: the slots' header bounds (depth 0, all but the strongest) and body bounds
-  logic [3:0][12:0] c2_header;
-  logic [3:0][14:0] c2_body;
+  // CYCLE 1: weights of each slot's bucket
+  logic [3:0][4:0] c2_header_weight;
+  logic [3:0][6:0] c2_body_weight;
+  logic [3:0]      c2_own;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      c2_header_weight[n] <= tde_partial_pkg::floor_header_weight(mode, c1_bucket[n]);
+      c2_body_weight[n]   <= tde_partial_pkg::floor_body_weight(mode, depth, c1_bucket[n]);
+      c2_own[n]           <= c1_own[n];
+    end
+  end
+
+  // CYCLE 2: the slots' header bounds (depth 0, all but the strongest) and body bounds, and the strongest slot's
+  // header term from the partial table
+  logic [3:0][12:0] c3_header;
+  logic [3:0][14:0] c3_body;
+  logic [16:0]      c3_main_header;
+  logic [5:0]       partial_mag;
+  logic [22:0]      main_product;
+
+  assign partial_mag  = partial[6] ? 6'(-partial) : 6'(partial);
+  assign main_product = 23'(main_norm_r) * 23'(partial_mag);
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
       logic [21:0] header_product;
       logic [22:0] body_product;
-      header_product = 22'(norm_r[n]) * 22'(tde_partial_pkg::floor_header_weight(mode, c1_bucket[n]));
-      body_product   = 23'(modulus_r[n]) * 23'(tde_partial_pkg::floor_body_weight(mode, depth, c1_bucket[n]));
-      c2_header[n] <= (c1_own[n] || depth != 2'd0 || main_r == 2'(n)) ? 13'd0 : 13'(header_product >> 8);
-      c2_body[n]   <= c1_own[n] ? 15'd0 : 15'(body_product >> 8);
+      header_product = 22'(norm_r[n]) * 22'(c2_header_weight[n]);
+      body_product   = 23'(modulus_r[n]) * 23'(c2_body_weight[n]);
+      c3_header[n] <= (c2_own[n] || depth != 2'd0 || main_r == 2'(n)) ? 13'd0 : 13'(header_product >> 8);
+      c3_body[n]   <= c2_own[n] ? 15'd0 : 15'(body_product >> 8);
     end
+    c3_main_header <= (depth != 2'd0) ? 17'd0 :
+                      (mode == MODE_PN420) ? 17'(main_product >> 8) : 17'(main_product >> 9);
   end
 
-  // CYCLE 2: the strongest slot's header term from the partial table, the header bounds added and the body
-  // bounds combined
-  logic [16:0] c3_header;
-  logic [16:0] c3_body;
-  logic [5:0]  partial_mag;
-  logic [22:0] main_product;
-  logic [16:0] main_header;
+  // CYCLE 3: header bounds added, body bounds combined
+  logic [16:0] c4_header;
+  logic [16:0] c4_body;
   logic [16:0] body_sum;
-
-  assign partial_mag  = partial[6] ? 6'(-partial) : 6'(partial);
-  assign main_product = 23'(main_norm_r) * 23'(partial_mag);
-  assign main_header  = (depth != 2'd0) ? 17'd0 :
-                        (mode == MODE_PN420) ? 17'(main_product >> 8) : 17'(main_product >> 9);
 
   always_comb begin
     body_sum = 17'd0;
     for (int n = 0; n < 4; n++)
-      body_sum = max_min(body_sum, 17'(c2_body[n]));
+      body_sum = max_min(body_sum, 17'(c3_body[n]));
   end
 
   always_ff @(posedge clk) begin
-    c3_header <= main_header + 17'(c2_header[0]) + 17'(c2_header[1]) + 17'(c2_header[2]) + 17'(c2_header[3]);
-    c3_body   <= body_sum;
+    c4_header <= c3_main_header + 17'(c3_header[0]) + 17'(c3_header[1]) + 17'(c3_header[2]) + 17'(c3_header[3]);
+    c4_body   <= body_sum;
   end
 
-  // CYCLE 3
-  assign floor = c3_header + c3_body;
+  // CYCLE 4
+  assign floor = c4_header + c4_body;
 
 endmodule

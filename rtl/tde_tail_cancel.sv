@@ -15,7 +15,7 @@ module tde_tail_cancel
   output logic        est_rd_req,
   output logic [8:0]  est_rd_tap,
   input  logic [31:0] est_rd_data,
-  input  logic [16:0] est_rd_floor,   // floor bound of the lag, three cycles after the request
+  input  logic [16:0] est_rd_floor,   // floor bound of the lag, four cycles after the request
 
   input  logic        body_start,
   input  logic [12:0] body_base,
@@ -218,13 +218,10 @@ module tde_tail_cancel
     end
   end
 
-  // The limit, est_threshold and the floor bound of the tap in flight, is formed a cycle ahead, so that the
-  // compare sees a register.
+  // limit of the tap in flight: est_threshold and its floor bound
   logic [17:0] limit;
 
-  always_ff @(posedge clk) begin
-    limit <= 18'(threshold) + 18'(est_rd_floor);
-  end
+  assign limit = 18'(threshold) + 18'(est_rd_floor);
 
   // THRESHOLD
   logic signed [15:0] raw_i;

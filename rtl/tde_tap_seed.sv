@@ -15,7 +15,7 @@ module tde_tap_seed
   output logic        est_rd_req,
   output logic [8:0]  est_rd_tap,
   input  logic [31:0] est_rd_data,
-  input  logic [16:0] est_rd_floor,   // floor bound of the lag, three cycles after the request
+  input  logic [16:0] est_rd_floor,   // floor bound of the lag, four cycles after the request
   output logic        ff_load_valid,
   output logic [15:0] ff_load_i,
   output logic [15:0] ff_load_q,
@@ -243,6 +243,8 @@ module tde_tap_seed
 
   logic [17:0] limit;   // threshold of the lag in tag_t2: est_threshold and the floor bound
 
+  assign limit = 18'(job_threshold) + 18'(est_rd_floor);
+
   always_ff @(posedge seed_clk) begin
     tag_d1 <= '{
       kind:    read_kind(est_rd_tap),
@@ -251,7 +253,6 @@ module tde_tap_seed
     tag_d2 <= tag_d1;
     tag_t1 <= tag_d2;
     tag_t2 <= tag_t1;
-    limit  <= 18'(job_threshold) + 18'(est_rd_floor);
 
     pass_kind[0] <= t2_valid ? tag_t2.kind : PRE_SECOND;
     pass_kind[1] <= pass_kind[0];
