@@ -429,28 +429,36 @@ def floor_bound_check(mode):
     header_weights, body_weights = tde.floor_weights(mode)
     table = tde.partial_table(mode)
     shift = 8 if mode.corr_len == 255 else 9
+
+    def rounded(value):
+        step = 1
+        while value > 63 * step:
+            step *= 2
+        return -(-value // step) * step
+
     slots = [(3, -700, 250), (tde.LAG_P, 3900, -1200), (mode.window - 20, 300, 900), (120, 0, -150)]
     for depth in range(tde.DEPTH_MAX + 1):
         vector = tde.floor_bound(slots, mode, depth)
         for lag in (0, 2, 9, 10, 57, 93, 94, 95, 130, 200, mode.window - 1):
-            header = body = 0
+            header = 0
+            parts = []
             for n, (slot_lag, value_i, value_q) in enumerate(slots):
                 if lag == slot_lag:
+                    parts.append(0)
                     continue
                 count = sum(1 for chip in range(mode.corr_len)
                             if not 0 <= lag - slot_lag + mode.offset + chip < mode.header_len)
                 bucket = count if count < 16 else (count >> 3) + 14
-                norm = abs(value_i) + abs(value_q)
+                norm = rounded(abs(value_i) + abs(value_q))
                 if depth == 0:
                     if n == 1:
                         header += (norm * abs(int(table[lag - slot_lag + tde.EST_TAPS - 1]))) >> shift
                     else:
                         header += (norm * header_weights[bucket]) >> 8
                 big, small = max(abs(value_i), abs(value_q)), min(abs(value_i), abs(value_q))
-                part = ((big + (small >> 2) + (small >> 3)) * body_weights[depth][bucket]) >> 8
-                high, low = max(body, part), min(body, part)
-                body = high + (low >> 2) + (low >> 3)
-            if vector[lag] != header + body:
+                parts.append((rounded(big + (small >> 2) + (small >> 3)) * body_weights[depth][bucket]) >> 8)
+            others = sum(parts) - max(parts)
+            if vector[lag] != header + max(parts) + (others >> 2) + (others >> 3):
                 return False
     return True
 

@@ -273,11 +273,17 @@ def modulus(value_i, value_q):
     return big + (small >> 2) + (small >> 3)
 
 
+def round_up(value):
+    """six significant bits, rounded up"""
+    shift = max(int(value).bit_length() - 6, 0)
+    return ((value + (1 << shift) - 1) >> shift) << shift
+
+
 def floor_bound(slots, mode, depth):
     """The floor bound of every lag. At depth 0 the header terms are added: the strongest slot's from P itself,
     (L1 * |P(m)|) >> S, and each other slot's from the header weight of its bucket. The body bounds of the slots
-    are combined as a root of a sum of squares by max + 3/8 min, slot 0 first. A slot's own lag takes nothing
-    from it."""
+    are combined as a root of a sum of squares, the largest plus 3/8 of the others. A slot's own lag takes
+    nothing from it. Norms and moduli are rounded up to six significant bits."""
     header_weights, body_weights = floor_weights(mode)
     header_weights = np.array(header_weights, dtype=np.int64)
     body_weights = np.array(body_weights[depth], dtype=np.int64)
@@ -287,22 +293,24 @@ def floor_bound(slots, mode, depth):
     strongest = max(range(len(slots)), key=lambda n: (norms[n], -n))
     lags = np.arange(EST_TAPS)
     header = np.zeros(EST_TAPS, dtype=np.int64)
-    body = np.zeros(EST_TAPS, dtype=np.int64)
+    parts = []
     for n, (lag, value_i, value_q) in enumerate(slots):
         m = lags - lag
         bucket = floor_bucket(body_count(mode, m))
         own = m == 0
+        norm = round_up(norms[n])
         if depth == 0:
             if n == strongest:
                 inside = np.abs(m) < mode.window
                 partial = np.where(inside, np.abs(table[np.where(inside, m, 0) + EST_TAPS - 1]), 0)
-                header += (norms[n] * partial) >> shift
+                header += (norm * partial) >> shift
             else:
-                header += np.where(own, 0, (norms[n] * header_weights[bucket]) >> 8)
-        part = np.where(own, 0, (modulus(value_i, value_q) * body_weights[bucket]) >> 8)
-        big, small = np.maximum(body, part), np.minimum(body, part)
-        body = big + (small >> 2) + (small >> 3)
-    return header + body
+                header += np.where(own, 0, (norm * header_weights[bucket]) >> 8)
+        parts.append(np.where(own, 0, (round_up(modulus(value_i, value_q)) * body_weights[bucket]) >> 8))
+    parts = np.array(parts)
+    largest = parts.max(axis=0)
+    others = parts.sum(axis=0) - largest
+    return header + largest + (others >> 2) + (others >> 3)
 
 
 # TRANSMITTER

@@ -201,7 +201,7 @@ module tde
   logic        est_rd_req;
   logic [8:0]  est_rd_tap;
   logic [31:0] est_rd_data;
-  logic [16:0] est_rd_floor;
+  logic [17:0] est_rd_floor;
   logic        conv_est_req;
   logic [8:0]  conv_est_tap;
   logic        seed_est_req;

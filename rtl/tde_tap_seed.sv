@@ -15,7 +15,7 @@ module tde_tap_seed
   output logic        est_rd_req,
   output logic [8:0]  est_rd_tap,
   input  logic [31:0] est_rd_data,
-  input  logic [16:0] est_rd_floor,   // floor bound of the lag, four cycles after the request
+  input  logic [17:0] est_rd_floor,   // floor bound of the lag, five cycles after the request
   output logic        ff_load_valid,
   output logic [15:0] ff_load_i,
   output logic [15:0] ff_load_q,
@@ -205,10 +205,12 @@ module tde_tap_seed
   logic       read_d1;
   logic       read_d2;
   logic       t1_valid;
+  logic       hold_valid;
   logic       t2_valid;
   read_tag_t  tag_d1;
   read_tag_t  tag_d2;
   read_tag_t  tag_t1;
+  read_tag_t  tag_hold;
   read_tag_t  tag_t2;
   logic [3:0] pass_valid;       // bit n: n cycles after the pass entered the multiplier
   pass_t      pass_kind [4];
@@ -224,6 +226,7 @@ module tde_tap_seed
       read_d1       <= 1'b0;
       read_d2       <= 1'b0;
       t1_valid      <= 1'b0;
+      hold_valid    <= 1'b0;
       t2_valid      <= 1'b0;
       pass_valid    <= 4'd0;
       subtract      <= 1'b0;
@@ -233,7 +236,8 @@ module tde_tap_seed
       read_d1       <= est_rd_req;
       read_d2       <= read_d1;
       t1_valid      <= read_d2;
-      t2_valid      <= t1_valid;
+      hold_valid    <= t1_valid;
+      t2_valid      <= hold_valid;
       pass_valid    <= {pass_valid[2:0], t2_valid || (pass_valid[3] && pass_kind[3] == PRE_FIRST)};
       subtract      <= pass_valid[0] && pass_kind[0] != SQUARE;
       fb_load_valid <= pass_valid[3] && pass_kind[3] == ECHO;
@@ -241,9 +245,9 @@ module tde_tap_seed
     end
   end
 
-  logic [17:0] limit;   // threshold of the lag in tag_t2: est_threshold and the floor bound
+  logic [18:0] limit;   // threshold of the lag in tag_t2: est_threshold and the floor bound
 
-  assign limit = 18'(job_threshold) + 18'(est_rd_floor);
+  assign limit = 19'(job_threshold) + 19'(est_rd_floor);
 
   always_ff @(posedge seed_clk) begin
     tag_d1 <= '{
@@ -251,8 +255,9 @@ module tde_tap_seed
       outside: {1'b0, est_rd_tap} >= window_len(job_mode)
     };
     tag_d2 <= tag_d1;
-    tag_t1 <= tag_d2;
-    tag_t2 <= tag_t1;
+    tag_t1   <= tag_d2;
+    tag_hold <= tag_t1;
+    tag_t2   <= tag_hold;
 
     pass_kind[0] <= t2_valid ? tag_t2.kind : PRE_SECOND;
     pass_kind[1] <= pass_kind[0];
@@ -265,6 +270,9 @@ module tde_tap_seed
   logic signed [15:0] raw_q;
   logic [15:0]        abs_i;
   logic [15:0]        abs_q;
+  logic signed [15:0] early_i;
+  logic signed [15:0] early_q;
+  logic [16:0]        early_mag;
   logic signed [15:0] level_i;
   logic signed [15:0] level_q;
   logic [16:0]        level_mag;
@@ -273,7 +281,7 @@ module tde_tap_seed
   logic signed [15:0] hq_q;
 
   // lags that read body symbols see a floor
-  assign zero_tap = {1'b0, level_mag} < limit || tag_t2.outside;
+  assign zero_tap = 19'(level_mag) < limit || tag_t2.outside;
   assign hq_i     = zero_tap ? 16'sd0 : level_i;
   assign hq_q     = zero_tap ? 16'sd0 : level_q;
 
@@ -289,9 +297,15 @@ module tde_tap_seed
       abs_q <= magnitude(est_rd_data[31:16]);
     end
     if (t1_valid) begin
-      level_i   <= raw_i;
-      level_q   <= raw_q;
-      level_mag <= {1'b0, abs_i} + {1'b0, abs_q};
+      early_i   <= raw_i;
+      early_q   <= raw_q;
+      early_mag <= {1'b0, abs_i} + {1'b0, abs_q};
+    end
+    // The floor bound of the lag arrives a cycle after its data.
+    if (hold_valid) begin
+      level_i   <= early_i;
+      level_q   <= early_q;
+      level_mag <= early_mag;
     end
   end
 
