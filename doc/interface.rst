@@ -131,8 +131,8 @@ bits     field              default  meaning
 14:11    ``mu_fb``          9        FBF step as a shift, 0 stops adaptation. Stable from 3 at 4QAM,
                                      5 at 16QAM, 6 at 32QAM and 8 at 64QAM, up to 15
 17:15    ``max_miss``       3        misses before re-acquisition, 0 holds lock
-29:18    ``est_threshold``  192      scale of the threshold that a used tap's ``|h_I|+|h_Q|`` reaches, by
-                                     lag and estimate depth
+29:18    ``est_threshold``  192      noise allowance of the threshold that a used tap's ``|h_I|+|h_Q|``
+                                     reaches, to which the floor bound of the lag is added
 31:30    reserved           0        write 0, read as written
 =======  =================  =======  ======================================================================
 

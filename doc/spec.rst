@@ -215,52 +215,51 @@ what remains of the floor is body data.
 Threshold
 ~~~~~~~~~
 
-The threshold of lag ``k`` is ``est_threshold + F(k)``, where ``F`` bounds
-what the header and the body data can leave at ``k`` through the four
-slots of the active set. ``est_threshold`` is the allowance for noise.
+The threshold of lag ``k`` is ``est_threshold + F(k)``. ``est_threshold``
+is the allowance for noise, and ``F`` bounds what the header and the body
+data can leave at ``k`` through the four slots of the active set.
 
 Through a slot at lag ``k_s`` the window of lag ``k`` reads ``nb`` body
 symbols, with ``m = k - k_s``:
 
 ``nb(m) = min(max(-m - offset, 0) + max(m - (Lh - offset - L), 0), L)``
 
-Their sum has a spread of ``|t_s| * sqrt(nb) * sigma`` per component, with
-``sigma = sqrt(E|x|^2 / 2A^2) / (sqrt(2) L)`` (``1/(2L)`` for PN420 and
-PN945, ``1/(sqrt(2) L)`` for PN595 at every constellation). Averaging
-lowers it by ``rho`` of the set's depth, the largest spread that the
-first frame and the later ones leave over every ``avg_shift``: 1, 0.791,
-0.644 and 0.587 for depths 0 to 3. At depth 0 the estimate also holds the
-header term ``t_s * P(m) / L``.
+Their sum has a spread of ``|t_s| * sqrt(nb) * sigma`` per component. The
+spread of one symbol is ``sigma = sqrt(E|x|^2 / 2A^2) / (sqrt(2) L)``, so
+``1/(2L)`` for PN420 and PN945 and ``1/(sqrt(2) L)`` for PN595 at every
+constellation. Averaging lowers it by ``rho``, the largest spread that the
+first frame and the later ones leave over every ``avg_shift`` at the set's
+depth: 1, 0.791, 0.644 and 0.587 for depths 0 to 3. At depth 0 the
+estimate still holds the header term ``t_s * P(m) / L`` as well.
 
-Counts ``nb`` below 16 have a bucket each, and above that eight counts
-share one (bucket ``(nb >> 3) + 14``, 77 at most). Each bucket has two
-weights in 1/256, taken at the bucket's largest count:
+Counts below 16 have a bucket each, and above that eight counts share one
+(bucket ``(nb >> 3) + 14``, at most 77). Each bucket has two weights in
+1/256, taken at its largest count:
 
-* the body weight, ``ceil(256 * 1.03 * z * rho * sigma * sqrt(nb))`` with
-  ``z = 6``, by depth. The factor 1.03 covers the modulus estimate below,
+* the body weight by depth, ``ceil(256 * 1.03 * 6 * rho * sigma * sqrt(nb))``,
+  six spreads, where 1.03 covers the modulus estimate below,
 * the header weight, ``ceil(256 * max|P(m)| / L)`` over the ``m`` of the
   bucket inside the window (``|m| < W``, ``m`` not 0).
 
-For each slot ``s`` and lag ``k`` other than ``k_s``:
+With ``n_s = |t_I| + |t_Q|`` and the modulus estimate
+``mod_s = max(|t_I|, |t_Q|) + (min >> 2) + (min >> 3)``, both rounded up to
+six significant bits (``R``), each slot gives at every lag but its own:
 
-* body bound ``b_s = (mod_s * body weight) >> 8``, with the modulus
-  estimate ``mod = max(|t_I|, |t_Q|) + (min >> 2) + (min >> 3)``,
-* header bound at depth 0 ``h_s = (n_s * header weight) >> 8``, with
-  ``n_s = |t_I| + |t_Q|``. The strongest slot (largest ``n_s``, the lowest
-  on a tie) takes ``(n_s * |P(m)|) >> S`` from the partial table instead,
-  for ``|m| < W``. At depths 1 to 3 ``h_s`` is 0.
+* a body bound ``b_s = (R(mod_s) * body weight) >> 8``,
+* at depth 0, a header bound ``h_s = (R(n_s) * header weight) >> 8``. The
+  strongest slot (the largest ``n_s``, the lowest on a tie) takes
+  ``(R(n_s) * |P(m)|) >> S`` from the partial table instead, for ``|m| < W``.
 
-``F(k)`` is the sum of the ``h_s`` plus the ``b_s`` combined as a root of
-a sum of squares: ``B = 0``, then for slots 0 to 3 in turn ``B = max(B, b_s)
-+ (min(B, b_s) >> 2) + (min(B, b_s) >> 3)``. A slot's own lag takes
-nothing from it. The weights are generated from the reference model
-(``model/gen_partial_table.py``).
+``F`` is the sum of the ``h_s`` plus the body bounds combined as a root of a
+sum of squares: the largest ``b_s`` plus ``(o >> 2) + (o >> 3)``, where
+``o`` is the sum of the other three. The weights are generated from the
+reference model (``model/gen_partial_table.py``).
 
 The body term of a window is a sum of bounded symbols, whose tail is no
-heavier than a Gaussian's of the same spread. Seven spreads are exceeded by
-``|h_I| + |h_Q|`` of such a sum with a probability of about 1.5e-6, and
-the bound is larger than the spread wherever more than one slot reads body
-data, or the count lies below the top of its bucket.
+heavier than a Gaussian's of the same spread, and the bound is larger than
+that spread wherever more than one slot reads body data or the count lies
+below the top of its bucket. The margins that the bound leaves in the
+model's floor check are given under "Coverage".
 
 Coverage
 ~~~~~~~~

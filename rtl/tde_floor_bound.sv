@@ -1,5 +1,5 @@
 // Floor bound of the estimate's read port: for the lag read at cycle 0, what the header and the body data can
-// leave there through the four strongest taps of the active set, on floor in cycle 5.
+// leave there through the four strongest taps of the active set, on floor in cycle 6.
 module tde_floor_bound
   import tde_pkg::*;
 (
@@ -54,7 +54,13 @@ module tde_floor_bound
   endfunction
 
   // SLOTS
-  // The slots of the active set stay put while the estimate is read, so these copies are taken every cycle.
+  // The slots of the active set stay put while the estimate is read, so these copies are taken every cycle, in two
+  // steps. Reads start well after a set becomes active.
+  logic [3:0][8:0]  lag_a;
+  logic [3:0][15:0] magnitude_i_a;
+  logic [3:0][15:0] magnitude_q_a;
+  logic [3:0][16:0] norm_a;
+  logic [1:0]       main_a;
   logic [3:0][8:0]  lag_r;
   logic [3:0][10:0] norm_r;       // |I| + |Q| and the modulus estimate, rounded up
   logic [3:0][10:0] modulus_r;
@@ -72,13 +78,21 @@ module tde_floor_bound
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      lag_r[n]     <= slot_lag[n];
-      norm_r[n]    <= round_up(slot_norm[n]);
-      modulus_r[n] <= round_up(max_min({1'b0, magnitude(slot_i[n])}, {1'b0, magnitude(slot_q[n])}));
+      lag_a[n]         <= slot_lag[n];
+      magnitude_i_a[n] <= magnitude(slot_i[n]);
+      magnitude_q_a[n] <= magnitude(slot_q[n]);
+      norm_a[n]        <= slot_norm[n];
     end
-    main_r      <= strongest;
-    main_lag    <= slot_lag[strongest];
-    main_norm_r <= round_up(slot_norm[strongest]);
+    main_a <= strongest;
+
+    for (int n = 0; n < 4; n++) begin
+      lag_r[n]     <= lag_a[n];
+      norm_r[n]    <= round_up(norm_a[n]);
+      modulus_r[n] <= round_up(max_min({1'b0, magnitude_i_a[n]}, {1'b0, magnitude_q_a[n]}));
+    end
+    main_r      <= main_a;
+    main_lag    <= lag_a[main_a];
+    main_norm_r <= round_up(norm_a[main_a]);
   end
 
   // CYCLE 0: bucket of each slot's body count, and the slot's own lag
@@ -105,57 +119,64 @@ module tde_floor_bound
     end
   end
 
-  // CYCLE 2: the slots' header bounds (depth 0, all but the strongest) and body bounds, and the strongest slot's
-  // header term from the partial table
-  logic [3:0][15:0] c3_header;
-  logic [3:0][15:0] c3_body;
-  logic [16:0]      c3_main_header;
+  // CYCLE 2: mantissa products, the strongest slot's with the partial table. Header terms count at depth 0 only.
+  logic [3:0][11:0] c3_header;
+  logic [3:0][13:0] c3_body;
+  logic [12:0]      c3_main;
   logic [5:0]       partial_mag;
-  logic [27:0]      main_product;
 
-  assign partial_mag  = partial[6] ? 6'(-partial) : 6'(partial);
-  assign main_product = (28'(main_norm_r[6:0]) * 28'(partial_mag)) << main_norm_r[10:7];
+  assign partial_mag = partial[6] ? 6'(-partial) : 6'(partial);
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      logic [27:0] header_product;
-      logic [27:0] body_product;
-      header_product = (28'(norm_r[n][6:0]) * 28'(c2_header_weight[n])) << norm_r[n][10:7];
-      body_product   = (28'(modulus_r[n][6:0]) * 28'(c2_body_weight[n])) << modulus_r[n][10:7];
-      c3_header[n] <= (c2_own[n] || depth != 2'd0 || main_r == 2'(n)) ? 16'd0 : 16'(header_product >> 8);
-      c3_body[n]   <= c2_own[n] ? 16'd0 : 16'(body_product >> 8);
+      c3_header[n] <= (c2_own[n] || depth != 2'd0 || main_r == 2'(n)) ? 12'd0
+                      : 12'(norm_r[n][6:0]) * 12'(c2_header_weight[n]);
+      c3_body[n]   <= c2_own[n] ? 14'd0 : 14'(modulus_r[n][6:0]) * 14'(c2_body_weight[n]);
     end
-    c3_main_header <= (depth != 2'd0) ? 17'd0 :
-                      (mode == MODE_PN420) ? 17'(main_product >> 8) : 17'(main_product >> 9);
+    c3_main <= (depth != 2'd0) ? 13'd0 : 13'(main_norm_r[6:0]) * 13'(partial_mag);
   end
 
-  // CYCLE 3: header bounds added, and the largest body bound and their sum
-  logic [16:0] c4_header;
-  logic [15:0] c4_largest;
-  logic [17:0] c4_sum;
+  // CYCLE 3: products scaled by the shifts of their rounding
+  logic [3:0][15:0] c4_header;
+  logic [3:0][15:0] c4_body;
+  logic [16:0]      c4_main;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      c4_header[n] <= 16'((27'(c3_header[n]) << norm_r[n][10:7]) >> 8);
+      c4_body[n]   <= 16'((27'(c3_body[n]) << modulus_r[n][10:7]) >> 8);
+    end
+    c4_main <= (mode == MODE_PN420) ? 17'((28'(c3_main) << main_norm_r[10:7]) >> 8)
+                                    : 17'((28'(c3_main) << main_norm_r[10:7]) >> 9);
+  end
+
+  // CYCLE 4: header bounds added, and the largest body bound and their sum
+  logic [16:0] c5_header;
+  logic [15:0] c5_largest;
+  logic [17:0] c5_sum;
   logic [15:0] largest;
 
   always_comb begin
-    largest = c3_body[0];
+    largest = c4_body[0];
     for (int n = 1; n < 4; n++) begin
-      if (c3_body[n] > largest)
-        largest = c3_body[n];
+      if (c4_body[n] > largest)
+        largest = c4_body[n];
     end
   end
 
   always_ff @(posedge clk) begin
-    c4_header  <= c3_main_header + 17'(c3_header[0]) + 17'(c3_header[1]) + 17'(c3_header[2]) + 17'(c3_header[3]);
-    c4_largest <= largest;
-    c4_sum     <= 18'(c3_body[0]) + 18'(c3_body[1]) + 18'(c3_body[2]) + 18'(c3_body[3]);
+    c5_header  <= c4_main + 17'(c4_header[0]) + 17'(c4_header[1]) + 17'(c4_header[2]) + 17'(c4_header[3]);
+    c5_largest <= largest;
+    c5_sum     <= 18'(c4_body[0]) + 18'(c4_body[1]) + 18'(c4_body[2]) + 18'(c4_body[3]);
   end
 
-  // CYCLE 4: the body bounds combined as a root of a sum of squares, largest + 3/8 of the others
+  // CYCLE 5: the body bounds combined as a root of a sum of squares, largest + 3/8 of the others
   logic [17:0] others;
 
-  assign others = c4_sum - 18'(c4_largest);
+  assign others = c5_sum - 18'(c5_largest);
 
   always_ff @(posedge clk) begin
-    floor <= 18'(c4_header) + 18'(c4_largest) + (others >> 2) + (others >> 3);
+    floor <= 18'(c5_header) + 18'(c5_largest) + (others >> 2) + (others >> 3);
   end
 
 endmodule

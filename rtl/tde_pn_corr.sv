@@ -25,7 +25,7 @@ module tde_pn_corr
   input  logic        est_rd_req,
   input  logic [8:0]  est_rd_tap,
   output logic [31:0] est_rd_data,
-  output logic [17:0] est_rd_floor    // floor bound of the lag read, five cycles after the request
+  output logic [17:0] est_rd_floor    // floor bound of the lag read, six cycles after the request
 );
 
   localparam int LANES = 16;

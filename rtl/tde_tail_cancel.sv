@@ -15,7 +15,7 @@ module tde_tail_cancel
   output logic        est_rd_req,
   output logic [8:0]  est_rd_tap,
   input  logic [31:0] est_rd_data,
-  input  logic [17:0] est_rd_floor,   // floor bound of the lag, five cycles after the request
+  input  logic [17:0] est_rd_floor,   // floor bound of the lag, six cycles after the request
 
   input  logic        body_start,
   input  logic [12:0] body_base,
@@ -34,11 +34,11 @@ module tde_tail_cancel
 );
 
   // Each pass preloads the window for 16 steps, then accumulates taps 511..0
-  // in steps 16..527. Taps are requested seven steps before they reach the lanes.
+  // in steps 16..527. Taps are requested eight steps before they reach the lanes.
   // Passes 0 to 31 give the tail and passes 32 and 33 the head.
   localparam int LAST_STEP  = 527;
-  localparam int READ_FIRST = 9;
-  localparam int READ_LAST  = 520;
+  localparam int READ_FIRST = 8;
+  localparam int READ_LAST  = 519;
   localparam int HEAD_PASS  = 32;
   localparam int LAST_PASS  = 33;
 
@@ -202,8 +202,8 @@ module tde_tail_cancel
   end
 
   // ESTIMATE READ
-  logic [6:0]      lane_token;
-  logic [6:0]      lane_first;
+  logic [7:0]      lane_token;
+  logic [7:0]      lane_first;
 
   assign est_rd_req = (state == RUN) & (step >= 10'(READ_FIRST)) & (step <= 10'(READ_LAST));
   assign est_rd_tap = 9'(10'(READ_LAST) - step);
@@ -213,8 +213,8 @@ module tde_tail_cancel
       lane_token <= '0;
       lane_first <= '0;
     end else begin
-      lane_token <= {lane_token[5:0], est_rd_req};
-      lane_first <= {lane_first[5:0], est_rd_req & (step == 10'(READ_FIRST))};
+      lane_token <= {lane_token[6:0], est_rd_req};
+      lane_first <= {lane_first[6:0], est_rd_req & (step == 10'(READ_FIRST))};
     end
   end
 
@@ -230,7 +230,10 @@ module tde_tail_cancel
   logic [15:0]        magnitude_q;
   logic [16:0]        rotated_diff;
   logic [16:0]        rotated_sum;
-  logic [16:0]        level;          // |h_I| + |h_Q|, in the cycle of the floor bound
+  logic [16:0]        early;          // |h_I| + |h_Q|
+  logic [16:0]        early_diff;
+  logic [16:0]        early_sum;
+  logic [16:0]        level;          // the same, in the cycle of the floor bound
   logic [16:0]        level_diff;
   logic [16:0]        level_sum;
   logic signed [16:0] term_diff;
@@ -246,9 +249,12 @@ module tde_tail_cancel
     magnitude_q  <= raw_q[15] ? 16'(-raw_q) : raw_q;
     rotated_diff <= 17'(raw_i) - 17'(raw_q);
     rotated_sum  <= 17'(raw_i) + 17'(raw_q);
-    level        <= {1'b0, magnitude_i} + {1'b0, magnitude_q};
-    level_diff   <= rotated_diff;
-    level_sum    <= rotated_sum;
+    early        <= {1'b0, magnitude_i} + {1'b0, magnitude_q};
+    early_diff   <= rotated_diff;
+    early_sum    <= rotated_sum;
+    level        <= early;
+    level_diff   <= early_diff;
+    level_sum    <= early_sum;
     term_diff    <= keep ? level_diff : '0;
     term_sum     <= keep ? level_sum : '0;
   end
@@ -276,7 +282,7 @@ module tde_tail_cancel
   tde_conv_lanes u_lanes (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .feed(feed), .feed_nonzero(chip_in_header), .feed_negative(generator_bit[current]),
-    .run(lane_token[6]), .first(lane_first[6]), .term_diff(scaled_diff), .term_sum(scaled_sum),
+    .run(lane_token[7]), .first(lane_first[7]), .term_diff(scaled_diff), .term_sum(scaled_sum),
     .word_select(write_word), .word(lane_word)
   );
 

@@ -15,7 +15,7 @@ module tde_tap_seed
   output logic        est_rd_req,
   output logic [8:0]  est_rd_tap,
   input  logic [31:0] est_rd_data,
-  input  logic [17:0] est_rd_floor,   // floor bound of the lag, five cycles after the request
+  input  logic [17:0] est_rd_floor,   // floor bound of the lag, six cycles after the request
   output logic        ff_load_valid,
   output logic [15:0] ff_load_i,
   output logic [15:0] ff_load_q,
@@ -206,11 +206,13 @@ module tde_tap_seed
   logic       read_d2;
   logic       t1_valid;
   logic       hold_valid;
+  logic       wait_valid;
   logic       t2_valid;
   read_tag_t  tag_d1;
   read_tag_t  tag_d2;
   read_tag_t  tag_t1;
   read_tag_t  tag_hold;
+  read_tag_t  tag_wait;
   read_tag_t  tag_t2;
   logic [3:0] pass_valid;       // bit n: n cycles after the pass entered the multiplier
   pass_t      pass_kind [4];
@@ -227,6 +229,7 @@ module tde_tap_seed
       read_d2       <= 1'b0;
       t1_valid      <= 1'b0;
       hold_valid    <= 1'b0;
+      wait_valid    <= 1'b0;
       t2_valid      <= 1'b0;
       pass_valid    <= 4'd0;
       subtract      <= 1'b0;
@@ -237,7 +240,8 @@ module tde_tap_seed
       read_d2       <= read_d1;
       t1_valid      <= read_d2;
       hold_valid    <= t1_valid;
-      t2_valid      <= hold_valid;
+      wait_valid    <= hold_valid;
+      t2_valid      <= wait_valid;
       pass_valid    <= {pass_valid[2:0], t2_valid || (pass_valid[3] && pass_kind[3] == PRE_FIRST)};
       subtract      <= pass_valid[0] && pass_kind[0] != SQUARE;
       fb_load_valid <= pass_valid[3] && pass_kind[3] == ECHO;
@@ -257,7 +261,8 @@ module tde_tap_seed
     tag_d2 <= tag_d1;
     tag_t1   <= tag_d2;
     tag_hold <= tag_t1;
-    tag_t2   <= tag_hold;
+    tag_wait <= tag_hold;
+    tag_t2   <= tag_wait;
 
     pass_kind[0] <= t2_valid ? tag_t2.kind : PRE_SECOND;
     pass_kind[1] <= pass_kind[0];
@@ -273,6 +278,9 @@ module tde_tap_seed
   logic signed [15:0] early_i;
   logic signed [15:0] early_q;
   logic [16:0]        early_mag;
+  logic signed [15:0] held_i;
+  logic signed [15:0] held_q;
+  logic [16:0]        held_mag;
   logic signed [15:0] level_i;
   logic signed [15:0] level_q;
   logic [16:0]        level_mag;
@@ -301,11 +309,16 @@ module tde_tap_seed
       early_q   <= raw_q;
       early_mag <= {1'b0, abs_i} + {1'b0, abs_q};
     end
-    // The floor bound of the lag arrives a cycle after its data.
+    // The floor bound of the lag arrives two cycles after its data.
     if (hold_valid) begin
-      level_i   <= early_i;
-      level_q   <= early_q;
-      level_mag <= early_mag;
+      held_i   <= early_i;
+      held_q   <= early_q;
+      held_mag <= early_mag;
+    end
+    if (wait_valid) begin
+      level_i   <= held_i;
+      level_q   <= held_q;
+      level_mag <= held_mag;
     end
   end
 
