@@ -40,27 +40,42 @@ module tde_floor_bound
     body_count = (count > 12'(corr_len(mode))) ? 9'(corr_len(mode)) : 9'(count);
   endfunction
 
-  // six significant bits, rounded up, as a mantissa and a shift
-  function automatic logic [10:0] round_up(input logic [16:0] value);
-    logic [3:0] shift;
-    logic [6:0] mantissa;
-    shift = 4'd0;
+  // six significant bits, rounded up: the shift, and then the mantissa
+  function automatic logic [3:0] round_shift(input logic [16:0] value);
+    round_shift = 4'd0;
     for (int b = 6; b < 17; b++) begin
       if (value[b])
-        shift = 4'(b - 5);
+        round_shift = 4'(b - 5);
     end
-    mantissa = 7'((18'(value) + (18'd1 << shift) - 18'd1) >> shift);
-    round_up = {shift, mantissa};
+  endfunction
+
+  function automatic logic [10:0] round_up(input logic [16:0] value, input logic [3:0] shift);
+    round_up = {shift, 7'((18'(value) + (18'd1 << shift) - 18'd1) >> shift)};
   endfunction
 
   // SLOTS
-  // The slots of the active set stay put while the estimate is read, so these copies are taken every cycle, in two
+  // The slots of the active set stay put while the estimate is read, so these copies are taken every cycle, in four
   // steps. Reads start well after a set becomes active.
   logic [3:0][8:0]  lag_a;
   logic [3:0][15:0] magnitude_i_a;
   logic [3:0][15:0] magnitude_q_a;
   logic [3:0][16:0] norm_a;
   logic [1:0]       main_a;
+  logic [3:0][8:0]  lag_b;
+  logic [3:0][16:0] modulus_b;
+  logic [3:0][16:0] norm_b;
+  logic [16:0]      main_norm_b;
+  logic [1:0]       main_b;
+  logic [8:0]       main_lag_b;
+  logic [3:0][8:0]  lag_c;
+  logic [3:0][16:0] modulus_c;
+  logic [3:0][16:0] norm_c;
+  logic [16:0]      main_norm_c;
+  logic [3:0][3:0]  modulus_shift_c;
+  logic [3:0][3:0]  norm_shift_c;
+  logic [3:0]       main_shift_c;
+  logic [1:0]       main_c;
+  logic [8:0]       main_lag_c;
   logic [3:0][8:0]  lag_r;
   logic [3:0][10:0] norm_r;       // |I| + |Q| and the modulus estimate, rounded up
   logic [3:0][10:0] modulus_r;
@@ -85,14 +100,34 @@ module tde_floor_bound
     end
     main_a <= strongest;
 
+    lag_b       <= lag_a;
+    norm_b      <= norm_a;
+    main_b      <= main_a;
+    main_lag_b  <= lag_a[main_a];
+    main_norm_b <= norm_a[main_a];
+    for (int n = 0; n < 4; n++)
+      modulus_b[n] <= max_min({1'b0, magnitude_i_a[n]}, {1'b0, magnitude_q_a[n]});
+
+    lag_c       <= lag_b;
+    modulus_c   <= modulus_b;
+    norm_c      <= norm_b;
+    main_norm_c <= main_norm_b;
+    main_c      <= main_b;
+    main_lag_c  <= main_lag_b;
     for (int n = 0; n < 4; n++) begin
-      lag_r[n]     <= lag_a[n];
-      norm_r[n]    <= round_up(norm_a[n]);
-      modulus_r[n] <= round_up(max_min({1'b0, magnitude_i_a[n]}, {1'b0, magnitude_q_a[n]}));
+      modulus_shift_c[n] <= round_shift(modulus_b[n]);
+      norm_shift_c[n]    <= round_shift(norm_b[n]);
     end
-    main_r      <= main_a;
-    main_lag    <= lag_a[main_a];
-    main_norm_r <= round_up(norm_a[main_a]);
+    main_shift_c <= round_shift(main_norm_b);
+
+    lag_r       <= lag_c;
+    main_r      <= main_c;
+    main_lag    <= main_lag_c;
+    main_norm_r <= round_up(main_norm_c, main_shift_c);
+    for (int n = 0; n < 4; n++) begin
+      modulus_r[n] <= round_up(modulus_c[n], modulus_shift_c[n]);
+      norm_r[n]    <= round_up(norm_c[n], norm_shift_c[n]);
+    end
   end
 
   // CYCLE 0: bucket of each slot's body count, and the slot's own lag
