@@ -335,6 +335,8 @@ module tde_pn_corr
   logic signed [15:0]  corrected_q;
   logic signed [15:0]  new_i;         // the value that the step is taken towards, less the old value's floor
   logic signed [15:0]  new_q;
+  logic signed [15:0]  base_i;        // old value less its floor
+  logic signed [15:0]  base_q;
   logic [3:0][31:0]    bank_rdata;
   logic signed [15:0]  floor_i [LANES];
   logic signed [15:0]  floor_q [LANES];
@@ -353,8 +355,10 @@ module tde_pn_corr
   assign corrected_q  = sat16(floor_diff_q);
 
   // Over an old value that holds the header term the step is (h - D) - (old - D), and D leaves the result.
-  assign new_i = job_raw ? s4_i : corrected_i;
-  assign new_q = job_raw ? s4_q : corrected_q;
+  assign new_i  = job_raw ? s4_i : corrected_i;
+  assign new_q  = job_raw ? s4_q : corrected_q;
+  assign base_i = s5_old_i - s5_floor_i;
+  assign base_q = s5_old_q - s5_floor_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -412,7 +416,7 @@ module tde_pn_corr
 
     s6_lag  <= s5_lag;
     s6_mag  <= {1'b0, s5_abs_i} + {1'b0, s5_abs_q};
-    s6_word <= {s5_old_q + shifted_q - s5_floor_q, s5_old_i + shifted_i - s5_floor_i};
+    s6_word <= {base_q + shifted_q, base_i + shifted_i};
   end
 
   // PEAK
