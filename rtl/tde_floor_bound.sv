@@ -20,15 +20,6 @@ module tde_floor_bound
     magnitude = value[15] ? 16'(-value) : value;
   endfunction
 
-  // max + 3/8 min, for a modulus and for the root of a sum of squares
-  function automatic logic [16:0] max_min(input logic [16:0] a, input logic [16:0] b);
-    logic [16:0] larger;
-    logic [16:0] smaller;
-    larger  = (a > b) ? a : b;
-    smaller = (a > b) ? b : a;
-    max_min = larger + (smaller >> 2) + (smaller >> 3);
-  endfunction
-
   // body symbols in the window of lag tap read through a path at lag lag
   function automatic logic [8:0] body_count(input logic [1:0] mode, input logic [8:0] tap, input logic [8:0] lag);
     logic signed [11:0] ahead;    // symbols of the body before the header
@@ -40,7 +31,7 @@ module tde_floor_bound
     body_count = (count > 12'(corr_len(mode))) ? 9'(corr_len(mode)) : 9'(count);
   endfunction
 
-  // six significant bits, rounded up: the shift, and then the mantissa
+  // shift that leaves six significant bits
   function automatic logic [3:0] round_shift(input logic [16:0] value);
     round_shift = 4'd0;
     for (int b = 6; b < 17; b++) begin
@@ -49,39 +40,27 @@ module tde_floor_bound
     end
   endfunction
 
-  function automatic logic [10:0] round_up(input logic [16:0] value, input logic [3:0] shift);
-    round_up = {shift, 7'((18'(value) + (18'd1 << shift) - 18'd1) >> shift)};
-  endfunction
-
   // SLOTS
-  // The slots of the active set stay put while the estimate is read, so these copies are taken every cycle, in four
-  // steps. Reads start well after a set becomes active.
-  logic [3:0][8:0]  lag_a;
+  // The slots of the active set stay put while the estimate is read, so these copies are taken every cycle, over
+  // six register steps for the rounded norms and moduli. The first read of a new set comes at least twelve cycles
+  // after the swap.
+  logic [3:0][8:0]  lag_r;
+  logic [1:0]       main_r;           // strongest slot, the lowest on a tie
+  logic [1:0]       strongest;
   logic [3:0][15:0] magnitude_i_a;
   logic [3:0][15:0] magnitude_q_a;
-  logic [3:0][16:0] norm_a;
-  logic [1:0]       main_a;
-  logic [3:0][8:0]  lag_b;
-  logic [3:0][16:0] modulus_b;
-  logic [3:0][16:0] norm_b;
-  logic [16:0]      main_norm_b;
-  logic [1:0]       main_b;
-  logic [8:0]       main_lag_b;
-  logic [3:0][8:0]  lag_c;
-  logic [3:0][16:0] modulus_c;
-  logic [3:0][16:0] norm_c;
-  logic [16:0]      main_norm_c;
-  logic [3:0][3:0]  modulus_shift_c;
-  logic [3:0][3:0]  norm_shift_c;
-  logic [3:0]       main_shift_c;
-  logic [1:0]       main_c;
-  logic [8:0]       main_lag_c;
-  logic [3:0][8:0]  lag_r;
-  logic [3:0][10:0] norm_r;       // |I| + |Q| and the modulus estimate, rounded up
+  logic [4:0][16:0] norm_a;           // slots 0 to 3 and the strongest
+  logic [3:0][15:0] larger_b;
+  logic [3:0][15:0] smaller_b;
+  logic [4:0][16:0] norm_b;
+  logic [8:0][16:0] value_c;          // norms of slots 0 to 3 and the strongest, moduli of slots 0 to 3
+  logic [8:0][16:0] value_d;
+  logic [8:0][3:0]  shift_d;
+  logic [8:0][17:0] value_e;          // plus the shift's step less one
+  logic [8:0][3:0]  shift_e;
+  logic [3:0][10:0] norm_r;           // |I| + |Q| and the modulus estimate, rounded up, as shift and mantissa
   logic [3:0][10:0] modulus_r;
-  logic [1:0]       main_r;       // strongest slot, the lowest on a tie
   logic [10:0]      main_norm_r;
-  logic [1:0]       strongest;
 
   always_comb begin
     strongest = 2'd0;
@@ -92,42 +71,39 @@ module tde_floor_bound
   end
 
   always_ff @(posedge clk) begin
+    lag_r  <= slot_lag;
+    main_r <= strongest;
     for (int n = 0; n < 4; n++) begin
-      lag_a[n]         <= slot_lag[n];
       magnitude_i_a[n] <= magnitude(slot_i[n]);
       magnitude_q_a[n] <= magnitude(slot_q[n]);
       norm_a[n]        <= slot_norm[n];
     end
-    main_a <= strongest;
+    norm_a[4] <= slot_norm[strongest];
 
-    lag_b       <= lag_a;
-    norm_b      <= norm_a;
-    main_b      <= main_a;
-    main_lag_b  <= lag_a[main_a];
-    main_norm_b <= norm_a[main_a];
+    main_lag <= lag_r[main_r];
+    norm_b   <= norm_a;
+    for (int n = 0; n < 4; n++) begin
+      larger_b[n]  <= (magnitude_i_a[n] > magnitude_q_a[n]) ? magnitude_i_a[n] : magnitude_q_a[n];
+      smaller_b[n] <= (magnitude_i_a[n] > magnitude_q_a[n]) ? magnitude_q_a[n] : magnitude_i_a[n];
+    end
+
+    for (int n = 0; n < 5; n++)
+      value_c[n] <= norm_b[n];
     for (int n = 0; n < 4; n++)
-      modulus_b[n] <= max_min({1'b0, magnitude_i_a[n]}, {1'b0, magnitude_q_a[n]});
+      value_c[5 + n] <= {1'b0, larger_b[n]} + {3'd0, smaller_b[n][15:2]} + {4'd0, smaller_b[n][15:3]};
 
-    lag_c       <= lag_b;
-    modulus_c   <= modulus_b;
-    norm_c      <= norm_b;
-    main_norm_c <= main_norm_b;
-    main_c      <= main_b;
-    main_lag_c  <= main_lag_b;
-    for (int n = 0; n < 4; n++) begin
-      modulus_shift_c[n] <= round_shift(modulus_b[n]);
-      norm_shift_c[n]    <= round_shift(norm_b[n]);
+    for (int n = 0; n < 9; n++) begin
+      value_d[n] <= value_c[n];
+      shift_d[n] <= round_shift(value_c[n]);
+      value_e[n] <= 18'(value_d[n]) + (18'd1 << shift_d[n]) - 18'd1;
+      shift_e[n] <= shift_d[n];
     end
-    main_shift_c <= round_shift(main_norm_b);
 
-    lag_r       <= lag_c;
-    main_r      <= main_c;
-    main_lag    <= main_lag_c;
-    main_norm_r <= round_up(main_norm_c, main_shift_c);
     for (int n = 0; n < 4; n++) begin
-      modulus_r[n] <= round_up(modulus_c[n], modulus_shift_c[n]);
-      norm_r[n]    <= round_up(norm_c[n], norm_shift_c[n]);
+      norm_r[n]    <= {shift_e[n], 7'(value_e[n] >> shift_e[n])};
+      modulus_r[n] <= {shift_e[5 + n], 7'(value_e[5 + n] >> shift_e[5 + n])};
     end
+    main_norm_r <= {shift_e[4], 7'(value_e[4] >> shift_e[4])};
   end
 
   // CYCLE 0: bucket of each slot's body count, and the slot's own lag
