@@ -439,7 +439,7 @@ def floor_bound_check(mode):
     slots = [(3, -700, 250), (tde.LAG_P, 3900, -1200), (mode.window - 20, 300, 900), (120, 0, -150)]
     for depth in range(tde.DEPTH_MAX + 1):
         vector = tde.floor_bound(slots, mode, depth)
-        for lag in (0, 2, 9, 10, 57, 93, 94, 95, 130, 200, mode.window - 1):
+        for lag in (0, 2, 3, 9, 10, 57, 93, 94, 95, 120, 130, 200, mode.window - 20, mode.window - 1):
             header = 0
             parts = []
             for n, (slot_lag, value_i, value_q) in enumerate(slots):
