@@ -129,8 +129,18 @@ def echo_scenarios():
                       skip=5, lead=600, config=(("avg_shift", 7),),
                       changes=((4, tde.header_mode(mode).frame_len - 100, (("avg_shift", 2),)),))
              for mode, name, paths in SHIFT_CHANNELS]
-    return near + far + drawn + shift
+    # Near echoes whose windows read no body data through a strong path, checked from the first body out
+    first = [Scenario(f"{tde.header_mode(mode).name} 64QAM, near echo {delay} at {gain}, first body", mode, 3,
+                      ((0, 1.0), (delay, gain)), frames=5, skip=0, lead=600)
+             for mode, delay, gain in NEAR_ECHOES]
+    # Two echoes inside the coverage, 93 body symbols ahead of the first header, checked from the third body on
+    two = [Scenario("PN420 64QAM, echoes 4 and 75, lead 93", 0, 3,
+                    ((0, 1.0), (4, -0.026 - 0.446j), (75, 0.330 + 0.311j)), frames=6, skip=SETTLED_BODY, lead=93)]
+    return near + far + drawn + shift + first + two
 
+
+NEAR_ECHOES = ((1, 105, 0.221), (1, 74, 0.215), (1, 94, 0.207), (1, 85, 0.189), (1, 77, 0.169j), (1, 37, 0.155),
+               (0, 71, 0.132), (0, 54, 0.135), (0, -3, 0.137))
 
 SHIFT_CHANNELS = ((0, "11", ((0, -0.714 + 0.7j), (26, 0.151 + 0.411j), (47, -0.32 + 0.298j))),
                   (1, "0", ((0, -0.229 - 0.973j), (94, 0.354 - 0.138j), (163, 0.15 - 0.386j))))
