@@ -4,6 +4,9 @@ module tde_floor_bound
   import tde_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     scan_en,
+  input  logic                     copy,         // the slots may change: a job runs or has just ended
+  input  logic                     read,         // a lag is read, cycle 0
   input  logic [1:0]               mode,
   input  logic [1:0]               depth,        // of the active set
   input  logic [3:0][8:0]          slot_lag,     // slots of the active set
@@ -40,10 +43,24 @@ module tde_floor_bound
     end
   endfunction
 
+  // CLOCKS
+  // The copies of the slots are clocked only while a job runs and for a while after it, and the read pipeline only
+  // while a read is in flight.
+  logic       copy_clk;
+  logic       read_clk;
+  logic [4:0] in_flight;
+
+  always_ff @(posedge clk) begin
+    in_flight <= {in_flight[3:0], read};
+  end
+
+  tde_clock_gate u_copy_gate (.clk(clk), .enable(copy), .test_enable(scan_en), .gated_clk(copy_clk));
+  tde_clock_gate u_read_gate (.clk(clk), .enable(read || (|in_flight)), .test_enable(scan_en), .gated_clk(read_clk));
+
   // SLOTS
-  // The slots of the active set stay put while the estimate is read, so these copies are taken every cycle, over
-  // six register steps for the rounded norms and moduli. The first read of a new set comes at least twelve cycles
-  // after the swap.
+  // The slots of the active set stay put while the estimate is read, so these copies are taken over six register
+  // steps for the rounded norms and moduli. The first read of a new set comes at least twelve cycles after the
+  // swap.
   logic [3:0][8:0]  lag_r;
   logic [1:0]       main_r;           // strongest slot, the lowest on a tie
   logic [1:0]       strongest;
@@ -70,7 +87,7 @@ module tde_floor_bound
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     lag_r  <= slot_lag;
     main_r <= strongest;
     for (int n = 0; n < 4; n++) begin
@@ -110,7 +127,7 @@ module tde_floor_bound
   logic [3:0][6:0] c1_bucket;
   logic [3:0]      c1_own;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     for (int n = 0; n < 4; n++) begin
       c1_bucket[n] <= floor_bucket(body_count(mode, tap, lag_r[n]));
       c1_own[n]    <= tap == lag_r[n];
@@ -122,7 +139,7 @@ module tde_floor_bound
   logic [3:0][6:0] c2_body_weight;
   logic [3:0]      c2_own;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     for (int n = 0; n < 4; n++) begin
       c2_header_weight[n] <= tde_partial_pkg::floor_header_weight(mode, c1_bucket[n]);
       c2_body_weight[n]   <= tde_partial_pkg::floor_body_weight(mode, depth, c1_bucket[n]);
@@ -138,7 +155,7 @@ module tde_floor_bound
 
   assign partial_mag = partial[6] ? 6'(-partial) : 6'(partial);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     for (int n = 0; n < 4; n++) begin
       c3_header[n] <= (c2_own[n] || depth != 2'd0 || main_r == 2'(n)) ? 12'd0
                       : 12'(norm_r[n][6:0]) * 12'(c2_header_weight[n]);
@@ -152,7 +169,7 @@ module tde_floor_bound
   logic [3:0][15:0] c4_body;
   logic [16:0]      c4_main;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     for (int n = 0; n < 4; n++) begin
       c4_header[n] <= 16'((27'(c3_header[n]) << norm_r[n][10:7]) >> 8);
       c4_body[n]   <= 16'((27'(c3_body[n]) << modulus_r[n][10:7]) >> 8);
@@ -175,7 +192,7 @@ module tde_floor_bound
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     c5_header  <= c4_main + 17'(c4_header[0]) + 17'(c4_header[1]) + 17'(c4_header[2]) + 17'(c4_header[3]);
     c5_largest <= largest;
     c5_sum     <= 18'(c4_body[0]) + 18'(c4_body[1]) + 18'(c4_body[2]) + 18'(c4_body[3]);
@@ -186,7 +203,7 @@ module tde_floor_bound
 
   assign others = c5_sum - 18'(c5_largest);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     floor <= 18'(c5_header) + 18'(c5_largest) + (others >> 2) + (others >> 3);
   end
 

@@ -774,8 +774,24 @@ module tde_pn_corr
     end
   end
 
+  // The copies of the slots in the floor bound follow a job for sixteen cycles, long enough for the last capture
+  // and their six steps.
+  logic [3:0] copy_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      copy_hold <= 4'd0;
+    else if (busy)
+      copy_hold <= 4'd15;
+    else if (copy_hold != 4'd0)
+      copy_hold <= copy_hold - 4'd1;
+  end
+
   tde_floor_bound u_floor_bound (
     .clk       (clk),
+    .scan_en   (scan_en),
+    .copy      (busy || copy_hold != 4'd0),
+    .read      (est_rd_req && !busy),
     .mode      (job_mode),
     .depth     (set_depth[active]),
     .slot_lag  (bound_lag),
