@@ -264,7 +264,30 @@ model's floor check are given under "Coverage".
 Coverage
 ~~~~~~~~
 
-To be measured.
+With a main path and up to two echoes of 0.19 to 0.5 at any lag of the
+feedback span, no noise, the default configuration and 64QAM, the model's
+echo coverage survey (model notes, "Survey") gives:
+
+* no tap away from a path above its threshold in any frame,
+* at PN945, no wrong decision from the first body after acquisition,
+* at PN595, no wrong decision from the second body on,
+* at PN420, no wrong decision from the third body on, and in all but one of
+  the 300 channels from the second.
+
+The first body uses depth-0 bounds, which hold the header term and the
+undecayed body term, so a far echo of 0.19 to about 0.3 whose lag reads
+body data through the main path can lose the first body at PN420 and
+PN595. A near echo whose window reads no body data through any strong slot
+is judged against ``est_threshold`` and the header terms alone, so one of
+0.13 to 0.22 is seeded from the first body (PN420 0.132 at delay 71, PN595
+0.155 at delay 37). An echo that stays below its threshold at every depth is
+never seeded, and at 64QAM one of about 0.1 or more then gives wrong
+decisions in every body.
+
+The floor check (model notes, "Survey") runs 20,000 streams of each of its
+channels. Its smallest margin, the threshold over the largest floor tap,
+is 1.09 (PN595, one echo, depth 1, lag 401), and 1.10 or more for every
+other channel. No frame of the 375,000 streams had a floor tap.
 
 Frame sync
 ----------

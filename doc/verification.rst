@@ -89,9 +89,17 @@ settle_pn595        PN595 64QAM (``0x0301CF2D`` written during the main reset), 
                     every body whole, no wrong decision from the third body on
 settle_pn420        the same with PN420 (``0x0301CF2C``) and an echo of 0.255j at lag
                     225
-depth_schedule      PN420 64QAM at ``avg_shift`` 3, eight frames, an echo of -0.18 at
-                    lag 230 between the thresholds of depths 2 and 3; bodies 5 and 6
-                    must have wrong decisions, bodies 7 and 8 none
+floor_two_echoes    PN420 64QAM (``0x0301CF2C``), 93 body symbols ahead of the first
+                    header with data of its own seed, five frames, echoes of
+                    -0.026-0.446j and 0.330+0.311j at lags 14 and 85; no wrong
+                    decision from the third body on
+near_pn595          PN595 64QAM (``0x0301CF2D``), five frames, an echo of 0.155j at
+                    lag 47; no wrong decision from the first body
+near_pn420          the same with PN420 (``0x0301CF2C``) and an echo of 0.132 at lag
+                    81
+depth_schedule      PN420 64QAM at ``avg_shift`` 3, eight frames, an echo of -0.22 at
+                    lag 230 between the bounds of depths 0 and 1; bodies 1 and 2
+                    must have wrong decisions, bodies 3 to 8 none
 ring_poll           PN945 64QAM at the line rate under status reads back to back from
                     the first symbol, each sending the word in use again; lock seen
                     by a read and bodies out; PN420 sent by the reads in a body, then
@@ -138,9 +146,19 @@ away from a true path. The model's testbench group does not hold the
 
 On the source before the header floor correction, ``floor_echo`` gave 5
 wrong decisions in its first body, and ``settle_pn595`` and ``settle_pn420``
-about 2,300 and 2,700 in each judged body. In ``settle_pn595`` the first
-body, which is not judged, has 2,265 wrong decisions, because the echo lies
-below its threshold at depth 0.
+about 2,300 and 2,700 in each judged body. With the floor bound, no body of
+the two settle parts has a wrong decision, the unjudged ones included.
+
+On the source before the floor bound (thresholds by lag range and depth),
+``floor_two_echoes`` gave 1,914 wrong decisions in its third body, from a
+floor tap at lag 222 (593 against the depth-2 threshold of 576), and
+``near_pn595`` and ``near_pn420`` gave 596 and 979, and 82 and 96, in their
+first two bodies. Its data seed is one of two found in about 45,000 that
+put a floor tap over the former thresholds in that channel, and the
+testbench's default data do not. The channels of the near parts and the
+channel of ``floor_two_echoes`` (with the model's data) are scenarios of the
+model's echo group. ``depth_schedule`` with a frame count one ahead, put
+into a copy of the RTL, leaves its second body right and fails.
 
 Runs and parts
 ~~~~~~~~~~~~~~
@@ -150,24 +168,24 @@ The design files list twelve runs:
 =============================================  =========  =========
 run (``+test=``)                               simulated  processor
 =============================================  =========  =========
-``workload``                                   2.32 ms    2.6 s
-``linerate``                                   4.41 ms    4.5 s
-``backpressure,settle_pn420``                  6.00 ms    5.6 s
-``cfgchange,ring_poll``                        4.01 ms    4.0 s
-``sync_loss``                                  4.00 ms    3.4 s
-``main_reset,ring_reset,ring_reset_read``      5.70 ms    5.8 s
-``short_echo,far_echo``                        4.44 ms    4.8 s
-``std_headers,floor,floor_echo``               6.30 ms    6.8 s
-``header_power``                               2.79 ms    3.4 s
-``case_pn420_qam16``                           5.03 ms    4.2 s
-``case_pn945_qam64,depth_schedule``            7.71 ms    7.8 s
-``case_pn595_qam32,settle_pn595``              6.46 ms    6.1 s
-all twelve                                     59.2 ms    59.0 s
+``workload``                                   2.32 ms    2.8 s
+``linerate``                                   4.41 ms    5.1 s
+``backpressure,settle_pn420``                  6.00 ms    6.9 s
+``cfgchange,ring_poll,near_pn420``             6.65 ms    7.8 s
+``sync_loss,floor_two_echoes``                 6.63 ms    7.5 s
+``main_reset,ring_reset,ring_reset_read``      5.70 ms    7.0 s
+``short_echo,far_echo``                        4.44 ms    6.0 s
+``std_headers,floor,floor_echo``               6.30 ms    7.8 s
+``header_power,near_pn595``                    5.58 ms    6.9 s
+``case_pn420_qam16``                           5.03 ms    5.9 s
+``case_pn945_qam64,depth_schedule``            7.71 ms    9.3 s
+``case_pn595_qam32,settle_pn595``              6.46 ms    6.9 s
+all twelve                                     67.2 ms    79.9 s
 =============================================  =========  =========
 
-The processor times are from the sign-off command's bench check on a
-shared machine (the run with ``depth_schedule`` from a later one), and they
-grow with its load.
+The processor times are from one bench check of the sign-off command on a
+shared machine, which counted 80 s in all for the same runs, and they grow
+with its load.
 
 Each part after the first in a run starts from a full power-up. Both
 resets fall together and the testbench's source, scoreboard, ring and
@@ -188,7 +206,7 @@ No part was shortened, because each one ends at the status read after the
 last body that it checks and sends no frame beyond the ones that its checks
 need. Grouping the parts saves no time either, so the twelve runs take as
 long as the seventeen did. That is above the 40 s that the sign-off command
-aims at, and on a busier machine the same runs took up to 61 s. The case
+aims at, and with the three parts of the floor bound the twelve runs took 80 s on a loaded machine. The case
 parts take 12.4 ms of the simulated time. With ``eq_out_ready`` held high
 they would take 4.9 ms, so most of their time goes to the stalls of the
 random ``eq_out_ready``.
@@ -247,11 +265,11 @@ while writing them or by reasoning:
   checked: the channel changes there, and the next header's chips that reach
   them through the new pre-echo are outside what the frame's own estimate
   can cancel.
-* An echo below its threshold at every depth (under 0.05 to 0.14 of the
-  main path at depth 3, by header mode and lag) is never seeded and is left
+* An echo below its threshold at every depth is never seeded and is left
   to the adaptation, which at 64QAM cannot learn one of about 0.1 or more
-  (specification, Coverage). No run has such an echo. ``settle_pn595`` has
-  one that is below its threshold at depth 0 only.
+  (specification, Coverage). No run has such an echo, and no run has an
+  echo that stays below its depth-0 bound only, apart from
+  ``depth_schedule``.
 * The settle parts take a body that matches no sent frame by its first
   1,024 decisions as the next frame, so the alignment of an unjudged body
   with many wrong decisions is assumed, not shown. Judged bodies are
@@ -284,12 +302,11 @@ while writing them or by reasoning:
   the replica's amplitude. With one path the replica reaches only the ten
   samples after the body, so ``std_headers`` and ``floor`` do not hold the
   replica's amplitude.
-* The thresholds lie at least 1.01 times above the largest floor tap of
-  the model's floor check (specification, Threshold), so a half factor one
-  step too low shows in ``floor``, ``floor_echo`` or the settle parts only
-  in a frame whose floor passes the lower threshold. The table of half
-  factors is held to the model bit for bit by the three case parts only
-  where their channels reach it.
+* A weight of the floor bound one step too low shows in ``floor``,
+  ``floor_echo``, ``floor_two_echoes`` or the settle parts only in a frame
+  whose floor passes the lower bound, and one too high only where an echo
+  then drops below it. The weight tables are held to the model bit for bit
+  by the three case parts only at the buckets that their channels reach.
 * ``std_headers`` keeps only the first body of each mode whole and checks
   the second up to symbol 1000, to stay shorter than ``linerate``.
 * ``std_headers``, ``header_power`` and ``floor`` rely on the first search

@@ -433,7 +433,8 @@ def evaluate(scenario):
 # first 64 header bits, a[0] as the MSB
 HEADER_CHECK_VALUES = {"PN420": 0xB0A5E9FEA1CF0D9A, "PN595": 0x004934D7CC7C8EFC, "PN945": 0xFB946DFF3259AD7E}
 BODY_POWER = (2, 10, 20, 42)    # D^2 units
-# (lag, half factor at depths 0 to 3) on each side of every step
+
+
 def floor_bound_check(mode):
     """The vector floor bound against a plain loop that counts the body symbols of each window directly."""
     header_weights, body_weights = tde.floor_weights(mode)
