@@ -207,7 +207,7 @@ A set written without averaging (the first after acquisition) still holds
 the header term. The first average over it takes ``D`` out of the old value
 as well:
 
-``new = old + ((h - old) >>> avg_shift) - D`` when the active set was written without averaging,
+``new = sat_16(old + ((h - old) >>> avg_shift) - D)`` when the active set was written without averaging,
 
 so that from the second frame on the estimate holds no header term, and
 what remains of the floor is body data.

@@ -798,8 +798,8 @@ class Receiver:
                 if averaged[active] == 0:
                     # A set written without averaging still holds the header term, so the first average takes
                     # it out of the old value too: (old - D) + ((h - D) - (old - D)) >>> avg_shift.
-                    sets_i[idle] = old_i + ((h_i - old_i) >> shift) - floor_i
-                    sets_q[idle] = old_q + ((h_q - old_q) >> shift) - floor_q
+                    sets_i[idle] = sat_array(old_i + ((h_i - old_i) >> shift) - floor_i, 16)
+                    sets_q[idle] = sat_array(old_q + ((h_q - old_q) >> shift) - floor_q, 16)
                 else:
                     sets_i[idle] = old_i + ((corrected_i - old_i) >> shift)
                     sets_q[idle] = old_q + ((corrected_q - old_q) >> shift)

@@ -24,14 +24,15 @@ module tde_floor_bound
   endfunction
 
   // body symbols in the window of lag tap read through a path at lag lag
-  function automatic logic [8:0] body_count(input logic [1:0] mode, input logic [8:0] tap, input logic [8:0] lag);
+  function automatic logic [8:0] body_count(input logic [1:0] header, input logic [8:0] lag_read,
+                                            input logic [8:0] lag);
     logic signed [11:0] ahead;    // symbols of the body before the header
     logic signed [11:0] behind;   // and of the body after it
     logic signed [11:0] count;
-    ahead  = 12'(lag) - 12'(tap) - 12'(body_before(mode));
-    behind = 12'(tap) - 12'(lag) - 12'(body_after(mode));
+    ahead  = 12'(lag) - 12'(lag_read) - 12'(body_before(header));
+    behind = 12'(lag_read) - 12'(lag) - 12'(body_after(header));
     count  = (ahead > 12'sd0) ? ahead : (behind > 12'sd0) ? behind : 12'sd0;
-    body_count = (count > 12'(corr_len(mode))) ? 9'(corr_len(mode)) : 9'(count);
+    body_count = (count > 12'(corr_len(header))) ? 9'(corr_len(header)) : 9'(count);
   endfunction
 
   // shift that leaves six significant bits

@@ -335,8 +335,8 @@ module tde_pn_corr
   logic signed [15:0]  corrected_q;
   logic signed [15:0]  new_i;         // the value that the step is taken towards, less the old value's floor
   logic signed [15:0]  new_q;
-  logic signed [15:0]  base_i;        // old value less its floor
-  logic signed [15:0]  base_q;
+  logic signed [16:0]  base_i;        // old value less its floor
+  logic signed [16:0]  base_q;
   logic [3:0][31:0]    bank_rdata;
   logic signed [15:0]  floor_i [LANES];
   logic signed [15:0]  floor_q [LANES];
@@ -357,8 +357,8 @@ module tde_pn_corr
   // Over an old value that holds the header term the step is (h - D) - (old - D), and D leaves the result.
   assign new_i  = job_raw ? s4_i : corrected_i;
   assign new_q  = job_raw ? s4_q : corrected_q;
-  assign base_i = s5_old_i - s5_floor_i;
-  assign base_q = s5_old_q - s5_floor_q;
+  assign base_i = 17'(s5_old_i) - 17'(s5_floor_i);
+  assign base_q = 17'(s5_old_q) - 17'(s5_floor_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -416,7 +416,9 @@ module tde_pn_corr
 
     s6_lag  <= s5_lag;
     s6_mag  <= {1'b0, s5_abs_i} + {1'b0, s5_abs_q};
-    s6_word <= {base_q + shifted_q, base_i + shifted_i};
+    // The step lies between the old value and the corrected one, so only an old value less its floor can leave
+    // 16 bits.
+    s6_word <= {sat16(21'(base_q) + 21'(shifted_q)), sat16(21'(base_i) + 21'(shifted_i))};
   end
 
   // PEAK
@@ -785,6 +787,13 @@ module tde_pn_corr
       copy_hold <= 4'd15;
     else if (copy_hold != 4'd0)
       copy_hold <= copy_hold - 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(est_rd_req && !busy && copy_hold > 4'd7))
+        else $error("tde_pn_corr: estimate read before the floor bound's slot copies settled");
+    end
   end
 
   tde_floor_bound u_floor_bound (
