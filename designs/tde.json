@@ -64,7 +64,8 @@
     "data": [
       "tests/cases/pn420_qam16",
       "tests/cases/pn945_qam64",
-      "tests/cases/pn595_qam32"
+      "tests/cases/pn595_qam32",
+      "tests/cases/pn420_qam4_loud"
     ],
     "seconds": 40,
     "plusargs": [
@@ -77,7 +78,7 @@
       "+test=short_echo,far_echo",
       "+test=std_headers,floor,floor_echo",
       "+test=header_power,near_pn595",
-      "+test=case_pn420_qam16",
+      "+test=case_pn420_qam16,case_pn420_qam4_loud",
       "+test=case_pn945_qam64,depth_schedule",
       "+test=case_pn595_qam32,settle_pn595"
     ],

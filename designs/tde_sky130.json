@@ -64,20 +64,21 @@
     "data": [
       "tests/cases/pn420_qam16",
       "tests/cases/pn945_qam64",
-      "tests/cases/pn595_qam32"
+      "tests/cases/pn595_qam32",
+      "tests/cases/pn420_qam4_loud"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=linerate",
       "+test=backpressure,settle_pn420",
-      "+test=cfgchange,ring_poll",
-      "+test=sync_loss",
+      "+test=cfgchange,ring_poll,near_pn420",
+      "+test=sync_loss,floor_two_echoes",
       "+test=main_reset,ring_reset,ring_reset_read",
       "+test=short_echo,far_echo",
       "+test=std_headers,floor,floor_echo",
-      "+test=header_power",
-      "+test=case_pn420_qam16",
+      "+test=header_power,near_pn595",
+      "+test=case_pn420_qam16,case_pn420_qam4_loud",
       "+test=case_pn945_qam64,depth_schedule",
       "+test=case_pn595_qam32,settle_pn595"
     ],

@@ -409,3 +409,62 @@ header mode 3; the depth rule against the model; CONV and SEED latching the
 depth while the next CORR waits for SEED; and the change set of release
 3.2, which still applies. The timing of the new paths was left to the
 layouts.
+
+Floor bound review
+------------------
+
+The floor bound and the first average over a raw set (specification,
+"Header floor" and "Threshold") were worked through by a reader who had no
+part in them, with the specification, the RTL, the reference model and the
+testbench. The reader drove ``tde_floor_bound`` alone against the model
+(786,432 compares over every header mode and depth, with random, saturated,
+empty, tied and edge slots, no mismatch) and ran the full testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - ``depth_schedule`` still assumed the former factors and failed its run (bodies 4 and 5 without a wrong decision).
+     - The part takes an echo of -0.22 at lag 230 between the depth-0 and depth-1 bounds at ``avg_shift`` 3, and fails on a frame count one ahead.
+     - bench ``case_pn945_qam64,depth_schedule``
+   * - F2
+     - medium
+     - The first average over a raw set could leave 16 bits: PN420 4QAM, a path of gain 8.6 and an echo of 5.5 at delay 171. The raw main tap saturated at 32,767, the old value less its negative ``D`` wrapped to -31,109, and bodies 2 and 3 came out with every decision inverted, while the model decided right.
+     - The sum is saturated to 16 bits in the RTL, the model and the specification.
+     - reading; the case was run by the reader on the RTL before the fix only
+   * - F3
+     - medium
+     - The specification's "Coverage" was empty, and the integration notes, verification notes, model notes, test-case notes and README still gave the former thresholds and margins.
+     - All of them give the floor bound and the measured coverage.
+     - reading
+   * - F4
+     - medium
+     - One PN420 survey channel (echoes -0.207 at delay 203 and 0.17+0.387j at 42) lost its second body, which the former thresholds decided right, since the echo's tap read 694 against a depth-1 bound of 726.
+     - The specification names the third body at PN420, as before, and says that all but one of the 300 survey channels are right from the second.
+     - model survey (``--coverage 100``)
+   * - F5
+     - low
+     - The argument for the bound is weaker than stated: six spreads of one component are about 4.4 of ``|h_I| + |h_Q|`` on the diagonal, and the header residual at depths 1 to 3 and paths outside the slots are not in ``F``. Without ``est_threshold``, one lag in 75,600 passed ``F`` alone.
+     - The specification says that ``est_threshold`` covers those terms and that the bound is not a proof on its own.
+     - floor check at 20,000 streams a channel (no floor tap)
+   * - F6
+     - low
+     - Nothing checked that no read of a new set comes before the floor bound's slot copies have settled.
+     - An assertion in the correlator fails any read within eight cycles of a job's end. The reader measured at least 106 cycles in four full runs.
+     - the assertion, in every bench run
+
+Checked without a fault: the pipeline alignment of CONV (compare in cycle
+6, lane token 7) and SEED (hold and wait stages), the body counts, buckets,
+weights and rounding against the specification, the spreads ``rho`` over
+every ``avg_shift`` and its changes, ``job_raw`` after ``est_clear``, misses
+and shift changes, the change set of release 3.4, and the two reported
+defects over 150 seeds (largest floor over threshold 0.644). Timing,
+synthesis, equivalence and the sky130 netlist were left to the layouts and
+the sign-off runs.

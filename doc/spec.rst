@@ -256,10 +256,13 @@ sum of squares: the largest ``b_s`` plus ``(o >> 2) + (o >> 3)``, where
 reference model (``model/gen_partial_table.py``).
 
 The body term of a window is a sum of bounded symbols, whose tail is no
-heavier than a Gaussian's of the same spread, and the bound is larger than
-that spread wherever more than one slot reads body data or the count lies
-below the top of its bucket. The margins that the bound leaves in the
-model's floor check are given under "Coverage".
+heavier than a Gaussian's of the same spread. Six spreads of one component
+are only about 4.4 spreads of ``|h_I| + |h_Q|`` where the term lies on the
+diagonal, and ``F`` leaves out what the header correction leaves at depths
+1 to 3 and the terms of paths outside the slots. ``est_threshold`` covers
+those as well, and the bound is not a proof on its own. The margins that
+the whole threshold leaves in the model's floor check are given under
+"Coverage".
 
 Coverage
 ~~~~~~~~

@@ -35,6 +35,8 @@ CASES = (
     Case("pn945_qam64", 2, 3, 2, ((-3, 0.1j), (0, 1.0), (25, 0.25 - 0.1j)), 945),
     # PN595 starts inside a body, because acquisition skips a header at the first symbol.
     Case("pn595_qam32", 1, 2, 2, ((0, 0.9 - 0.2j), (6, 0.2j), (70, -0.15)), 595, lead=200),
+    # A loud 4QAM input whose main tap saturates, so that the first average's sum must saturate too.
+    Case("pn420_qam4_loud", 0, 0, 3, ((0, 8.6), (171, 5.5)), 7),
 )
 
 
