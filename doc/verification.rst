@@ -37,80 +37,82 @@ failing scenario. The specification now carries the fixes:
 Testbench runs
 --------------
 
-The testbench holds twenty-one tests, called parts below. The sign-off
+The testbench holds twenty-five tests, called parts below. The sign-off
 command allows a bench at most twelve runs, so a run names its parts in
 order with commas between them (``+test=cfgchange,ring_poll``). Every part
 can also run alone under its own name, and ``+test=cases`` runs the three
 case parts in turn.
 
-==================  ==================================================================
-part                what it shows
-==================  ==================================================================
-workload            PN945 64QAM, four frames, input offered ahead, three-path channel;
-                    prints ``FIGURE cycles_per_symbol``; feedthrough delay and data
-linerate            each header mode at 7.56 Msymbol/s: PN420 16QAM with an echo of
-                    0.4+0.2j at lag 250, PN595 32QAM, PN945 4QAM with a pre-echo of
-                    0.5 five symbols ahead; ``sym_in_ready`` never falls, occupancy
-                    below 5120
-backpressure        random ``eq_out_ready``; nothing lost, reordered or changed while
-                    held
-cfgchange           wrong header mode with no lock, right mode written out of lock,
-                    then PN420 16QAM to PN945 64QAM written at body symbol 2000
-sync_loss           one symbol dropped; missed frames are not output, the block
-                    re-acquires after ``max_miss`` misses; lock hold with ``max_miss`` 0
-main_reset          two main resets in mid-body, configuration kept, two ring writes
-                    during reset with the later one in force, first-cycle access
-ring_reset          ring reset in mid-traffic, edges one and two ignored, the third
-                    taken, readback after the next snapshot
-short_echo          PN945 64QAM with echoes of 0.35 at 20 symbols and 0.5+0.5j at
-                    90 (feedback lane 5, both tap components against level 7);
-                    first body symbols of each frame
-far_echo            PN945 4QAM with an echo of 0.25 at 300 symbols, cancelled from
-                    the body start through estimate taps 256 and up; frame 2 at 0.35
-                    gain is dropped and frame 3 comes out; then PN420 32QAM with no
-                    adaptation, where the echo left in both estimate sets must read
-                    zero, with loud symbols that saturate the output and points
-                    pushed into the 32QAM corners
-std_headers         a power cycle in each header mode with its 16QAM word written
-                    during the main reset, then three frames at the full input rate
-                    on one path; lock from the first frame, the first body whole and
-                    the second up to symbol 1000
-header_power        PN595 4QAM and 16QAM, PN420 4QAM, PN945 4QAM and 64QAM in turn
-                    at the full input rate, with an echo of 0.35+0.25j at 20 symbols;
-                    lock in each new mode, every body out with right decisions
-floor               PN420 64QAM (``0x0301CF2C`` written during the main reset) from
-                    the first frame at the full input rate on one path; three bodies
-                    with no wrong decision, the first on an estimate without averaging
-floor_echo          as ``floor`` with an echo of -0.485+0.108j at lag 228, whose body
-                    data reach the windows of the near lags; no wrong decision from
-                    the first body
-settle_pn595        PN595 64QAM (``0x0301CF2D`` written during the main reset), five
-                    frames at the full input rate, an echo of 0.202 at lag 174;
-                    every body whole, no wrong decision from the third body on
-settle_pn420        the same with PN420 (``0x0301CF2C``) and an echo of 0.255j at lag
-                    225
-floor_two_echoes    PN420 64QAM (``0x0301CF2C``), 93 body symbols ahead of the first
-                    header with data of its own seed, five frames, echoes of
-                    -0.026-0.446j and 0.330+0.311j at lags 14 and 85; no wrong
-                    decision from the third body on
-near_pn595          PN595 64QAM (``0x0301CF2D``), five frames, an echo of 0.155j at
-                    lag 47; no wrong decision from the first body
-near_pn420          the same with PN420 (``0x0301CF2C``) and an echo of 0.132 at lag
-                    81
-depth_schedule      PN420 64QAM at ``avg_shift`` 3, eight frames, an echo of -0.22 at
-                    lag 230 between the bounds of depths 0 and 1; bodies 1 and 2
-                    must have wrong decisions, bodies 3 to 8 none
-ring_poll           PN945 64QAM at the line rate under status reads back to back from
-                    the first symbol, each sending the word in use again; lock seen
-                    by a read and bodies out; PN420 sent by the reads in a body, then
-                    PN945 sent again in acquisition must be taken and find frame 2
-ring_reset_read     ring reset in a PN945 body, then a read whose update comes before
-                    any shift; it must send no word, so the readback of a later read
-                    is the word in use and the next frame comes out
-case_pn420_qam16    bit-exact against the model, random ``eq_out_ready``
-case_pn945_qam64    bit-exact against the model
-case_pn595_qam32    bit-exact against the model
-==================  ==================================================================
+======================  ==================================================================
+part                    what it shows
+======================  ==================================================================
+workload                PN945 64QAM, four frames, input offered ahead, three-path channel;
+                        prints ``FIGURE cycles_per_symbol``; feedthrough delay and data
+linerate                each header mode at 7.56 Msymbol/s: PN420 16QAM with an echo of
+                        0.4+0.2j at lag 250, PN595 32QAM, PN945 4QAM with a pre-echo of
+                        0.5 five symbols ahead; ``sym_in_ready`` never falls, occupancy
+                        below 5120
+backpressure            random ``eq_out_ready``; nothing lost, reordered or changed while
+                        held
+cfgchange               wrong header mode with no lock, right mode written out of lock,
+                        then PN420 16QAM to PN945 64QAM written at body symbol 2000
+sync_loss               one symbol dropped; missed frames are not output, the block
+                        re-acquires after ``max_miss`` misses; lock hold with ``max_miss`` 0
+main_reset              two main resets in mid-body, configuration kept, two ring writes
+                        during reset with the later one in force, first-cycle access
+ring_reset              ring reset in mid-traffic, edges one and two ignored, the third
+                        taken, readback after the next snapshot
+short_echo              PN945 64QAM with echoes of 0.35 at 20 symbols and 0.5+0.5j at
+                        90 (feedback lane 5, both tap components against level 7);
+                        first body symbols of each frame
+far_echo                PN945 4QAM with an echo of 0.25 at 300 symbols, cancelled from
+                        the body start through estimate taps 256 and up; frame 2 at 0.35
+                        gain is dropped and frame 3 comes out; then PN420 32QAM with no
+                        adaptation, where the echo left in both estimate sets must read
+                        zero, with loud symbols that saturate the output and points
+                        pushed into the 32QAM corners
+std_headers             a power cycle in each header mode with its 16QAM word written
+                        during the main reset, then three frames at the full input rate
+                        on one path; lock from the first frame, the first body whole and
+                        the second up to symbol 1000
+header_power            PN595 4QAM and 16QAM, PN420 4QAM, PN945 4QAM and 64QAM in turn
+                        at the full input rate, with an echo of 0.35+0.25j at 20 symbols;
+                        lock in each new mode, every body out with right decisions
+floor                   PN420 64QAM (``0x0301CF2C`` written during the main reset) from
+                        the first frame at the full input rate on one path; three bodies
+                        with no wrong decision, the first on an estimate without averaging
+floor_echo              as ``floor`` with an echo of -0.485+0.108j at lag 228, whose body
+                        data reach the windows of the near lags; no wrong decision from
+                        the first body
+settle_pn595            PN595 64QAM (``0x0301CF2D`` written during the main reset), five
+                        frames at the full input rate, an echo of 0.202 at lag 174;
+                        every body whole, no wrong decision from the third body on
+settle_pn420            the same with PN420 (``0x0301CF2C``) and an echo of 0.255j at lag
+                        225
+floor_two_echoes        PN420 64QAM (``0x0301CF2C``), 93 body symbols ahead of the first
+                        header with data of its own seed, five frames, echoes of
+                        -0.026-0.446j and 0.330+0.311j at lags 14 and 85; no wrong
+                        decision from the third body on
+near_pn595              PN595 64QAM (``0x0301CF2D``), five frames, an echo of 0.155j at
+                        lag 47; no wrong decision from the first body
+near_pn420              the same with PN420 (``0x0301CF2C``) and an echo of 0.132 at lag
+                        81
+depth_schedule          PN420 64QAM at ``avg_shift`` 3, eight frames, an echo of -0.22 at
+                        lag 230 between the bounds of depths 0 and 1; bodies 1 and 2
+                        must have wrong decisions, bodies 3 to 8 none
+ring_poll               PN945 64QAM at the line rate under status reads back to back from
+                        the first symbol, each sending the word in use again; lock seen
+                        by a read and bodies out; PN420 sent by the reads in a body, then
+                        PN945 sent again in acquisition must be taken and find frame 2
+ring_reset_read         ring reset in a PN945 body, then a read whose update comes before
+                        any shift; it must send no word, so the readback of a later read
+                        is the word in use and the next frame comes out
+case_pn420_qam16        bit-exact against the model, random ``eq_out_ready``
+case_pn945_qam64        bit-exact against the model
+case_pn595_qam32        bit-exact against the model
+case_pn420_qam4_loud    bit-exact against the model; a loud input
+                        whose main tap saturates, so the first average saturates too
+======================  ==================================================================
 
 The testbench builds each header from the recurrence and first bits of the
 DTMB standard and, at the start of each part, compares its first 64 bits
