@@ -170,24 +170,23 @@ The design files list twelve runs:
 =============================================  =========  =========
 run (``+test=``)                               simulated  processor
 =============================================  =========  =========
-``workload``                                   2.32 ms    2.8 s
-``linerate``                                   4.41 ms    5.1 s
-``backpressure,settle_pn420``                  6.00 ms    6.9 s
-``cfgchange,ring_poll,near_pn420``             6.65 ms    7.8 s
-``sync_loss,floor_two_echoes``                 6.63 ms    7.5 s
-``main_reset,ring_reset,ring_reset_read``      5.70 ms    7.0 s
-``short_echo,far_echo``                        4.44 ms    6.0 s
-``std_headers,floor,floor_echo``               6.30 ms    7.8 s
-``header_power,near_pn595``                    5.58 ms    6.9 s
-``case_pn420_qam16``                           5.03 ms    5.9 s
-``case_pn945_qam64,depth_schedule``            7.71 ms    9.3 s
-``case_pn595_qam32,settle_pn595``              6.46 ms    6.9 s
-all twelve                                     67.2 ms    79.9 s
+``workload``                                   2.32 ms    3.4 s
+``linerate``                                   4.41 ms    7.4 s
+``backpressure,settle_pn420``                  6.00 ms    7.7 s
+``cfgchange,ring_poll,near_pn420``             6.65 ms    9.4 s
+``sync_loss,floor_two_echoes``                 6.63 ms    9.4 s
+``main_reset,ring_reset,ring_reset_read``      5.70 ms    7.5 s
+``short_echo,far_echo``                        4.44 ms    7.4 s
+``std_headers,floor,floor_echo``               6.30 ms    9.6 s
+``header_power,near_pn595``                    5.58 ms    8.9 s
+``case_pn420_qam16,case_pn420_qam4_loud``      10.07 ms   11.7 s
+``case_pn945_qam64,depth_schedule``            7.71 ms    10.6 s
+``case_pn595_qam32,settle_pn595``              6.46 ms    8.9 s
+all twelve                                     72.3 ms    101.8 s
 =============================================  =========  =========
 
 The processor times are from one bench check of the sign-off command on a
-shared machine, which counted 80 s in all for the same runs, and they grow
-with its load.
+loaded machine (102 s in all by its count), and they grow with the load.
 
 Each part after the first in a run starts from a full power-up. Both
 resets fall together and the testbench's source, scoreboard, ring and
@@ -208,7 +207,7 @@ No part was shortened, because each one ends at the status read after the
 last body that it checks and sends no frame beyond the ones that its checks
 need. Grouping the parts saves no time either, so the twelve runs take as
 long as the seventeen did. That is above the 40 s that the sign-off command
-aims at, and with the three parts of the floor bound the twelve runs took 80 s on a loaded machine. The case
+aims at, and with the four parts of the floor bound the twelve runs took 80 to 102 s on a loaded machine. The case
 parts take 12.4 ms of the simulated time. With ``eq_out_ready`` held high
 they would take 4.9 ms, so most of their time goes to the stalls of the
 random ``eq_out_ready``.
