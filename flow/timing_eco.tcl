@@ -51,6 +51,30 @@ foreach name $turned_spares {
 # Only paths under the margin change, so the repair touches a few nets of a routed block.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
+
+# The repair can leave a path of weak gates that drive long wires, such as the partial table's decode. Each gate
+# of drive 1 on a path still under the margin, registers aside, takes drive 2.
+set upsized 0
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.05] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[string match *df* $master] || ![regexp {^(sg13g2_[a-z0-9]+)_1$} $master -> base]} {
+      continue
+    }
+    set stronger [get_lib_cells -quiet */${base}_2]
+    if {[llength $stronger] == 0} {
+      continue
+    }
+    replace_cell $cell [lindex $stronger 0]
+    incr upsized
+  }
+}
+puts "ECO $upsized gates taken to drive 2"
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600 -verbose 1
