@@ -53,9 +53,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
 
 # The repair can leave a path of weak gates that drive long wires, such as the partial table's decode. Each gate
-# of drive 1 on a path still under the margin, registers aside, takes drive 2.
+# of drive 1 on a path that still misses, registers aside, takes drive 2 where its net carries over 30 fF.
 set upsized 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.05] {
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0.0] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} {
@@ -67,7 +67,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
       continue
     }
     set stronger [get_lib_cells -quiet */${base}_2]
-    if {[llength $stronger] == 0} {
+    if {[llength $stronger] == 0 || [get_property [get_nets -of_objects $pin] capacitance] <= 0.030} {
       continue
     }
     replace_cell $cell [lindex $stronger 0]
