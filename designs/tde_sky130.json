@@ -65,17 +65,19 @@
       "tests/cases/pn420_qam16",
       "tests/cases/pn945_qam64",
       "tests/cases/pn595_qam32",
-      "tests/cases/pn420_qam4_loud"
+      "tests/cases/pn420_qam4_loud",
+      "tests/cases/pn420_qam64_bound",
+      "tests/cases/pn945_qam64_learn"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=linerate",
+      "+test=linerate,case_pn945_qam64_learn",
       "+test=backpressure,settle_pn420",
       "+test=cfgchange,ring_poll,near_pn420",
       "+test=sync_loss,floor_two_echoes",
       "+test=main_reset,ring_reset,ring_reset_read",
-      "+test=short_echo,far_echo",
+      "+test=short_echo,far_echo,case_pn420_qam64_bound",
       "+test=std_headers,floor,floor_echo",
       "+test=header_power,near_pn595",
       "+test=case_pn420_qam16,case_pn420_qam4_loud",

@@ -24,10 +24,12 @@ class Case:
     paths: tuple
     seed: int
     lead: int = 0        # body symbols before the first header
+    est_threshold: int = None
 
     def config(self):
-        return tde.Config.from_word(tde.DEFAULT_WORD).changed(header_mode=self.header_mode,
-                                                          constellation=self.constellation)
+        config = tde.Config.from_word(tde.DEFAULT_WORD).changed(header_mode=self.header_mode,
+                                                            constellation=self.constellation)
+        return config if self.est_threshold is None else config.changed(est_threshold=self.est_threshold)
 
 
 CASES = (
@@ -37,6 +39,10 @@ CASES = (
     Case("pn595_qam32", 1, 2, 2, ((0, 0.9 - 0.2j), (6, 0.2j), (70, -0.15)), 595, lead=200),
     # A loud 4QAM input whose main tap saturates, so that the first average's sum must saturate too.
     Case("pn420_qam4_loud", 0, 0, 3, ((0, 8.6), (171, 5.5)), 7),
+    # est_threshold 0, so that the threshold is the floor bound alone and small taps pass or not by its exact value
+    Case("pn420_qam64_bound", 0, 3, 3, ((0, 1.0), (40, 0.035), (200, 0.3)), 422, lead=200, est_threshold=0),
+    # An echo left out of the seeding by a high est_threshold, so that the FBF's adaptation learns it
+    Case("pn945_qam64_learn", 2, 3, 3, ((0, 1.0), (30, 0.12j)), 946, est_threshold=640),
 )
 
 
