@@ -37,7 +37,7 @@ failing scenario. The specification now carries the fixes:
 Testbench runs
 --------------
 
-The testbench holds twenty-five tests, called parts below. The sign-off
+The testbench holds twenty-seven tests, called parts below. The sign-off
 command allows a bench at most twelve runs, so a run names its parts in
 order with commas between them (``+test=cfgchange,ring_poll``). Every part
 can also run alone under its own name, and ``+test=cases`` runs the three
@@ -112,6 +112,10 @@ case_pn945_qam64        bit-exact against the model
 case_pn595_qam32        bit-exact against the model
 case_pn420_qam4_loud    bit-exact against the model; a loud input
                         whose main tap saturates, so the first average saturates too
+case_pn420_qam64_bound  bit-exact against the model with ``est_threshold`` 0, so that the
+                        floor bound alone decides which small taps are used
+case_pn945_qam64_learn  bit-exact against the model with an echo left to the FBF's
+                        adaptation (``est_threshold`` 640)
 ======================  ==================================================================
 
 The testbench builds each header from the recurrence and first bits of the
@@ -167,26 +171,29 @@ Runs and parts
 
 The design files list twelve runs:
 
-=============================================  =========  =========
-run (``+test=``)                               simulated  processor
-=============================================  =========  =========
-``workload``                                   2.32 ms    3.4 s
-``linerate``                                   4.41 ms    7.4 s
-``backpressure,settle_pn420``                  6.00 ms    7.7 s
-``cfgchange,ring_poll,near_pn420``             6.65 ms    9.4 s
-``sync_loss,floor_two_echoes``                 6.63 ms    9.4 s
-``main_reset,ring_reset,ring_reset_read``      5.70 ms    7.5 s
-``short_echo,far_echo``                        4.44 ms    7.4 s
-``std_headers,floor,floor_echo``               6.30 ms    9.6 s
-``header_power,near_pn595``                    5.58 ms    8.9 s
-``case_pn420_qam16,case_pn420_qam4_loud``      10.07 ms   11.7 s
-``case_pn945_qam64,depth_schedule``            7.71 ms    10.6 s
-``case_pn595_qam32,settle_pn595``              6.46 ms    8.9 s
-all twelve                                     72.3 ms    101.8 s
-=============================================  =========  =========
+================================================  =========  =========
+run (``+test=``)                                  simulated  processor
+================================================  =========  =========
+``workload``                                      2.32 ms    3.4 s
+``linerate,case_pn945_qam64_learn``               4.41 ms    7.4 s
+``backpressure,settle_pn420``                     6.00 ms    7.7 s
+``cfgchange,ring_poll,near_pn420``                6.65 ms    9.4 s
+``sync_loss,floor_two_echoes``                    6.63 ms    9.4 s
+``main_reset,ring_reset,ring_reset_read``         5.70 ms    7.5 s
+``short_echo,far_echo,case_pn420_qam64_bound``    4.44 ms    7.4 s
+``std_headers,floor,floor_echo``                  6.30 ms    9.6 s
+``header_power,near_pn595``                       5.58 ms    8.9 s
+``case_pn420_qam16,case_pn420_qam4_loud``         10.07 ms   11.7 s
+``case_pn945_qam64,depth_schedule``               7.71 ms    10.6 s
+``case_pn595_qam32,settle_pn595``                 6.46 ms    8.9 s
+all twelve                                        72.3 ms    101.8 s
+================================================  =========  =========
 
 The processor times are from one bench check of the sign-off command on a
-loaded machine (102 s in all by its count), and they grow with the load.
+loaded machine (102 s in all by its count), before the cases
+``pn945_qam64_learn`` and ``pn420_qam64_bound`` joined the runs of
+``linerate`` and ``far_echo``, and they grow with the load. With them a
+bench check counted 111 s.
 
 Each part after the first in a run starts from a full power-up. Both
 resets fall together and the testbench's source, scoreboard, ring and

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the IHP flow on the full design at 130 MHz, or at
-140 MHz for the release 3.0, 3.1 and 3.2 rows. Slacks
+140 MHz for the release 3.0 to 3.4 rows. Slacks
 are at the slow corner for setup and over all corners for hold, in
 nanoseconds. Overflow is the global route's count of tracks over capacity,
 and DRC counts the router's violations (and, in a whole sign-off run, the
@@ -71,6 +71,10 @@ release 2.2 whole sign-off          GDS           +0.216    0        +0.107    0
 release 3.3 whole sign-off          GDS           +0.152    0        +0.100    0           0 and 0    2.74 mm2           ``header_floor.rst``
 release 2.2, release run            GDS           +0.216    0        +0.107    0           0 and 0    2.61 mm2           ``header_floor.rst``
 release 3.3, release run            GDS           +0.152    0        +0.100    0           0 and 0    2.74 mm2           ``header_floor.rst``
+release 2.3 routed                  routed        +0.201    0        +0.081    0           0          86.5%              ``floor_bound.rst``
+release 3.4 routed, first ECO       routed        -0.093    -0.515   -           0           0                             ``floor_bound.rst``
+release 3.4 routed, ECO             routed        +0.011    0        +0.095    0           0          88.9%              ``floor_bound.rst``
+release 2.3, release run            GDS           +0.201    0        +0.081    0           0 and 0    2.86 mm2           ``floor_bound.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:
