@@ -40,7 +40,7 @@ CASES = (
     # A loud 4QAM input whose main tap saturates, so that the first average's sum must saturate too.
     Case("pn420_qam4_loud", 0, 0, 3, ((0, 8.6), (171, 5.5)), 7),
     # est_threshold 0, so that the threshold is the floor bound alone and small taps pass or not by its exact value
-    Case("pn420_qam64_bound", 0, 3, 3, ((0, 1.0), (40, 0.035), (200, 0.3)), 422, lead=200, est_threshold=0),
+    Case("pn420_qam64_bound", 0, 3, 3, ((0, 1.0), (80, 0.05), (200, 0.3)), 422, lead=200, est_threshold=0),
     # An echo left out of the seeding by a high est_threshold, so that the FBF's adaptation learns it
     Case("pn945_qam64_learn", 2, 3, 3, ((0, 1.0), (30, 0.12j)), 946, est_threshold=640),
 )

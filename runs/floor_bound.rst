@@ -117,10 +117,19 @@ tap, and three are older (a reset synchronizer's first stage, the status
 copy's reset, an SRAM wrapper's read enable during writes).
 
 Two bit-exact cases followed: ``pn420_qam64_bound`` with ``est_threshold``
-0, where a copy of the RTL with a bucket bit of slot 1 stuck at 1 fails,
-and ``pn945_qam64_learn``, where an echo of 0.12j is left to the FBF's
-adaptation and a copy with the first tap's update sign inverted fails with
-11,198 wrong outputs. MUTANT_RERUN_TBD
+0 and ``pn945_qam64_learn``, where an echo of 0.12j is left to the FBF's
+adaptation and a copy of the RTL with the first tap's update sign inverted
+fails with 11,198 wrong outputs. The draw, run again with them
+(``--only bench,mutants``), caught 24 of 30 on both grades: the FBF's
+update sign was caught, the bucket bit was not. ``pn420_qam64_bound`` then
+took a weak echo of 0.05 at delay 80, where a copy of the RTL with bit 4 of
+slot 1's body-weight address stuck at 1, as drawn, fails with 3,780 wrong
+outputs; the draw was not run again on it. Of the other survivors, the read
+clock gate's enable changes no output, the rounding shift changes the
+bound by at most a few percent at weak slots (none of 27 model copies with
+that fault changed an output of the case), and the status copy's reset and
+the reset synchronizer's first stage are not shown at the ports by any
+part. The draw therefore still misses its 85% (at most 25 of 30).
 
 Not checked or left open
 ------------------------
