@@ -67,7 +67,9 @@
       "tests/cases/pn595_qam32",
       "tests/cases/pn420_qam4_loud",
       "tests/cases/pn420_qam64_bound",
-      "tests/cases/pn945_qam64_learn"
+      "tests/cases/pn945_qam64_learn",
+      "tests/cases/pn945_qam64_bound",
+      "tests/cases/pn420_qam64_quiet"
     ],
     "seconds": 40,
     "plusargs": [
@@ -76,8 +78,8 @@
       "+test=backpressure,settle_pn420",
       "+test=cfgchange,ring_poll,near_pn420",
       "+test=sync_loss,floor_two_echoes",
-      "+test=main_reset,ring_reset,ring_reset_read",
-      "+test=short_echo,far_echo,case_pn420_qam64_bound",
+      "+test=main_reset,ring_reset,ring_reset_read,case_pn945_qam64_bound",
+      "+test=short_echo,far_echo,case_pn420_qam64_bound,case_pn420_qam64_quiet",
       "+test=std_headers,floor,floor_echo",
       "+test=header_power,near_pn595",
       "+test=case_pn420_qam16,case_pn420_qam4_loud",

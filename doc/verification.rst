@@ -116,6 +116,12 @@ case_pn420_qam64_bound  bit-exact against the model with ``est_threshold`` 0, so
                         floor bound alone decides which small taps are used
 case_pn945_qam64_learn  bit-exact against the model with an echo left to the FBF's
                         adaptation (``est_threshold`` 640)
+case_pn945_qam64_bound  bit-exact against the model at PN945 with ``est_threshold`` 0,
+                        where the body weights of small body counts decide which small
+                        taps are used
+case_pn420_qam64_quiet  bit-exact against the model on a quiet input with
+                        ``est_threshold`` 0 and an echo at its depth-0 threshold to the
+                        unit, so the rounding of a weak slot's norm decides its seeding
 ======================  ==================================================================
 
 The testbench builds each header from the recurrence and first bits of the

@@ -43,6 +43,13 @@ CASES = (
     Case("pn420_qam64_bound", 0, 3, 3, ((0, 1.0), (80, 0.05), (200, 0.3)), 422, lead=200, est_threshold=0),
     # An echo left out of the seeding by a high est_threshold, so that the FBF's adaptation learns it
     Case("pn945_qam64_learn", 2, 3, 3, ((0, 1.0), (30, 0.12j)), 946, est_threshold=640),
+    # est_threshold 0 at PN945, where the body weights of small body counts and the rounding of weak slots decide
+    # which small taps are used
+    Case("pn945_qam64_bound", 2, 3, 3, ((0, 1.0), (60, 0.11j), (84, 0.07)), 945, est_threshold=0),
+    # A quiet input just above ACQ_MIN with a weak pre-echo, so that a slot of the first estimate holds a norm below 256,
+    # and an echo whose first estimate lies at its floor bound to the unit
+    Case("pn420_qam64_quiet", 0, 3, 3, ((-2, 0.01414 + 0.01414j), (0, 0.396 + 0.396j), (60, 0.0178)), 945, lead=200,
+         est_threshold=0),
 )
 
 
