@@ -330,11 +330,16 @@ while writing them or by reasoning:
 * ``header_power`` stops the input at each header whose frame takes a new
   word until the word has arrived, so no word reaches a frame at the full
   input rate without that pause.
-* Five mutants of the sign-off draw survive on both grades, and a sixth on
-  release 2.2 (27 of 30 and 17 of 20 caught there, above the bars of 85%
-  and 70%). No better test was written for the five, because none changes
-  what the interface lets a port show:
+* Four mutants of the sign-off's main draw survive on both grades (26 of
+  30 caught, against the bar of 26), and one of its control draw on release
+  3.4 and two on release 2.3 (19 and 18 of 20, against 14). No better test
+  was written for them, because none changes what the interface lets a port
+  show:
 
+  - ``u_corr.est_rd_req`` stuck at 1 at the floor bound's read input runs
+    its read pipeline in every cycle without a job. Each reader takes the
+    bound six cycles after its own read, so no output changes. The mutation
+    check's own proof did not decide it.
   - ``u_rst_main`` stage 1 stuck at 1 releases the main domain one ``clk``
     edge early. No port shows main-domain state until the configuration
     reload has crossed from the ring, and that crossing is timed by
@@ -342,11 +347,12 @@ while writing them or by reasoning:
   - ``u_ring.status_copy`` without its reset keeps the last status through a
     ring reset alone. The interface leaves readback and status free around
     a ring reset, so no port may show it.
-  - ``u_est_bank1``'s write enable stuck at 0 or inverted in the logic of its
-    read data (two mutants) changes only what the wrapper returns while the
-    bank is written. A bank is written only while its set is idle and read
-    only while it is active, so no user takes that data.
-  - ``u_corr.s6_valid`` stuck at 1 in the peak update changes no output.
+  - ``u_est_bank1``'s write enable stuck at 0 in the logic of its read data
+    changes only what the wrapper returns while the bank is written. A bank
+    is written only while its set is idle and read only while it is active,
+    so no user takes that data.
+  - ``u_corr.s6_valid`` stuck at 1 in the peak update (control draw, both
+    grades) changes no output.
     The result pipeline loads on every ``clk`` edge, and a slot that holds
     no lag enters it as zero (the lane sums are masked by ``final_lane``),
     so stage 6 carries a magnitude of 0 whenever ``s6_valid`` is low. The
@@ -359,8 +365,8 @@ while writing them or by reasoning:
     empty stage-6 cycles, and neither check fired. The mutation check's own
     proof did not decide it.
 
-  The sixth inverts the write enable of bit 2 of estimate set 0's frame
-  count (``set_averaged``). That bit then takes the next count in every
+  The other survivor of release 2.3's control draw inverts the write enable
+  of bit 2 of estimate set 0's frame count (``set_averaged``). That bit then takes the next count in every
   cycle in which set 0 is not being written, so it toggles while set 0 is
   active, and a later swap reads either value. At ``avg_shift`` 2 the depth
   is 3 from the fourth frame on either way. At 3 or more the depth can step

@@ -121,15 +121,43 @@ Two bit-exact cases followed: ``pn420_qam64_bound`` with ``est_threshold``
 adaptation and a copy of the RTL with the first tap's update sign inverted
 fails with 11,198 wrong outputs. The draw, run again with them
 (``--only bench,mutants``), caught 24 of 30 on both grades: the FBF's
-update sign was caught, the bucket bit was not. ``pn420_qam64_bound`` then
-took a weak echo of 0.05 at delay 80, where a copy of the RTL with bit 4 of
-slot 1's body-weight address stuck at 1, as drawn, fails with 3,780 wrong
-outputs; the draw was not run again on it. Of the other survivors, the read
-clock gate's enable changes no output, the rounding shift changes the
-bound by at most a few percent at weak slots (none of 27 model copies with
-that fault changed an output of the case), and the status copy's reset and
-the reset synchronizer's first stage are not shown at the ports by any
-part. The draw therefore still misses its 85% (at most 25 of 30).
+update sign was caught, the bucket bit and the rounding shift were not.
+
+The sign-off's mutated netlist shows where the two act. The bucket bit is
+bit 4 of slot 1's bucket in the PN945 body-weight table only, and no case
+with a threshold of the floor bound alone ran PN945. The rounding fault
+inverts bit 0 of the shift in slot 0's norm alone, and only for a norm
+below 256, which no first estimate has beside a main path of 1.0, because
+its floor taps reach 250 to 540 at depth 0. Two cases were added for them:
+
+* ``pn945_qam64_bound``: PN945 64QAM, ``est_threshold`` 0, (0, 1.0),
+  (60, 0.11j), (84, 0.07).
+* ``pn420_qam64_quiet``: PN420 64QAM, ``est_threshold`` 0, a main path of
+  0.56 at 45 degrees (L1 norm 3,240, just above ``ACQ_MIN``), a pre-echo of
+  0.02 at delay -2 and an echo of 0.0178 at delay 60, whose first estimate
+  reaches its depth-0 threshold to the unit.
+
+Both pass on the RTL. Run with the sign-off's own mutant bench of the
+previous draw (``+signoff_mutant=16`` and ``+signoff_mutant=3``), the first
+fails with 6,945 wrong outputs and the second with 3,780. The model with
+each fault put in gave the same counts, and the model had found the two
+channels among random ones (the second by a scan of the echo's gain in
+steps of 0.0001). The draw, run again on the tree with the two cases
+(``signoff run ... --only bench,mutants``):
+
+================  ================  ================  ========
+grade             all (bar 85%)     control (70%)     time
+================  ================  ================  ========
+release 3.4       26 of 30, 86.7%   19 of 20, 95%     1,004 s
+release 2.3       26 of 30, 86.7%   18 of 20, 90%     834 s
+================  ================  ================  ========
+
+The four survivors of the main draw are the same on both grades: the read
+clock gate's enable stuck at 1 (no output changes, and the command's proof
+did not decide it), the main reset synchronizer's first stage stuck at 1,
+the status copy without its reset, and the read enable of one estimate
+bank during writes. The last three are older, and the verification notes
+give why no port shows them.
 
 Not checked or left open
 ------------------------
@@ -138,5 +166,6 @@ Not checked or left open
   checks.
 * The static drop and the clock arrivals at three corners of releases 2.3
   and 3.4.
-* The exact survivors of the sign-off draw were not reproduced one by one;
-  the copies of the RTL above carry faults of the same kind.
+* Of the survivors of the sign-off draw, only the bucket bit and the
+  rounding shift were run one by one with the command's mutant bench. The
+  copies of the RTL above carry faults of the same kind as the others.
