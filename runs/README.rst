@@ -75,6 +75,8 @@ release 2.3 routed                  routed        +0.201    0        +0.081    0
 release 3.4 routed, first ECO       routed        -0.093    -0.515   -           0           0                             ``floor_bound.rst``
 release 3.4 routed, ECO             routed        +0.011    0        +0.095    0           0          88.9%              ``floor_bound.rst``
 release 2.3, release run            GDS           +0.201    0        +0.081    0           0 and 0    2.86 mm2           ``floor_bound.rst``
+release 2.3, release run again      GDS           +0.201    0        +0.081    0           0 and 0    2.86 mm2           ``floor_bound.rst``
+release 3.4, release run            GDS           +0.011    0        +0.095    0           0 and 0    2.98 mm2           ``floor_bound.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:

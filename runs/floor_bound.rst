@@ -159,13 +159,45 @@ the status copy without its reset, and the read enable of one estimate
 bank during writes. The last three are older, and the verification notes
 give why no port shows them.
 
+Sign-off of both grades
+-----------------------
+
+``make signoff`` of 1a37f84 ran from 21:20 to 22:53 UTC on the layouts
+above (routed DEFs e7d3fc55... and d37c3292..., the same as the record
+runs'). Every step passed::
+
+    release-compact        PASS            SIGNOFF PASS tde_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    compact-check-current  PASS            CURRENT DENSITY PASSED
+    release-lp             PASS            SIGNOFF PASS tde_140_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    lp-check-current       PASS            CURRENT DENSITY PASSED
+    signoff-sky130         OPEN            SIGNOFF OPEN tde_sky130 (not signed off): 7 passed; open: gatesim, equiv, rtl, ...
+    0 failed, logs in build/signoff/checks
+
+=================================  ================  ================
+figure                             release 2.3       release 3.4
+=================================  ================  ================
+mutants, all (bar 85%)             26 of 30          26 of 30
+mutants, control (bar 70%)         18 of 20          19 of 20
+static drop VDD / VSS              0.30% / 0.40%     0.34% / 0.37%
+port skew of ``clk`` (slow)        0.068 ns          0.137 ns
+current density, worst layer       28.1% (Metal1)    34.1% (Metal1)
+bench, processor time              77 s              153 s
+record                             16 of 16          16 of 16
+=================================  ================  ================
+
+Setup, hold, power, size and utilization equal the record runs' above.
+The sky130 reference's whole run caught 27 of 30 and 18 of 20 mutants (one
+set aside by the command's rule for a RAM's idle pins) and passed its
+record, bench, coverage and size. Its open checks are the rows of
+``signoff/pending``; the three ``tool:`` rows still stop for want of a
+routed database. Its timing estimate of our own now gives -0.238 ns on the
+tree's netlist (the pending row had -0.095 ns from a synthesis before the
+clock gates and the saturation went into the RTL) and +0.093 ns on release
+3.4's.
+
 Not checked or left open
 ------------------------
 
-* The whole and release runs of both grades, and the current density
-  checks.
-* The static drop and the clock arrivals at three corners of releases 2.3
-  and 3.4.
 * Of the survivors of the sign-off draw, only the bucket bit and the
   rounding shift were run one by one with the command's mutant bench. The
   copies of the RTL above carry faults of the same kind as the others.
