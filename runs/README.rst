@@ -226,3 +226,10 @@ hours 35 minutes and gave SIGNOFF PASS for all five releases, every own
 check passing and the reference OPEN as listed; its release 3.1 row above
 is that release run (``low_power.rst``, "make signoff from a fresh
 clone").
+
+A rehearsal of CI on a fresh clone of fc9651e (releases 3.4 and 2.3, with
+the cases added for the mutant draw), on a quiet machine, passed in 19.5
+minutes (1,169 seconds). Its mutant check caught 26 of 30 and 19 of 20,
+and its routed DEF of release 3.4 equals the main build's byte for byte
+(d37c3292...). Its lock check found no lock beside the clone and compared
+nothing.
