@@ -177,29 +177,27 @@ Runs and parts
 
 The design files list twelve runs:
 
-================================================  =========  =========
-run (``+test=``)                                  simulated  processor
-================================================  =========  =========
-``workload``                                      2.32 ms    3.4 s
-``linerate,case_pn945_qam64_learn``               4.41 ms    7.4 s
-``backpressure,settle_pn420``                     6.00 ms    7.7 s
-``cfgchange,ring_poll,near_pn420``                6.65 ms    9.4 s
-``sync_loss,floor_two_echoes``                    6.63 ms    9.4 s
-``main_reset,ring_reset,ring_reset_read``         5.70 ms    7.5 s
-``short_echo,far_echo,case_pn420_qam64_bound``    4.44 ms    7.4 s
-``std_headers,floor,floor_echo``                  6.30 ms    9.6 s
-``header_power,near_pn595``                       5.58 ms    8.9 s
-``case_pn420_qam16,case_pn420_qam4_loud``         10.07 ms   11.7 s
-``case_pn945_qam64,depth_schedule``               7.71 ms    10.6 s
-``case_pn595_qam32,settle_pn595``                 6.46 ms    8.9 s
-all twelve                                        72.3 ms    101.8 s
-================================================  =========  =========
+========================================================================  =========  =========
+run (``+test=``)                                                          simulated  processor
+========================================================================  =========  =========
+``workload``                                                              2.32 ms    2.1 s
+``linerate,case_pn945_qam64_learn``                                       9.59 ms    7.0 s
+``backpressure,settle_pn420``                                             6.00 ms    4.5 s
+``cfgchange,ring_poll,near_pn420``                                        6.65 ms    7.8 s
+``sync_loss,floor_two_echoes``                                            6.63 ms    6.3 s
+``main_reset,ring_reset,ring_reset_read,case_pn945_qam64_bound``          10.88 ms   7.3 s
+``short_echo,far_echo,case_pn420_qam64_bound,case_pn420_qam64_quiet``     14.51 ms   11.1 s
+``std_headers,floor,floor_echo``                                          6.30 ms    4.8 s
+``header_power,near_pn595``                                               5.58 ms    4.5 s
+``case_pn420_qam16,case_pn420_qam4_loud``                                 10.07 ms   8.0 s
+``case_pn945_qam64,depth_schedule``                                       7.71 ms    7.7 s
+``case_pn595_qam32,settle_pn595``                                         6.46 ms    6.1 s
+all twelve                                                                92.7 ms    77.3 s
+========================================================================  =========  =========
 
-The processor times are from one bench check of the sign-off command on a
-loaded machine (102 s in all by its count), before the cases
-``pn945_qam64_learn`` and ``pn420_qam64_bound`` joined the runs of
-``linerate`` and ``far_echo``, and they grow with the load. With them a
-bench check counted 111 s.
+The times are those of release 2.3's bench in its release run of ``make
+signoff`` at 1a37f84, with the reference's whole run beside it. Release
+3.4's source took 153 s for the same runs in its own release run.
 
 Each part after the first in a run starts from a full power-up. Both
 resets fall together and the testbench's source, scoreboard, ring and
@@ -220,12 +218,12 @@ No part was shortened, because each one ends at the status read after the
 last body that it checks and sends no frame beyond the ones that its checks
 need. Grouping the parts saves no time either, so the twelve runs take as
 long as the seventeen did. That is above the 40 s that the sign-off command
-aims at, and with the four parts of the floor bound the twelve runs took 80 to 102 s on a loaded machine. The case
-parts take 12.4 ms of the simulated time. With ``eq_out_ready`` held high
-they would take 4.9 ms, so most of their time goes to the stalls of the
-random ``eq_out_ready``.
+aims at, and the table above gives 77 s. The three first case parts take
+12.4 ms of the simulated time. With ``eq_out_ready`` held high they would
+take 4.9 ms, so most of their time goes to the stalls of the random
+``eq_out_ready``.
 
-Coverage, mutants and the netlist runs were not repeated after the
+The release runs above ran coverage, mutants and the netlist runs on this
 grouping. Runs that hold one part behave as before to the cycle. Each later
 part gives the same bodies and status words as its own run did, with the
 ring clock at another phase to ``clk``, which moves its events by less
