@@ -218,8 +218,9 @@ No part was shortened, because each one ends at the status read after the
 last body that it checks and sends no frame beyond the ones that its checks
 need. Grouping the parts saves no time either, so the twelve runs take as
 long as the seventeen did. That is above the 40 s that the sign-off command
-aims at, and the table above gives 77 s. The three first case parts take
-12.4 ms of the simulated time. With ``eq_out_ready`` held high they would
+aims at, and the table above gives 77 s. The parts ``case_pn420_qam16``,
+``case_pn945_qam64`` and ``case_pn595_qam32`` take 12.4 ms of the
+simulated time. With ``eq_out_ready`` held high they would
 take 4.9 ms, so most of their time goes to the stalls of the random
 ``eq_out_ready``.
 

@@ -134,8 +134,8 @@ its floor taps reach 250 to 540 at depth 0. Two cases were added for them:
   (60, 0.11j), (84, 0.07).
 * ``pn420_qam64_quiet``: PN420 64QAM, ``est_threshold`` 0, a main path of
   0.56 at 45 degrees (L1 norm 3,240, just above ``ACQ_MIN``), a pre-echo of
-  0.02 at delay -2 and an echo of 0.0178 at delay 60, whose first estimate
-  reaches its depth-0 threshold to the unit.
+  0.02 at 45 degrees at delay -2 and an echo of 0.0178 at delay 60, whose
+  first estimate reaches its depth-0 threshold to the unit.
 
 Both pass on the RTL. Run with the sign-off's own mutant bench of the
 previous draw (``+signoff_mutant=16`` and ``+signoff_mutant=3``), the first
