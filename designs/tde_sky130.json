@@ -69,19 +69,22 @@
       "tests/cases/pn420_qam64_bound",
       "tests/cases/pn945_qam64_learn",
       "tests/cases/pn945_qam64_bound",
-      "tests/cases/pn420_qam64_quiet"
+      "tests/cases/pn420_qam64_quiet",
+      "tests/cases/pn595_qam64_near_a",
+      "tests/cases/pn595_qam64_near_b",
+      "tests/cases/pn595_qam64_near_c"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=linerate,case_pn945_qam64_learn",
-      "+test=backpressure,settle_pn420",
+      "+test=backpressure,settle_pn420,case_pn595_qam64_near_c",
       "+test=cfgchange,ring_poll,near_pn420",
       "+test=sync_loss,floor_two_echoes",
       "+test=main_reset,ring_reset,ring_reset_read,case_pn945_qam64_bound",
       "+test=short_echo,far_echo,case_pn420_qam64_bound,case_pn420_qam64_quiet",
-      "+test=std_headers,floor,floor_echo",
-      "+test=header_power,near_pn595",
+      "+test=std_headers,floor,floor_echo,case_pn595_qam64_near_b",
+      "+test=header_power,near_pn595,case_pn595_qam64_near_a",
       "+test=case_pn420_qam16,case_pn420_qam4_loud",
       "+test=case_pn945_qam64,depth_schedule",
       "+test=case_pn595_qam32,settle_pn595"

@@ -140,6 +140,7 @@ def echo_scenarios():
 
 
 NEAR_ECHOES = ((1, 105, 0.221), (1, 74, 0.215), (1, 94, 0.207), (1, 85, 0.189), (1, 77, 0.169j), (1, 37, 0.155),
+               (1, 100, -0.22), (1, 40, 0.21), (1, -10, 0.22),
                (0, 71, 0.132), (0, 54, 0.135), (0, -3, 0.137))
 
 SHIFT_CHANNELS = ((0, "11", ((0, -0.714 + 0.7j), (26, 0.151 + 0.411j), (47, -0.32 + 0.298j))),
@@ -686,8 +687,10 @@ def evaluate_floor(study):
 
         for record in records[:FLOOR_FRAMES]:
             slots = tde.Receiver.strongest_taps(record.average[0], record.average[1], mode)
-            limits = config.est_threshold + tde.floor_bound(slots, mode, record.depth)
-            level = np.abs(record.average[0]) + np.abs(record.average[1])
+            read_i, read_q, bound = tde.Receiver.read_estimate(record.average[0], record.average[1], mode,
+                                                               record.depth, slots, record.header)
+            limits = config.est_threshold + bound
+            level = np.abs(read_i) + np.abs(read_q)
             floor = np.array([lag not in true_lags for lag in range(mode.window)])
             ratio = np.where(floor, level[:mode.window] / limits[:mode.window], 0)
             lag = int(np.argmax(ratio))

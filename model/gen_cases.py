@@ -50,6 +50,11 @@ CASES = (
     # and an echo whose first estimate lies at its floor bound to the unit
     Case("pn420_qam64_quiet", 0, 3, 3, ((-2, 0.01414 + 0.01414j), (0, 0.396 + 0.396j), (60, 0.0178)), 945, lead=200,
          est_threshold=0),
+    # Near echoes of about 0.2 at PN595 at the default configuration, which the first body must already use: their
+    # first taps lie near the depth-0 threshold, where the main path's header term still in that estimate decides
+    Case("pn595_qam64_near_a", 1, 3, 1, ((0, 1.0), (100, -0.22)), 595, lead=127),
+    Case("pn595_qam64_near_b", 1, 3, 1, ((0, 1.0), (40, 0.21)), 610, lead=82),
+    Case("pn595_qam64_near_c", 1, 3, 1, ((-10, 0.22), (0, 1.0)), 606, lead=234),
 )
 
 

@@ -279,20 +279,27 @@ def round_up(value):
     return ((value + (1 << shift) - 1) >> shift) << shift
 
 
-def floor_bound(slots, mode, depth):
+def strongest_slot(slots):
+    """the slot with the largest L1 norm, the lowest on a tie"""
+    norms = [abs(value_i) + abs(value_q) for _, value_i, value_q in slots]
+    return max(range(len(slots)), key=lambda n: (norms[n], -n))
+
+
+def floor_bound(slots, mode, depth, header=False):
     """The floor bound of every lag. At depth 0 the header terms are added: the strongest slot's from P itself,
-    (L1 * |P(m)|) >> S, and each other slot's from the header weight of its bucket. The body bounds of the slots
-    are combined as a root of a sum of squares, the largest plus 3/8 of the others. A slot's own lag takes
-    nothing from it. Norms and moduli are rounded up to six significant bits."""
+    (L1 * |P(m)|) >> S, and each other slot's from the header weight of its bucket. When the set still holds the
+    header term (header), the read takes the strongest slot's term out of each tap, so its bound is left out.
+    The body bounds of the slots are combined as a root of a sum of squares, the largest plus 3/8 of the others.
+    A slot's own lag takes nothing from it. Norms and moduli are rounded up to six significant bits."""
     header_weights, body_weights = floor_weights(mode)
     header_weights = np.array(header_weights, dtype=np.int64)
     body_weights = np.array(body_weights[depth], dtype=np.int64)
     table = partial_table(mode)
     shift = 8 if mode.corr_len == 255 else 9
     norms = [abs(value_i) + abs(value_q) for _, value_i, value_q in slots]
-    strongest = max(range(len(slots)), key=lambda n: (norms[n], -n))
+    strongest = strongest_slot(slots)
     lags = np.arange(EST_TAPS)
-    header = np.zeros(EST_TAPS, dtype=np.int64)
+    terms = np.zeros(EST_TAPS, dtype=np.int64)
     parts = []
     for n, (lag, value_i, value_q) in enumerate(slots):
         m = lags - lag
@@ -301,16 +308,17 @@ def floor_bound(slots, mode, depth):
         norm = round_up(norms[n])
         if depth == 0:
             if n == strongest:
-                inside = np.abs(m) < mode.window
-                partial = np.where(inside, np.abs(table[np.where(inside, m, 0) + EST_TAPS - 1]), 0)
-                header += (norm * partial) >> shift
+                if not header:
+                    inside = np.abs(m) < mode.window
+                    partial = np.where(inside, np.abs(table[np.where(inside, m, 0) + EST_TAPS - 1]), 0)
+                    terms += (norm * partial) >> shift
             else:
-                header += np.where(own, 0, (norm * header_weights[bucket]) >> 8)
+                terms += np.where(own, 0, (norm * header_weights[bucket]) >> 8)
         parts.append(np.where(own, 0, (round_up(modulus(value_i, value_q)) * body_weights[bucket]) >> 8))
     parts = np.array(parts)
     largest = parts.max(axis=0)
     others = parts.sum(axis=0) - largest
-    return header + largest + (others >> 2) + (others >> 3)
+    return terms + largest + (others >> 2) + (others >> 3)
 
 
 # TRANSMITTER
@@ -448,6 +456,7 @@ class FrameRecord:
     peak_lag: int
     average: tuple = None        # estimate set before the threshold, I and Q
     depth: int = 0               # threshold depth of that set
+    header: bool = False         # that set was written without averaging and holds the header term
     estimate: tuple = None       # hq, I and Q
     reciprocal: tuple = None     # g, I and Q
     levels: np.ndarray = None    # decisions, (NB, 2)
@@ -505,9 +514,19 @@ class Receiver:
         return int(l1[lag]), lag
 
     @staticmethod
-    def threshold(est_i, est_q, mode, est_threshold, depth, slots):
-        limit = est_threshold + floor_bound(slots, mode, depth)
-        used = (np.abs(est_i) + np.abs(est_q)) >= limit
+    def read_estimate(est_i, est_q, mode, depth, slots, header):
+        """The taps as the read port gives them, and their floor bounds. A set written without averaging still
+        holds the header term: the read takes the strongest slot's out of each tap of the window."""
+        if header:
+            floor_i, floor_q = Receiver.header_floor([slots[strongest_slot(slots)]], mode)
+            est_i = sat_array(est_i - floor_i, 16)
+            est_q = sat_array(est_q - floor_q, 16)
+        return est_i, est_q, floor_bound(slots, mode, depth, header)
+
+    @staticmethod
+    def threshold(est_i, est_q, mode, est_threshold, depth, slots, header=False):
+        est_i, est_q, bound = Receiver.read_estimate(est_i, est_q, mode, depth, slots, header)
+        used = (np.abs(est_i) + np.abs(est_q)) >= est_threshold + bound
         return np.where(used, est_i, 0), np.where(used, est_q, 0)
 
     # FLOOR CORRECTION
@@ -821,10 +840,12 @@ class Receiver:
             active = idle
             record.average = (sets_i[active], sets_q[active])
             record.depth = depth[active]
+            record.header = averaged[active] == 0
 
             # CONV AND SEED
             hq_i, hq_q = self.threshold(sets_i[active], sets_q[active], mode,
-                                        record_config.est_threshold, depth[active], slots[active])
+                                        record_config.est_threshold, depth[active], slots[active],
+                                        record.header)
             record.estimate = (hq_i, hq_q)
             rep_i, rep_q = self.replica(hq_i, hq_q, mode, record_config.constellation)
             record.reciprocal, fff, fbf = self.seed(hq_i, hq_q, mode)

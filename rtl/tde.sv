@@ -202,6 +202,8 @@ module tde
   logic [8:0]  est_rd_tap;
   logic [31:0] est_rd_data;
   logic [17:0] est_rd_floor;
+  logic signed [14:0] est_rd_corr_i;
+  logic signed [14:0] est_rd_corr_q;
   logic        conv_est_req;
   logic [8:0]  conv_est_tap;
   logic        seed_est_req;
@@ -235,7 +237,9 @@ module tde
     .est_rd_req    (est_rd_req),
     .est_rd_tap    (est_rd_tap),
     .est_rd_data   (est_rd_data),
-    .est_rd_floor  (est_rd_floor)
+    .est_rd_floor  (est_rd_floor),
+    .est_rd_corr_i (est_rd_corr_i),
+    .est_rd_corr_q (est_rd_corr_q)
   );
 
   // TAIL CANCELLATION
@@ -259,6 +263,8 @@ module tde
     .est_rd_tap         (conv_est_tap),
     .est_rd_data        (est_rd_data),
     .est_rd_floor       (est_rd_floor),
+    .est_rd_corr_i      (est_rd_corr_i),
+    .est_rd_corr_q      (est_rd_corr_q),
     .body_start         (body_start),
     .body_base          (body_base),
     .body_active        (body_active),
@@ -296,6 +302,8 @@ module tde
     .est_rd_tap    (seed_est_tap),
     .est_rd_data   (est_rd_data),
     .est_rd_floor  (est_rd_floor),
+    .est_rd_corr_i (est_rd_corr_i),
+    .est_rd_corr_q (est_rd_corr_q),
     .ff_load_valid (ff_load_valid),
     .ff_load_i     (ff_load_i),
     .ff_load_q     (ff_load_q),

@@ -9,12 +9,14 @@ module tde_floor_bound
   input  logic                     read,         // a lag is read, cycle 0
   input  logic [1:0]               mode,
   input  logic [1:0]               depth,        // of the active set
+  input  logic                     header,       // the active set holds the header term, which the read takes out
   input  logic [3:0][8:0]          slot_lag,     // slots of the active set
   input  logic [3:0][15:0]         slot_i,
   input  logic [3:0][15:0]         slot_q,
   input  logic [3:0][16:0]         slot_norm,    // |I| + |Q|
   input  logic [8:0]               tap,          // lag read, cycle 0
   output logic [8:0]               main_lag,     // lag of the strongest slot, for the partial table
+  output logic [1:0]               main_slot,    // and its index, for its header term
   input  logic signed [6:0]        partial,      // P(tap - main_lag), cycle 2
   output logic [17:0]              floor
 );
@@ -98,7 +100,8 @@ module tde_floor_bound
     end
     norm_a[4] <= slot_norm[strongest];
 
-    main_lag <= lag_r[main_r];
+    main_lag  <= lag_r[main_r];
+    main_slot <= main_r;
     norm_b   <= norm_a;
     for (int n = 0; n < 4; n++) begin
       larger_b[n]  <= (magnitude_i_a[n] > magnitude_q_a[n]) ? magnitude_i_a[n] : magnitude_q_a[n];
@@ -148,7 +151,8 @@ module tde_floor_bound
     end
   end
 
-  // CYCLE 2: mantissa products, the strongest slot's with the partial table. Header terms count at depth 0 only.
+  // CYCLE 2: mantissa products, the strongest slot's with the partial table. Header terms count at depth 0 only,
+  // and the strongest slot's not where the read takes it out of the tap.
   logic [3:0][11:0] c3_header;
   logic [3:0][13:0] c3_body;
   logic [12:0]      c3_main;
@@ -162,7 +166,7 @@ module tde_floor_bound
                       : 12'(norm_r[n][6:0]) * 12'(c2_header_weight[n]);
       c3_body[n]   <= c2_own[n] ? 14'd0 : 14'(modulus_r[n][6:0]) * 14'(c2_body_weight[n]);
     end
-    c3_main <= (depth != 2'd0) ? 13'd0 : 13'(main_norm_r[6:0]) * 13'(partial_mag);
+    c3_main <= (depth != 2'd0 || header) ? 13'd0 : 13'(main_norm_r[6:0]) * 13'(partial_mag);
   end
 
   // CYCLE 3: products scaled by the shifts of their rounding

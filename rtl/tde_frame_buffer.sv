@@ -36,7 +36,8 @@ module tde_frame_buffer
   logic        write_pending;
   logic        accept;
   logic [12:0] wp_next;
-  logic [1:0]  unwritten_next;
+  logic [13:0] fill_point_hold;  // fill point if no symbol is accepted
+  logic [13:0] fill_point_take;  // and if one is
 
   assign accept = sym_in_valid & sym_in_ready;
 
@@ -66,13 +67,10 @@ module tde_frame_buffer
 
   assign wp_next = write_pending ? fb_add(wp, 13'd2) : wp;
 
-  always_comb begin
-    unwritten_next = {1'b0, have_even};
-    if (accept)
-      unwritten_next = have_even ? 2'd2 : 2'd1;
-  end
-
-  assign fill_point_next = {1'b0, wp_next} + {12'd0, unwritten_next};
+  // Both sums come from registers, and the input's valid bit, which arrives late in the cycle, only picks one.
+  assign fill_point_hold = {1'b0, wp_next} + {13'd0, have_even};
+  assign fill_point_take = {1'b0, wp_next} + (have_even ? 14'd2 : 14'd1);
+  assign fill_point_next = accept ? fill_point_take : fill_point_hold;
 
   // The fill point can pass tail only by a wrap, because the occupancy stays
   // below 5118, so one subtraction and a fix of the top bits give the count.

@@ -25,7 +25,9 @@ module tde_pn_corr
   input  logic        est_rd_req,
   input  logic [8:0]  est_rd_tap,
   output logic [31:0] est_rd_data,
-  output logic [17:0] est_rd_floor    // floor bound of the lag read, six cycles after the request
+  output logic [17:0] est_rd_floor,   // floor bound of the lag read, six cycles after the request
+  output logic signed [14:0] est_rd_corr_i,  // header term to take out of the lag read, with its data a cycle later
+  output logic signed [14:0] est_rd_corr_q
 );
 
   localparam int LANES = 16;
@@ -569,6 +571,10 @@ module tde_pn_corr
   logic [1:0]         f1_slot;
   logic [9:0]         f1_offset;     // lag minus slot lag
   logic [8:0]         main_lag;      // lag of the active set's strongest slot
+  logic [1:0]         main_slot;     // and its index
+  logic               f1_read;       // a read of the port's window while the active set holds the header term
+  logic               f2_read;
+  logic               f3_read;
   logic               f2_valid;
   logic [3:0]         f2_tap;
   logic [1:0]         f2_slot;
@@ -619,10 +625,13 @@ module tde_pn_corr
   end
 
   // table offset
+  // Between jobs the table and the multipliers serve the estimate's read port: the table gives the floor bound
+  // P(tap - main_lag), and the products the strongest slot's header term at the lag read. A set written without
+  // averaging still holds that term, and the read takes it out of the taps of the window.
   always_ff @(posedge clk) begin
     f1_tap    <= floor_tap;
-    f1_slot   <= floor_slot;
-    // Between jobs the table serves the floor bound of the estimate's read port.
+    f1_slot   <= floor_run ? floor_slot : main_slot;
+    f1_read   <= !floor_run && set_averaged[active] == 4'd0 && {1'b0, est_rd_tap} < window_len(job_mode);
     f1_offset <= floor_run ? {1'b0, floor_pass, floor_tap} - {1'b0, slot[active][floor_slot].lag}
                            : {1'b0, est_rd_tap} - {1'b0, main_lag};
   end
@@ -631,6 +640,7 @@ module tde_pn_corr
   always_ff @(posedge clk) begin
     f2_tap     <= f1_tap;
     f2_slot    <= f1_slot;
+    f2_read    <= f1_read;
     f2_partial <= tde_partial_pkg::header_partial(job_mode, f1_offset);
   end
 
@@ -641,9 +651,13 @@ module tde_pn_corr
   always_ff @(posedge clk) begin
     f3_tap    <= f2_tap;
     f3_slot   <= f2_slot;
+    f3_read   <= f2_read;
     f3_term_i <= (job_mode == MODE_PN420) ? 15'(floor_product_i >>> 8) : 15'(floor_product_i >>> 9);
     f3_term_q <= (job_mode == MODE_PN420) ? 15'(floor_product_q >>> 8) : 15'(floor_product_q >>> 9);
   end
+
+  assign est_rd_corr_i = f3_read ? f3_term_i : 15'sd0;
+  assign est_rd_corr_q = f3_read ? f3_term_q : 15'sd0;
 
   // FLOOR BUFFER
   // The partial table stays within 63, so four terms fit in 16 bits.
@@ -803,12 +817,14 @@ module tde_pn_corr
     .read      (est_rd_req && !busy),
     .mode      (job_mode),
     .depth     (set_depth[active]),
+    .header    (set_averaged[active] == 4'd0),
     .slot_lag  (bound_lag),
     .slot_i    (bound_i),
     .slot_q    (bound_q),
     .slot_norm (bound_norm),
     .tap       (est_rd_tap),
     .main_lag  (main_lag),
+    .main_slot (main_slot),
     .partial   (f2_partial),
     .floor     (est_rd_floor)
   );

@@ -16,6 +16,8 @@ module tde_tail_cancel
   output logic [8:0]  est_rd_tap,
   input  logic [31:0] est_rd_data,
   input  logic [17:0] est_rd_floor,   // floor bound of the lag, six cycles after the request
+  input  logic signed [14:0] est_rd_corr_i,  // header term to take out of the tap, a cycle after its data
+  input  logic signed [14:0] est_rd_corr_q,
 
   input  logic        body_start,
   input  logic [12:0] body_base,
@@ -226,6 +228,8 @@ module tde_tail_cancel
   // THRESHOLD
   logic signed [15:0] raw_i;
   logic signed [15:0] raw_q;
+  logic signed [15:0] read_i;         // less the header term that the active set still holds
+  logic signed [15:0] read_q;
   logic [15:0]        magnitude_i;
   logic [15:0]        magnitude_q;
   logic [16:0]        rotated_diff;
@@ -242,13 +246,27 @@ module tde_tail_cancel
 
   assign keep  = 19'(level) >= limit;
 
+  function automatic logic signed [15:0] less_term(input logic signed [15:0] value, input logic signed [14:0] term);
+    logic signed [16:0] difference;
+    difference = 17'(value) - 17'(term);
+    if (difference > 17'sd32767)
+      less_term = 16'sh7fff;
+    else if (difference < -17'sd32768)
+      less_term = 16'sh8000;
+    else
+      less_term = difference[15:0];
+  endfunction
+
+  assign read_i = less_term(raw_i, est_rd_corr_i);
+  assign read_q = less_term(raw_q, est_rd_corr_q);
+
   always_ff @(posedge clk) begin
     raw_i        <= est_rd_data[15:0];
     raw_q        <= est_rd_data[31:16];
-    magnitude_i  <= raw_i[15] ? 16'(-raw_i) : raw_i;
-    magnitude_q  <= raw_q[15] ? 16'(-raw_q) : raw_q;
-    rotated_diff <= 17'(raw_i) - 17'(raw_q);
-    rotated_sum  <= 17'(raw_i) + 17'(raw_q);
+    magnitude_i  <= read_i[15] ? 16'(-read_i) : read_i;
+    magnitude_q  <= read_q[15] ? 16'(-read_q) : read_q;
+    rotated_diff <= 17'(read_i) - 17'(read_q);
+    rotated_sum  <= 17'(read_i) + 17'(read_q);
     early        <= {1'b0, magnitude_i} + {1'b0, magnitude_q};
     early_diff   <= rotated_diff;
     early_sum    <= rotated_sum;

@@ -16,6 +16,8 @@ module tde_tap_seed
   output logic [8:0]  est_rd_tap,
   input  logic [31:0] est_rd_data,
   input  logic [17:0] est_rd_floor,   // floor bound of the lag, six cycles after the request
+  input  logic signed [14:0] est_rd_corr_i,  // header term to take out of the tap, a cycle after its data
+  input  logic signed [14:0] est_rd_corr_q,
   output logic        ff_load_valid,
   output logic [15:0] ff_load_i,
   output logic [15:0] ff_load_q,
@@ -277,10 +279,8 @@ module tde_tap_seed
   logic [15:0]        abs_q;
   logic signed [15:0] early_i;
   logic signed [15:0] early_q;
-  logic [16:0]        early_mag;
   logic signed [15:0] held_i;
   logic signed [15:0] held_q;
-  logic [16:0]        held_mag;
   logic signed [15:0] level_i;
   logic signed [15:0] level_q;
   logic [16:0]        level_mag;
@@ -301,24 +301,23 @@ module tde_tap_seed
     if (read_d2) begin
       raw_i <= est_rd_data[15:0];
       raw_q <= est_rd_data[31:16];
-      abs_i <= magnitude(est_rd_data[15:0]);
-      abs_q <= magnitude(est_rd_data[31:16]);
     end
+    // The header term of the lag arrives a cycle after its data.
     if (t1_valid) begin
-      early_i   <= raw_i;
-      early_q   <= raw_q;
-      early_mag <= {1'b0, abs_i} + {1'b0, abs_q};
+      early_i <= sat16(27'(raw_i) - 27'(est_rd_corr_i));
+      early_q <= sat16(27'(raw_q) - 27'(est_rd_corr_q));
     end
     // The floor bound of the lag arrives two cycles after its data.
     if (hold_valid) begin
-      held_i   <= early_i;
-      held_q   <= early_q;
-      held_mag <= early_mag;
+      held_i <= early_i;
+      held_q <= early_q;
+      abs_i  <= magnitude(early_i);
+      abs_q  <= magnitude(early_q);
     end
     if (wait_valid) begin
       level_i   <= held_i;
       level_q   <= held_q;
-      level_mag <= held_mag;
+      level_mag <= {1'b0, abs_i} + {1'b0, abs_q};
     end
   end
 
@@ -394,7 +393,7 @@ module tde_tap_seed
     .rst_n       (rst_n),
     .start       (divide_start),
     .numerator   ((state == MAIN) ? abs_i : abs_q),
-    .negative    ((state == MAIN) ? raw_i[15] : !raw_q[15]),
+    .negative    ((state == MAIN) ? held_i[15] : !held_q[15]),
     .denominator (sum[31:0]),
     .done        (divide_done),
     .quotient    (quotient)
