@@ -47,9 +47,9 @@ CASES = (
     # which small taps are used
     Case("pn945_qam64_bound", 2, 3, 3, ((0, 1.0), (60, 0.11j), (84, 0.07)), 945, est_threshold=0),
     # A quiet input just above ACQ_MIN with a weak pre-echo, so that a slot of the first estimate holds a norm below 256,
-    # and an echo whose first estimate lies at its floor bound to the unit
+    # and an echo whose first estimate lies at its threshold to the unit (est_threshold 14 and its floor bound)
     Case("pn420_qam64_quiet", 0, 3, 3, ((-2, 0.01414 + 0.01414j), (0, 0.396 + 0.396j), (60, 0.0178)), 945, lead=200,
-         est_threshold=0),
+         est_threshold=14),
     # Near echoes of about 0.2 at PN595 at the default configuration, which the first body must already use: their
     # first taps lie near the depth-0 threshold, where the main path's header term still in that estimate decides
     Case("pn595_qam64_near_a", 1, 3, 1, ((0, 1.0), (100, -0.22)), 595, lead=127),
