@@ -28,33 +28,33 @@ tde_140,synth_cells,109661
 tde_140,timed_endpoints,92086
 tde_140,wire_length_um,7.07204e+06
 tde_140_lp,bench_cycles_per_symbol,16
-tde_140_lp,cell_area_um2,2.97798e+06
+tde_140_lp,cell_area_um2,2.97282e+06
 tde_140_lp,core_area_um2,4.75322e+06
 tde_140_lp,die_area_um2,4.9853e+06
 tde_140_lp,excepted_endpoints,6194
 tde_140_lp,exceptions,14
-tde_140_lp,hold_slack_ns,0.094608
+tde_140_lp,hold_slack_ns,0.09247
 tde_140_lp,max_delays_ns,32.143
 tde_140_lp,period_ns,7.143
-tde_140_lp,power_mw,157.968
-tde_140_lp,setup_slack_ns,0.01114
-tde_140_lp,synth_cells,145965
-tde_140_lp,timed_endpoints,106860
-tde_140_lp,wire_length_um,8.72365e+06
+tde_140_lp,power_mw,155.867
+tde_140_lp,setup_slack_ns,0.263833
+tde_140_lp,synth_cells,146776
+tde_140_lp,timed_endpoints,106744
+tde_140_lp,wire_length_um,8.29661e+06
 tde_compact,bench_cycles_per_symbol,16
-tde_compact,cell_area_um2,2.86402e+06
+tde_compact,cell_area_um2,2.8477e+06
 tde_compact,core_area_um2,4.75322e+06
 tde_compact,die_area_um2,4.9853e+06
 tde_compact,excepted_endpoints,6058
 tde_compact,exceptions,14
-tde_compact,hold_slack_ns,0.081274
+tde_compact,hold_slack_ns,0.078499
 tde_compact,max_delays_ns,32.692
 tde_compact,period_ns,7.692
-tde_compact,power_mw,182.197
-tde_compact,setup_slack_ns,0.200828
-tde_compact,synth_cells,138382
-tde_compact,timed_endpoints,105980
-tde_compact,wire_length_um,7.72664e+06
+tde_compact,power_mw,179.166
+tde_compact,setup_slack_ns,0.219225
+tde_compact,synth_cells,139050
+tde_compact,timed_endpoints,105864
+tde_compact,wire_length_um,7.77577e+06
 tde_eco1,bench_cycles_per_symbol,16
 tde_eco1,cell_area_um2,2.3949e+06
 tde_eco1,core_area_um2,5.57059e+06
