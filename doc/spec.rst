@@ -164,7 +164,9 @@ The peak of a correlation is the largest ``|h_I| + |h_Q|`` of the raw
 estimate ``h`` over the window, at the lowest lag that has it. Users of the
 estimate read it through a threshold: a tap whose ``|h_I| + |h_Q|`` is below
 the threshold of its lag reads as zero. We write ``hq`` for the thresholded
-estimate.
+estimate. A set written without averaging still holds the header term, and
+its read takes the strongest slot's part of it out of each tap first
+("Header floor").
 
 Header floor
 ~~~~~~~~~~~~
@@ -212,6 +214,16 @@ as well:
 so that from the second frame on the estimate holds no header term, and
 what remains of the floor is body data.
 
+The first body after acquisition reads such a set. The read takes the
+header term of the set's strongest slot (the largest ``|t_I| + |t_Q|``, the
+lowest slot on a tie) out of each tap before the threshold:
+
+``h_r = sat_16(h - ((t_s * P(k - k_s)) >>> S))``, for I and Q, for ``k < W``, and ``h_r = h`` beyond the window,
+
+and CONV and SEED use ``h_r`` in place of ``h``. The header terms of the
+other slots stay in the tap, and their bounds in its threshold. The stored
+set keeps ``h``.
+
 Threshold
 ~~~~~~~~~
 
@@ -225,12 +237,16 @@ symbols, with ``m = k - k_s``:
 ``nb(m) = min(max(-m - offset, 0) + max(m - (Lh - offset - L), 0), L)``
 
 Their sum has a spread of ``|t_s| * sqrt(nb) * sigma`` per component. The
-spread of one symbol is ``sigma = sqrt(E|x|^2 / 2A^2) / (sqrt(2) L)``, so
-``1/(2L)`` for PN420 and PN945 and ``1/(sqrt(2) L)`` for PN595 at every
-constellation. Averaging lowers it by ``rho``, the largest spread that the
-first frame and the later ones leave over every ``avg_shift`` at the set's
-depth: 1, 0.791, 0.644 and 0.587 for depths 0 to 3. At depth 0 the
-estimate still holds the header term ``t_s * P(m) / L`` as well.
+spread of one symbol is ``sigma = sqrt(E|x|^2 / 2A^2) / (sqrt(2) L)``,
+taken at the largest value over the four constellations. Averaging lowers
+it by ``rho``, the largest spread that the first frame and the later ones
+leave over every ``avg_shift`` at the set's depth: 1, 0.791, 0.644 and
+0.587 for depths 0 to 3. Each set records the avg_shift of the job that
+wrote it and n, the frames averaged into it: 0 when it was written without
+averaging, the active set's n plus one (at most 15) when the job's
+avg_shift equals the active set's, and 1 when it differs. Its depth is 0
+when avg_shift is 0, else min(n >> max(avg_shift - 2, 0), 3). At depth 0
+the estimate still holds the header term ``t_s * P(m) / L`` as well.
 
 Counts below 16 have a bucket each, and above that eight counts share one
 (bucket ``(nb >> 3) + 14``, at most 77). Each bucket has two weights in
@@ -248,7 +264,9 @@ six significant bits (``R``), each slot gives at every lag but its own:
 * a body bound ``b_s = (R(mod_s) * body weight) >> 8``,
 * at depth 0, a header bound ``h_s = (R(n_s) * header weight) >> 8``. The
   strongest slot (the largest ``n_s``, the lowest on a tie) takes
-  ``(R(n_s) * |P(m)|) >> S`` from the partial table instead, for ``|m| < W``.
+  ``(R(n_s) * |P(m)|) >> S`` from the partial table instead, for ``|m| < W``,
+  and nothing in a set written without averaging, whose read has taken that
+  term out of the tap.
 
 ``F`` is the sum of the ``h_s`` plus the body bounds combined as a root of a
 sum of squares: the largest ``b_s`` plus ``(o >> 2) + (o >> 3)``, where
@@ -277,20 +295,24 @@ echo coverage survey (model notes, "Survey") gives:
 * at PN420, no wrong decision from the third body on, and in all but one of
   the 300 channels from the second.
 
-The first body uses depth-0 bounds, which hold the header term and the
-undecayed body term, so a far echo of 0.19 to about 0.3 whose lag reads
-body data through the main path can lose the first body at PN420 and
-PN595. A near echo whose window reads no body data through any strong slot
-is judged against ``est_threshold`` and the header terms alone, so one of
-0.13 to 0.22 is seeded from the first body (PN420 0.132 at delay 71, PN595
-0.155 at delay 37). An echo that stays below its threshold at every depth is
-never seeded, and at 64QAM one of about 0.1 or more then gives wrong
-decisions in every body.
+The first body uses depth-0 bounds, which hold the undecayed body term
+and the header bounds of the slots other than the strongest, whose header
+term its read takes out of each tap. A far echo of 0.19 to about 0.3
+whose lag reads body data through the main path can lose the first body at
+PN420 and PN595 (24 and 12 of the 300 channels). A near echo whose window
+reads no body data through any strong slot is judged against
+``est_threshold`` and the other slots' header bounds alone, so one of 0.13
+to 0.22 is seeded from the first body (PN420 0.132 at delay 71, PN595
+0.155 at delay 37, and at PN595 an echo of -0.22 at delay 100, one of 0.21 at delay 40 and a pre-echo of
+0.22 at delay -10 in each of 1,000 draws of the body data). An echo that stays below its
+threshold at every depth is never seeded, and at 64QAM one of about 0.1 or
+more then gives wrong decisions in every body.
 
-The floor check (model notes, "Survey") runs 20,000 streams of each of its
-channels. Its smallest margin, the threshold over the largest floor tap,
-is 1.09 (PN595, one echo, depth 1, lag 401), and 1.10 or more for every
-other channel. No frame of the 375,000 streams had a floor tap.
+The floor check (model notes, "Survey") runs 5,000 to 20,000 streams of
+each of its channels. Its smallest margin, the threshold over the largest
+floor tap, is 1.06 (PN420 16QAM, one path, depth 0, lag 216), and 1.09 or
+more for every other channel. No frame of the 375,000 streams had a floor
+tap.
 
 Frame sync
 ----------

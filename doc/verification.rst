@@ -37,92 +37,99 @@ failing scenario. The specification now carries the fixes:
 Testbench runs
 --------------
 
-The testbench holds twenty-seven tests, called parts below. The sign-off
+The testbench holds thirty-two tests, called parts below. The sign-off
 command allows a bench at most twelve runs, so a run names its parts in
 order with commas between them (``+test=cfgchange,ring_poll``). Every part
 can also run alone under its own name, and ``+test=cases`` runs the three
 case parts in turn.
 
-======================  ==================================================================
-part                    what it shows
-======================  ==================================================================
-workload                PN945 64QAM, four frames, input offered ahead, three-path channel;
-                        prints ``FIGURE cycles_per_symbol``; feedthrough delay and data
-linerate                each header mode at 7.56 Msymbol/s: PN420 16QAM with an echo of
-                        0.4+0.2j at lag 250, PN595 32QAM, PN945 4QAM with a pre-echo of
-                        0.5 five symbols ahead; ``sym_in_ready`` never falls, occupancy
-                        below 5120
-backpressure            random ``eq_out_ready``; nothing lost, reordered or changed while
-                        held
-cfgchange               wrong header mode with no lock, right mode written out of lock,
-                        then PN420 16QAM to PN945 64QAM written at body symbol 2000
-sync_loss               one symbol dropped; missed frames are not output, the block
-                        re-acquires after ``max_miss`` misses; lock hold with ``max_miss`` 0
-main_reset              two main resets in mid-body, configuration kept, two ring writes
-                        during reset with the later one in force, first-cycle access
-ring_reset              ring reset in mid-traffic, edges one and two ignored, the third
-                        taken, readback after the next snapshot
-short_echo              PN945 64QAM with echoes of 0.35 at 20 symbols and 0.5+0.5j at
-                        90 (feedback lane 5, both tap components against level 7);
-                        first body symbols of each frame
-far_echo                PN945 4QAM with an echo of 0.25 at 300 symbols, cancelled from
-                        the body start through estimate taps 256 and up; frame 2 at 0.35
-                        gain is dropped and frame 3 comes out; then PN420 32QAM with no
-                        adaptation, where the echo left in both estimate sets must read
-                        zero, with loud symbols that saturate the output and points
-                        pushed into the 32QAM corners
-std_headers             a power cycle in each header mode with its 16QAM word written
-                        during the main reset, then three frames at the full input rate
-                        on one path; lock from the first frame, the first body whole and
-                        the second up to symbol 1000
-header_power            PN595 4QAM and 16QAM, PN420 4QAM, PN945 4QAM and 64QAM in turn
-                        at the full input rate, with an echo of 0.35+0.25j at 20 symbols;
-                        lock in each new mode, every body out with right decisions
-floor                   PN420 64QAM (``0x0301CF2C`` written during the main reset) from
-                        the first frame at the full input rate on one path; three bodies
-                        with no wrong decision, the first on an estimate without averaging
-floor_echo              as ``floor`` with an echo of -0.485+0.108j at lag 228, whose body
-                        data reach the windows of the near lags; no wrong decision from
-                        the first body
-settle_pn595            PN595 64QAM (``0x0301CF2D`` written during the main reset), five
-                        frames at the full input rate, an echo of 0.202 at lag 174;
-                        every body whole, no wrong decision from the third body on
-settle_pn420            the same with PN420 (``0x0301CF2C``) and an echo of 0.255j at lag
-                        225
-floor_two_echoes        PN420 64QAM (``0x0301CF2C``), 93 body symbols ahead of the first
-                        header with data of its own seed, five frames, echoes of
-                        -0.026-0.446j and 0.330+0.311j at lags 14 and 85; no wrong
-                        decision from the third body on
-near_pn595              PN595 64QAM (``0x0301CF2D``), five frames, an echo of 0.155j at
-                        lag 47; no wrong decision from the first body
-near_pn420              the same with PN420 (``0x0301CF2C``) and an echo of 0.132 at lag
-                        81
-depth_schedule          PN420 64QAM at ``avg_shift`` 3, eight frames, an echo of -0.22 at
-                        lag 230 between the bounds of depths 0 and 1; bodies 1 and 2
-                        must have wrong decisions, bodies 3 to 8 none
-ring_poll               PN945 64QAM at the line rate under status reads back to back from
-                        the first symbol, each sending the word in use again; lock seen
-                        by a read and bodies out; PN420 sent by the reads in a body, then
-                        PN945 sent again in acquisition must be taken and find frame 2
-ring_reset_read         ring reset in a PN945 body, then a read whose update comes before
-                        any shift; it must send no word, so the readback of a later read
-                        is the word in use and the next frame comes out
-case_pn420_qam16        bit-exact against the model, random ``eq_out_ready``
-case_pn945_qam64        bit-exact against the model
-case_pn595_qam32        bit-exact against the model
-case_pn420_qam4_loud    bit-exact against the model; a loud input
-                        whose main tap saturates, so the first average saturates too
-case_pn420_qam64_bound  bit-exact against the model with ``est_threshold`` 0, so that the
-                        floor bound alone decides which small taps are used
-case_pn945_qam64_learn  bit-exact against the model with an echo left to the FBF's
-                        adaptation (``est_threshold`` 640)
-case_pn945_qam64_bound  bit-exact against the model at PN945 with ``est_threshold`` 0,
-                        where the body weights of small body counts decide which small
-                        taps are used
-case_pn420_qam64_quiet  bit-exact against the model on a quiet input with
-                        ``est_threshold`` 0 and an echo at its depth-0 threshold to the
-                        unit, so the rounding of a weak slot's norm decides its seeding
-======================  ==================================================================
+========================  ==================================================================
+part                      what it shows
+========================  ==================================================================
+workload                  PN945 64QAM, four frames, input offered ahead, three-path channel;
+                          prints ``FIGURE cycles_per_symbol``; feedthrough delay and data
+linerate                  each header mode at 7.56 Msymbol/s: PN420 16QAM with an echo of
+                          0.4+0.2j at lag 250, PN595 32QAM, PN945 4QAM with a pre-echo of
+                          0.5 five symbols ahead; ``sym_in_ready`` never falls, occupancy
+                          below 5120
+backpressure              random ``eq_out_ready``; nothing lost, reordered or changed while
+                          held
+cfgchange                 wrong header mode with no lock, right mode written out of lock,
+                          then PN420 16QAM to PN945 64QAM written at body symbol 2000
+sync_loss                 one symbol dropped; missed frames are not output, the block
+                          re-acquires after ``max_miss`` misses; lock hold with ``max_miss`` 0
+main_reset                two main resets in mid-body, configuration kept, two ring writes
+                          during reset with the later one in force, first-cycle access
+ring_reset                ring reset in mid-traffic, edges one and two ignored, the third
+                          taken, readback after the next snapshot
+short_echo                PN945 64QAM with echoes of 0.35 at 20 symbols and 0.5+0.5j at
+                          90 (feedback lane 5, both tap components against level 7);
+                          first body symbols of each frame
+far_echo                  PN945 4QAM with an echo of 0.25 at 300 symbols, cancelled from
+                          the body start through estimate taps 256 and up; frame 2 at 0.35
+                          gain is dropped and frame 3 comes out; then PN420 32QAM with no
+                          adaptation, where the echo left in both estimate sets must read
+                          zero, with loud symbols that saturate the output and points
+                          pushed into the 32QAM corners
+std_headers               a power cycle in each header mode with its 16QAM word written
+                          during the main reset, then three frames at the full input rate
+                          on one path; lock from the first frame, the first body whole and
+                          the second up to symbol 1000
+header_power              PN595 4QAM and 16QAM, PN420 4QAM, PN945 4QAM and 64QAM in turn
+                          at the full input rate, with an echo of 0.35+0.25j at 20 symbols;
+                          lock in each new mode, every body out with right decisions
+floor                     PN420 64QAM (``0x0301CF2C`` written during the main reset) from
+                          the first frame at the full input rate on one path; three bodies
+                          with no wrong decision, the first on an estimate without averaging
+floor_echo                as ``floor`` with an echo of -0.485+0.108j at lag 228, whose body
+                          data reach the windows of the near lags; no wrong decision from
+                          the first body
+settle_pn595              PN595 64QAM (``0x0301CF2D`` written during the main reset), five
+                          frames at the full input rate, an echo of 0.202 at lag 174;
+                          every body whole, no wrong decision from the third body on
+settle_pn420              the same with PN420 (``0x0301CF2C``) and an echo of 0.255j at lag
+                          225
+floor_two_echoes          PN420 64QAM (``0x0301CF2C``), 93 body symbols ahead of the first
+                          header with data of its own seed, five frames, echoes of
+                          -0.026-0.446j and 0.330+0.311j at lags 14 and 85; no wrong
+                          decision from the third body on
+near_pn595                PN595 64QAM (``0x0301CF2D``), five frames, an echo of 0.155j at
+                          lag 47; no wrong decision from the first body
+near_pn420                the same with PN420 (``0x0301CF2C``) and an echo of 0.132 at lag
+                          81
+depth_schedule            PN420 64QAM at ``avg_shift`` 3, eight frames, an echo of -0.20 at
+                          lag 230, below the threshold of the second frame (one frame
+                          averaged, depth 0, with the main path's header bound) and above
+                          that of depth 1; body 2 must have wrong decisions, bodies 3 to 8
+                          none, and body 1 is only counted
+ring_poll                 PN945 64QAM at the line rate under status reads back to back from
+                          the first symbol, each sending the word in use again; lock seen
+                          by a read and bodies out; PN420 sent by the reads in a body, then
+                          PN945 sent again in acquisition must be taken and find frame 2
+ring_reset_read           ring reset in a PN945 body, then a read whose update comes before
+                          any shift; it must send no word, so the readback of a later read
+                          is the word in use and the next frame comes out
+case_pn420_qam16          bit-exact against the model, random ``eq_out_ready``
+case_pn945_qam64          bit-exact against the model
+case_pn595_qam32          bit-exact against the model
+case_pn420_qam4_loud      bit-exact against the model; a loud input
+                          whose main tap saturates, so the first average saturates too
+case_pn420_qam64_bound    bit-exact against the model with ``est_threshold`` 0, so that the
+                          floor bound alone decides which small taps are used
+case_pn945_qam64_learn    bit-exact against the model with an echo left to the FBF's
+                          adaptation (``est_threshold`` 640)
+case_pn945_qam64_bound    bit-exact against the model at PN945 with ``est_threshold`` 0,
+                          where the body weights of small body counts decide which small
+                          taps are used
+case_pn420_qam64_quiet    bit-exact against the model on a quiet input with
+                          ``est_threshold`` 0 and an echo at its depth-0 threshold to the
+                          unit, so the rounding of a weak slot's norm decides its seeding
+case_pn595_qam64_near_a   bit-exact against the model, PN595 64QAM at the default
+                          configuration, one frame after 127 body symbols, an echo of -0.22
+                          at delay 100 that the first body must use
+case_pn595_qam64_near_b   the same after 82 symbols, an echo of 0.21 at delay 40
+case_pn595_qam64_near_c   the same after 234 symbols, a pre-echo of 0.22 at delay -10
+========================  ==================================================================
 
 The testbench builds each header from the recurrence and first bits of the
 DTMB standard and, at the start of each part, compares its first 64 bits
@@ -171,6 +178,11 @@ testbench's default data do not. The channels of the near parts and the
 channel of ``floor_two_echoes`` (with the model's data) are scenarios of the
 model's echo group. ``depth_schedule`` with a frame count one ahead, put
 into a copy of the RTL, leaves its second body right and fails.
+
+On the source of releases 3.4 and 2.3 (71e3f6b), the three parts
+``case_pn595_qam64_near_a`` to ``_c`` each fail on all 3,780 outputs; the
+model of that source loses 2,496, 2,266 and 2,364 decisions of their one
+body (``runs/near_echo.rst``).
 
 Runs and parts
 ~~~~~~~~~~~~~~
@@ -331,7 +343,7 @@ while writing them or by reasoning:
   input rate without that pause.
 * Four mutants of the sign-off's main draw survive on both grades (26 of
   30 caught, against the bar of 26), and one of its control draw on release
-  3.4 and two on release 2.3 (19 and 18 of 20, against 14). No better test
+  3.5 and two on release 2.4 (19 and 18 of 20, against 14). No better test
   was written for them, because none changes what the interface lets a port
   show:
 
@@ -364,7 +376,7 @@ while writing them or by reasoning:
     empty stage-6 cycles, and neither check fired. The mutation check's own
     proof did not decide it.
 
-  The other survivor of release 2.3's control draw inverts the write enable
+  The other survivor of release 2.4's control draw inverts the write enable
   of bit 2 of estimate set 0's frame count (``set_averaged``). That bit then takes the next count in every
   cycle in which set 0 is not being written, so it toggles while set 0 is
   active, and a later swap reads either value. At ``avg_shift`` 2 the depth
