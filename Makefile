@@ -43,11 +43,12 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # CURRENT GRADES
-# Release 2.2 (level tde_compact, 130 MHz) is built from the tree as it stands, in build/tde_compact with the outline,
-# macro rows and placement settings of flow/levels/tde_compact.tcl. Release 3.3 (level tde_140_lp, 140 MHz) is the same
-# source with the change set of changes/lp: its new RTL files are copied in and its patch applied. It is laid out in
-# build/tde_140_lp with constraints/tde_140_func.sdc and level settings that start from release 2.2's, and has a sky130
-# reference of its own. The releases before them are built at commit 833aea5 (README).
+# The 130 MHz grade (level tde_compact, release 2.4) is built from the tree as it stands, in build/tde_compact with the
+# outline, macro rows and placement settings of flow/levels/tde_compact.tcl. The 140 MHz grade (level tde_140_lp,
+# release 3.5) is the same source with the change set of changes/lp: its new RTL files are copied in and its patch
+# applied. It is laid out in build/tde_140_lp with constraints/tde_140_func.sdc and the level settings of
+# flow/levels/tde_140_lp.tcl, which start from release 3.0's (flow/levels/tde_140.tcl), and has a sky130 reference of
+# its own. The releases before them are built at the commits that the README names.
 COMPACT_DIR := build/tde_compact
 LEVEL_SETTINGS ?= flow/levels/tde_compact.tcl
 export LEVEL_SETTINGS
@@ -253,8 +254,8 @@ check-views: views
 
 # PICTURE
 # The layout picture is drawn large, since the drawing leaves out cells that come out under a pixel, and then shrunk to a small palette.
-# The pictures are release 3.3's. Its placed design and its first global route are drawn too, as the trials were
-# judged on them, and those of release 2.2 stay beside them.
+# The pictures are the 140 MHz grade's. Its placed design and its first global route are drawn too, as the trials were
+# judged on them, and those of the 130 MHz grade stay beside them.
 picture: lp-source
 	$(LP_MAKE) pictures
 	$(COMPACT_MAKE) runs/tde_compact_placed.png runs/tde_compact_congestion.png
@@ -362,7 +363,7 @@ check-router: $(BUILD_DIR)/6_final.odb
 	if [ "$$count" = "ROUTE 0 router violations" ]; then echo "ok   the router reports no violation"; \
 	else echo "FAIL the router's count is '$$count'"; false; fi
 
-# A drop-in release holds release 2.2's outline, pins and feed points.
+# A drop-in release holds the 130 MHz grade's outline, pins and feed points.
 .PHONY: check-dropin
 check-dropin: $(BUILD_DIR)/6_final.odb
 	scripts/check_dropin.py --reference $(COMPACT_DIR)/6_final.def --layout $(BUILD_DIR)/6_final.def \
@@ -390,12 +391,12 @@ early: $(BUILD_DIR)/4_place.odb
 early-sky130: $(SKY130_DIR)/synth/tde.v
 	signoff run signoff/tde_sky130.toml --early $(SKY130_DIR)/synth/tde.v
 
-# CI takes release 3.3 through detailed routing. Sign-off's own checks then judge the routed
+# CI takes the 140 MHz grade through detailed routing. Sign-off's own checks then judge the routed
 # layout's constraints, macros, supplies and slack against signoff/pending, without the hour of a whole run.
 # The parts that do not wait on each other run side by side, each at a pinned thread count: the layout, the checks of
 # its placed design while the tree and routing run, the function checks of its source, the reference netlist
-# synthesized from that source with its testbench and equivalence, and the early checks of release 2.2 and the
-# reference on their synthesized netlists. The layout of release 2.2 is built and checked by make signoff.
+# synthesized from that source with its testbench and equivalence, and the early checks of the 130 MHz grade and the
+# reference on their synthesized netlists. The layout of the 130 MHz grade is built and checked by make signoff.
 CI_JOBS := 4
 .PHONY: ci-function ci-reference ci-layout ci-checks ci-early
 ci:
@@ -438,7 +439,7 @@ ci-early:
 # with the release bars against the records of their first whole runs, and their current density checks follow one
 # another in the order of HEAVY_STEPS, never two at once. The own checks and the reference's run go beside them. Every
 # step runs even after one fails, each prints one verdict line, and the target fails if any failed or did not run. A
-# step named compact-CHECK is CHECK on release 2.2 and lp-CHECK is CHECK on release 3.3. Each has a sky130 reference
+# step named compact-CHECK is CHECK on the 130 MHz grade and lp-CHECK is CHECK on the 140 MHz grade. Each has a sky130 reference
 # of its own source.
 COMPACT_CHECKS := check-floorplan check-floorplan-routed check-insertion check-kit check-kit-layout scan-shift xprop \
   equiv check-views check-router equiv-sky130 bench-sky130 timing-sky130
@@ -453,7 +454,7 @@ signoff-sky130: $(SKY130_DIR)/synth/tde.v
 SIGNOFF_JOBS ?= 4
 
 # step_release STEP: the layout that a step of make signoff reads (compact or lp; the reference's run waits for
-# release 2.2's build, which synthesizes it)
+# the 130 MHz grade's build, which synthesizes it)
 step_release = $(if $(filter lp-% release-lp,$(1)),lp,compact)
 
 # signoff-build-RELEASE: a layout to the GDS and views, with the netlists its checks read, built once ahead of them;
@@ -485,7 +486,7 @@ signoff-step-%:
 	  $(LP_MAKE) $(patsubst lp-%,%,$*),$(MAKE) --no-print-directory $*)) > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo PASS; \
 	else echo FAIL; fi > $(SIGNOFF_LOGS)/$*.verdict
 
-# Each step waits for its layout (the drop-in check also for release 2.2's, which it compares with), and each whole run
+# Each step waits for its layout (the drop-in check also for the 130 MHz grade's, which it compares with), and each whole run
 # or current density check for the one before it.
 $(foreach step,$(LIGHT_STEPS) $(HEAVY_STEPS),$(eval signoff-step-$(step): | signoff-build-$(call step_release,$(step))))
 signoff-step-lp-check-dropin: | signoff-build-compact
@@ -510,7 +511,7 @@ signoff:
 	done; \
 	echo "$$failed failed, logs in $(SIGNOFF_LOGS)"; [ $$failed -eq 0 ]
 
-# The release 3.3 source: the tree with the change set of changes/lp
+# The 140 MHz grade's source: the tree with the change set of changes/lp
 .PHONY: lp-source
 lp-source: $(LP_SOURCE)/designs/tde.json
 $(LP_DIR)/stamps/source: FORCE
