@@ -1,20 +1,22 @@
 Kailash-TDE integration notes
 =============================
 
-Release 3.4 and release 2.3 are the two current grades of the block, at
+Release 3.5 and release 2.4 are the two current grades of the block, at
 140 MHz and 130 MHz. Both are delivered as a routed layout of 2,818.08 x
 1,769.04 um with its lower-left corner at the origin, with the same pins,
 supply straps and feed points, so either drops into the same place in the
 chip. Signals use Metal1 to Metal5, the supply grid ends on TopMetal1, and
-TopMetal2 is left empty for the chip. They replace releases 3.3 and 2.2
-(built from commit 5fd5639), whose ports, outline, pins, straps and port
-budgets they keep. Releases 3.4 and 2.3 are laid out but not yet signed off
-(README, open items). The sections after the next one describe releases 3.1,
-3.0, 2.0, 1.0 (3,043.68 x 1,912.68 um) and 1.1 as they were delivered,
-built from commit 833aea5, with figures from the release runs named in the
-README unless a line names another.
+TopMetal2 is left empty for the chip. They replace releases 3.4 and 2.3
+(built from commit 1a37f84, signed off by ``make signoff`` of 1a37f84, with
+at most 0.34% and 0.37% (release 3.4) and 0.30% and 0.40% (release 2.3) of
+static drop on VDD and VSS), whose ports, outline, pins, straps and port
+budgets they keep. Releases 3.5 and 2.4 are signed off (``make signoff`` of
+17e1d06, README). The sections after the next one describe releases
+3.1, 3.0, 2.0, 1.0 (3,043.68 x 1,912.68 um) and 1.1 as they were
+delivered, built from commit 833aea5, with figures from the release runs
+named in the README unless a line names another.
 
-Releases 3.4 and 2.3
+Releases 3.5 and 2.4
 --------------------
 
 The block takes the frame headers of the DTMB standard (GB 20600-2006,
@@ -29,21 +31,23 @@ differs from the one in use does, so a chip may poll the status while the
 block acquires. A read after a ring reset sends no configuration
 (interface specification, "Register ring" and "Resets at the ports").
 
-Releases 3.4 and 2.3 remove the header's partial correlation from the
-channel estimate, and judge each tap against ``est_threshold`` plus a bound
-of the floor that the estimate's strongest taps can leave at its lag
-(specification, "Header floor", "Threshold" and "Coverage"). On noise-free
-channels at the default configuration, echoes of 0.19 to 0.5 of the main
-path are seeded from the first body at PN945, the second at PN595 and the
-third at PN420 (in all but one channel of the survey from the second), and
-near echoes whose windows read no body data from the first body. A chip
-that needs the first body after acquisition at PN420 and PN595 should not
-rely on it where a far echo of about 0.2 to 0.3 is expected. Nothing changes
-at the ports.
+The block removes the header's partial correlation from the channel
+estimate, and judges each tap against ``est_threshold`` plus a bound of the
+floor that the estimate's strongest taps can leave at its lag; the first
+estimate after acquisition, which still holds the header term, is read
+with the strongest tap's header term taken out of each tap (specification,
+"Header floor", "Threshold" and "Coverage"). On noise-free channels at the
+default configuration, echoes of 0.19 to 0.5 of the main path are seeded
+from the first body at PN945, the second at PN595 and the third at PN420
+(in all but one channel of the survey from the second), and near echoes
+whose windows read no body data from the first body, at PN595 those of
+about 0.2 at delays -10 to 100 among them. A chip that needs the first
+body after acquisition at PN420 and PN595 should not rely on it where a
+far echo of about 0.2 to 0.3 is expected. Nothing changes at the ports.
 
 The ports, pin positions, outline, macro rows, supply straps, feed points
 and port budgets are those of releases 3.1 and 2.0, and ``make check-dropin``
-holds release 3.4's routed layout to release 2.3's DEF. The views are built
+holds release 3.5's routed layout to release 2.4's DEF. The views are built
 by ``make lp`` in ``build/tde_140_lp/views`` and by ``make compact`` in
 ``build/tde_compact/views``, with the files and corners below, and ``make
 lp-checks`` and ``make compact-checks`` read them back. The netlists are
@@ -58,14 +62,14 @@ release 3.3 (5fd5639)                    1.96 ns      1.27 ns      0.87 ns
 release 2.2 (5fd5639)                    1.66 ns      1.09 ns      0.75 ns
 =======================================  ===========  ===========  ===========
 
-The arrivals of releases 3.4 and 2.3 were not measured at the three
-corners. Their port registers lie within 0.137 ns (release 3.4) and
-0.068 ns (release 2.3) of the mean arrival at the slow corner (record
+The arrivals of releases 3.5 and 2.4 were not measured at the three
+corners. Their port registers lie within 0.151 ns (release 3.5) and
+0.076 ns (release 2.4) of the mean arrival at the slow corner (release
 runs), and the port budgets count from the mean arrival, so the chip sees
-the budgets of the releases before. Power at the workload is 158.0 mW for
-release 3.4 and 182.2 mW for release 2.3 (record runs). Their static drop
-was not measured; releases 3.3 and 2.2 had at most 0.48% and 0.54% at
-149.9 and 175.1 mW on the same feed points.
+the budgets of the releases before. Power at the workload is 155.9 mW for
+release 3.5 and 179.2 mW for release 2.4, which the same feed points carry
+with at most 0.34% and 0.50% (release 3.5) and 0.37% and 0.81% (release 2.4) of static
+drop on VDD and VSS (release runs).
 
 Release 3.1
 -----------
@@ -415,13 +419,13 @@ Rebuilding
 ----------
 
 From a clean checkout with the installed tools, ``make compact`` builds
-release 2.3 (synthesis of both kits, the layout flow to the GDS and the
-views) and ``make lp`` builds release 3.4 from the tree with its change set,
+release 2.4 (synthesis of both kits, the layout flow to the GDS and the
+views) and ``make lp`` builds release 3.5 from the tree with its change set,
 each in about ten minutes on 8 threads. ``make signoff`` builds both and
 runs the sign-off command on every level and every check of our own on
-both layouts. Releases 3.3 and 2.2 are built at commit 5fd5639, releases
-3.2 and 2.1 at commit 84a066e, and the
-releases before at commit 833aea5.
+both layouts. Releases 3.4 and 2.3 are built at commit 1a37f84, releases
+3.3 and 2.2 at commit 5fd5639, releases 3.2 and 2.1 at commit 84a066e, and
+the releases before at commit 833aea5.
 
 Not checked
 -----------

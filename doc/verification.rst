@@ -189,27 +189,27 @@ Runs and parts
 
 The design files list twelve runs:
 
-========================================================================  =========  =========
-run (``+test=``)                                                          simulated  processor
-========================================================================  =========  =========
-``workload``                                                              2.32 ms    2.1 s
-``linerate,case_pn945_qam64_learn``                                       9.59 ms    7.0 s
-``backpressure,settle_pn420``                                             6.00 ms    4.5 s
-``cfgchange,ring_poll,near_pn420``                                        6.65 ms    7.8 s
-``sync_loss,floor_two_echoes``                                            6.63 ms    6.3 s
-``main_reset,ring_reset,ring_reset_read,case_pn945_qam64_bound``          10.88 ms   7.3 s
-``short_echo,far_echo,case_pn420_qam64_bound,case_pn420_qam64_quiet``     14.51 ms   11.1 s
-``std_headers,floor,floor_echo``                                          6.30 ms    4.8 s
-``header_power,near_pn595``                                               5.58 ms    4.5 s
-``case_pn420_qam16,case_pn420_qam4_loud``                                 10.07 ms   8.0 s
-``case_pn945_qam64,depth_schedule``                                       7.71 ms    7.7 s
-``case_pn595_qam32,settle_pn595``                                         6.46 ms    6.1 s
-all twelve                                                                92.7 ms    77.3 s
-========================================================================  =========  =========
+=====================================================================  =========  =========
+run (``+test=``)                                                       simulated  processor
+=====================================================================  =========  =========
+``workload``                                                           2.32 ms    1.5 s
+``linerate,case_pn945_qam64_learn``                                    9.59 ms    5.1 s
+``backpressure,settle_pn420,case_pn595_qam64_near_c``                  8.08 ms    4.3 s
+``cfgchange,ring_poll,near_pn420``                                     6.65 ms    4.0 s
+``sync_loss,floor_two_echoes``                                         6.63 ms    3.9 s
+``main_reset,ring_reset,ring_reset_read,case_pn945_qam64_bound``       10.88 ms   5.8 s
+``short_echo,far_echo,case_pn420_qam64_bound,case_pn420_qam64_quiet``  14.51 ms   8.1 s
+``std_headers,floor,floor_echo,case_pn595_qam64_near_b``               8.38 ms    5.0 s
+``header_power,near_pn595,case_pn595_qam64_near_a``                    7.66 ms    4.7 s
+``case_pn420_qam16,case_pn420_qam4_loud``                              10.07 ms   4.9 s
+``case_pn945_qam64,depth_schedule``                                    7.71 ms    4.5 s
+``case_pn595_qam32,settle_pn595``                                      6.46 ms    3.6 s
+all twelve                                                             98.9 ms    55.5 s
+=====================================================================  =========  =========
 
-The times are those of release 2.3's bench in its release run of ``make
-signoff`` at 1a37f84, with the reference's whole run beside it. Release
-3.4's source took 153 s for the same runs in its own release run.
+The times are those of release 2.4's bench in its release run of ``make
+signoff`` at 17e1d06, with the reference's whole run beside it. Release
+3.5's source took 133 s for the same runs in its own release run.
 
 Each part after the first in a run starts from a full power-up. Both
 resets fall together and the testbench's source, scoreboard, ring and

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the IHP flow on the full design at 130 MHz, or at
-140 MHz for the release 3.0 to 3.4 rows. Slacks
+140 MHz for the release 3.0 to 3.5 rows. Slacks
 are at the slow corner for setup and over all corners for hold, in
 nanoseconds. Overflow is the global route's count of tracks over capacity,
 and DRC counts the router's violations (and, in a whole sign-off run, the
@@ -77,6 +77,13 @@ release 3.4 routed, ECO             routed        +0.011    0        +0.095    0
 release 2.3, release run            GDS           +0.201    0        +0.081    0           0 and 0    2.86 mm2           ``floor_bound.rst``
 release 2.3, release run again      GDS           +0.201    0        +0.081    0           0 and 0    2.86 mm2           ``floor_bound.rst``
 release 3.4, release run            GDS           +0.011    0        +0.095    0           0 and 0    2.98 mm2           ``floor_bound.rst``
+release 2.4 routed                  routed        +0.219    0        +0.078    0           0          86.2%              ``near_echo.rst``
+release 3.5 routed, ECO             routed        +0.264    0        +0.092    0           0          88.8%              ``near_echo.rst``
+release 2.4 first whole sign-off    GDS           +0.219    0        +0.078    0           0 and 0    2.85 mm2           ``near_echo.rst``
+release 3.5 whole sign-off          GDS           +0.264    0        +0.092    0           0 and 0    2.97 mm2           ``near_echo.rst``
+release 2.4 whole sign-off          GDS           +0.219    0        +0.078    0           0 and 0    2.85 mm2           ``near_echo.rst``
+release 2.4, release run            GDS           +0.219    0        +0.078    0           0 and 0    2.85 mm2           ``near_echo.rst``
+release 3.5, release run            GDS           +0.264    0        +0.092    0           0 and 0    2.97 mm2           ``near_echo.rst``
 ==================================  ============  ========  =======  ========  ==========  =========  =================  ==========================
 
 Notes on the table:
