@@ -240,3 +240,10 @@ minutes (1,169 seconds). Its mutant check caught 26 of 30 and 19 of 20,
 and its routed DEF of release 3.4 equals the main build's byte for byte
 (d37c3292...). Its lock check found no lock beside the clone and compared
 nothing.
+
+A rehearsal of CI on a fresh clone of 73cb571 (releases 3.5 and 2.4, with
+an empty home, after ``make signoff`` had ended) passed in 16.7 minutes
+(1,003 seconds). Its mutant check caught 26 of 30 and 19 of 20, and its
+routed DEF of release 3.5 equals the main build's byte for byte
+(62b7e89d...). The lock check had no lock beside the clone and read N/A
+there.
