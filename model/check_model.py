@@ -449,8 +449,9 @@ def floor_bound_check(mode):
         return -(-value // step) * step
 
     slots = [(3, -700, 250), (tde.LAG_P, 3900, -1200), (mode.window - 20, 300, 900), (120, 0, -150)]
-    for depth in range(tde.DEPTH_MAX + 1):
-        vector = tde.floor_bound(slots, mode, depth)
+    # depths 0 to 3, and depth 0 of a set that holds the header term, whose read takes the strongest slot's out
+    for depth, raw in [(depth, False) for depth in range(tde.DEPTH_MAX + 1)] + [(0, True)]:
+        vector = tde.floor_bound(slots, mode, depth, raw)
         for lag in (0, 2, 3, 9, 10, 57, 93, 94, 95, 120, 130, 200, mode.window - 20, mode.window - 1):
             header = 0
             parts = []
@@ -464,7 +465,8 @@ def floor_bound_check(mode):
                 norm = rounded(abs(value_i) + abs(value_q))
                 if depth == 0:
                     if n == 1:
-                        header += (norm * abs(int(table[lag - slot_lag + tde.EST_TAPS - 1]))) >> shift
+                        if not raw:
+                            header += (norm * abs(int(table[lag - slot_lag + tde.EST_TAPS - 1]))) >> shift
                     else:
                         header += (norm * header_weights[bucket]) >> 8
                 big, small = max(abs(value_i), abs(value_q)), min(abs(value_i), abs(value_q))
